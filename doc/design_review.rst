@@ -1,0 +1,74 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each
+finding below is a failing case that they worked through. The plan now carries the fix, and the last column names the test or run
+that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Back-to-back 16x16 groups with every port valid: with ``residN_ready = !fullN | all_full`` the next group's first beat is
+       taken at cycle 64 and written to bank word 0 at 65, while the winner's words are read at 78 to 84, so a winner among
+       candidates 0 to 3 is overwritten before it leaves. In reset, full = 0 also gave ready = 1.
+     - high
+     - ``residN_ready = intake_open & (!fullN | all_full)``, with ``intake_open`` a flop set once the header is taken and the banks
+       are free after the last winner read, and cleared by the group's last beat and by reset.
+     - bench runs ``test=workload`` (every winner beat compared with the model) and ``test=core_reset`` (every ready output
+       checked low in reset)
+   * - DR-2
+     - Snapshot initialization by a toggle request: an APB reset after an odd number of requests turns the request from 1 to 0,
+       which the core reads as a new request. A core reset after a finished request replays it or leaves busy set.
+     - high
+     - Four-phase level handshake, staging flops without reset and held until the acknowledge, INIT_CMD refused with PSLVERR
+       while busy or while the core is in reset.
+     - bench run ``test=snapshot_init`` (an APB reset and a core reset during an initialization, each followed by a group that
+       loads that slot)
+   * - DR-3
+     - Framing by position alone: a core reset in mid-group misframes every later group. A 32x32 header with count 5 wraps the
+       bank address, and a store range past slot 63 wraps the slot address.
+     - high
+     - Type bit on every descriptor beat, the parser drops beats until a header, counts clamped and slot ranges refused and
+       flagged in ERROR and the result beat, neighbours restart at a group boundary after a core reset.
+     - bench runs ``test=malformed`` and ``test=core_reset`` (restart at a group boundary with a transfer in the first cycle
+       after release)
+   * - DR-4
+     - Ordinary HEVC headers repeat contexts, so with a store cycle per candidate a group takes about 105 cycles.
+     - high
+     - A 448-bit store register takes the end state on the restore edge, so a candidate costs only its batches.
+     - bench run ``test=workload`` (header mix with a shared-context pair) and ``test=contexts`` (twelve bins on one context,
+       cycles printed)
+   * - DR-5
+     - ``group_cycles`` counted from the header reads about 120, and a 32x32 winner alone takes 32 beats.
+     - medium
+     - Counted from the first accepted residual beat over 16x16 groups, period printed as ``group_period_cycles``, 32x32 latency
+       reported with no target.
+     - bench run ``test=workload`` prints both figures, held by the sign-off goals; ``test=size32`` prints the 32x32 latency
+   * - DR-6
+     - An asynchronous core reset just before the edge that ends a candidate store clears the macro's control flops inside its
+       setup window and writes an undefined word, possibly into a firmware slot.
+     - medium
+     - Synchronous internal resets in both domains, slots keep their contents through a core reset.
+     - bench run ``test=core_reset`` (reset during candidate stores, then a group that loads a firmware slot)
+   * - DR-7
+     - The north band between the keep-out and the snapshot macros cannot hold a 12% fence and the cost and decision cells.
+     - high
+     - Fence sized from its content (about 8% of the core), cost and decision placed east of the keep-out.
+     - trial placement: fence area and share, density by region (runs/)
+   * - DR-8
+     - The lanes' column beside the bank column is 63% dense (82% with a 10 um halo) while the rest of the core averages 23%.
+     - medium
+     - No 1,024-bit read capture, lanes spill into the south band, halos set from pin access.
+     - trial placement: density map and global-route congestion around the bank column, picture in runs/
+   * - DR-9
+     - The size table left out the 512-bit read-out stages and the hold buffers on 1,584 macro inputs.
+     - medium
+     - Estimate raised to about 50,000 cells and 7,200 um².
+     - first synthesis: cell count by unit (runs/); hold buffers counted after the clock tree
