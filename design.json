@@ -22,29 +22,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "apb_pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "apb_presetn", "active": "low", "sync": false}
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "batken_rdo_tb",
-    "files": ["tb/batken_rdo_tb.sv"],
+    "files": [
+      "tb/batken_rdo_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure +ready_pct=60 +gap_pct=30 +seed=1",
+      "+test=backpressure +ready_pct=30 +gap_pct=10 +seed=2",
+      "+test=size32",
+      "+test=contexts",
+      "+test=extremes",
+      "+test=malformed",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=snapshot_init",
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/rdo_model.py",
-  "macros": ["fakeram7_64x256"],
+  "macros": [
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/batken_rdo_func.sdc", "constraints/batken_rdo_shift.sdc"]},
-  "goal": {"figure": "bench_group_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["ITU-T H.265, subclause 9.3.4.3.2.2", "VLSI Oriented Fast Multiple Reference Frame Motion Estimation Algorithm for H.264/AVC, section 2"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/batken_rdo_func.sdc",
+      "constraints/batken_rdo_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_group_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "ITU-T H.265, subclause 9.3.4.3.2.2",
+      "VLSI Oriented Fast Multiple Reference Frame Motion Estimation Algorithm for H.264/AVC, section 2"
+    ]
+  }
 }

@@ -1,0 +1,159 @@
+Batken-RDO verification
+=======================
+
+The top-level testbench, ``batken_rdo_tb`` in tb/batken_rdo_tb.sv, drives ``batken_rdo`` at its ports and checks every result beat,
+every winner beat and the registers against the interface specification. It was written from that specification alone. Expected
+outputs come from the reference model (model/rdo_model.py) through scripts/gen_cases.py, which writes each case as plain hex files
+under tests/cases/NAME. The bench runs under Verilator with ``--binary --timing`` from the repository root, one run per set of
+plusargs.
+
+Structure
+---------
+
+The core clock runs at the period given by ``+period_ns`` (0.909 ns in sign-off), with both halves in whole picoseconds so
+that the period is exact. The APB clock runs at 10 ns and starts 3.7 ns late, so that its edges fall between the core clock's.
+
+The bench is one module with these parts:
+
+- A descriptor driver and four residual drivers, one per port. Each walks the case's beats group by group and keeps valid and data
+  stable until the transfer. With ``+gap_pct`` each driver leaves a random number of idle cycles before a beat.
+- Ready generators for the result and winner ports, high in every cycle unless ``+ready_pct`` makes them random.
+- A result monitor and a winner monitor. They compare every beat in order with result.hex (or result_alt.hex for groups whose
+  initialization may or may not have landed) and winres.hex, and report the group, the field, the expected value and the value
+  seen. ``winres_last`` must be high on exactly the group's last winner beat.
+- Protocol checks on every core cycle. Result and winner data must hold while valid is high and ready low. Ready and valid
+  outputs must not be unknown once reset has acted. Every ready output, ``result_valid`` and ``winres_valid`` must be low on
+  every edge at which the logic behind them samples its internal reset, which is from the third core edge after the pin falls
+  to the second edge after it rises. The same holds for ``apb_pready`` in an APB reset.
+- An APB3 master. Every access must complete with at most one wait state. The first access after an APB reset starts in the
+  first APB cycle after ``apb_presetn`` rises, while the synchronizer still holds the internal reset, so it may take three more.
+- A sequence that applies the resets, enables the block, programs slot initializations and opens each group to the drivers.
+  It changes its signals a quarter of a core period (or 1 ns on APB) after the clock edge, never on it. Verilator lets a
+  nonblocking write from a suspended process reach flops on the same edge, so driving on the edge would race the design.
+- A watchdog that fails a run after 20,000 core cycles plus 4,000 for each group.
+
+At the start both resets are applied together, and the core leaves reset only after the APB side, since CTRL.ENABLE has no
+defined value before the APB reset has acted. The result and winner readies stay low until the core reset has acted, so that
+a random gate-level start cannot produce a beat.
+
+A run passes only when every beat matched, the expected numbers of result and winner beats arrived, no extra beat came in the
+200 cycles after the last one, and the final register checks held. Its last line is then ``BENCH PASS``. Any mismatch prints a
+``BENCH FAIL`` line at once, and the run stops after ten of them.
+
+Groups and resets
+-----------------
+
+Groups follow each other without a pause, so the descriptor and residual drivers run ahead of the block and the next group's beats
+wait at the ports. A group with slot initializations is held back until they are written. For each one the bench writes
+INIT_DATA0 to INIT_DATA13 and INIT_CMD, polls STATUS.INIT_BUSY until it clears, and checks that INIT_CMD reads back the slot.
+
+The flags of groups.hex ask for the resets:
+
+- A core reset mid-group comes once the group's descriptor beats and half of its residual beats are in, all earlier results
+  have arrived and 20 more cycles have passed. The pin is held low for eight core cycles. From the third edge on, the next
+  group's first beats are presented at low readies, so they go in the first cycle that the block accepts them after release.
+- An APB reset mid-group comes once the group's first residual beat is accepted and lasts four APB cycles. The first access
+  after it reads CTRL, which must be 0. The bench sets ENABLE again only after the group's result and winner beats have arrived,
+  and checks that the next group's residual is not taken in the 150 cycles before.
+- An APB reset during an initialization follows the INIT_CMD write at once. The result of the group that loads the slot may then
+  be either of two values, since the write may or may not have started.
+- A core reset during an initialization also follows the INIT_CMD write at once, after all earlier groups have finished. The
+  write must land, which the group that loads the slot shows.
+
+At the end of every run the bench reads STATUS (all clear), GROUPS (the number of result beats since the last core reset), CTRL
+and ERROR. Unless the run had an APB reset, ERROR must hold exactly the faults that the descriptor stream contains. The bench
+then clears one bit by writing 1 and checks that writing 0 changes nothing before it clears the rest.
+
+The register run sends its groups one at a time. After each result it reads ERROR, which must hold exactly that group's faults,
+clears it and reads GROUPS.
+
+Runs
+----
+
+The bench has eleven runs. Each takes its case from tests/cases with the run's test name, except the register run, which
+uses the malformed case (``+case=NAME`` picks another). The findings are those of the design review table in
+design_review.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+     - Finding
+   * - ``+test=workload``
+     - twelve back-to-back groups of sixteen 16x16 candidates with twelve header bins each, a realistic header mix with shared
+       context pairs, every input valid and every output ready, firmware slot loads; prints both throughput figures
+     - DR-1, DR-4, DR-5
+   * - ``+test=backpressure +ready_pct=60 +gap_pct=30 +seed=1``
+     - mixed group sizes with random ready on the outputs and random gaps on the inputs
+     - DR-1
+   * - ``+test=backpressure +ready_pct=30 +gap_pct=10 +seed=2``
+     - the same case with heavier output stalls
+     - DR-1
+   * - ``+test=size32``
+     - 32x32 groups of one to four candidates, 32 winner beats each; prints the 32x32 latency
+     - DR-5
+   * - ``+test=contexts``
+     - repeated contexts, bypass runs, empty candidates, loads of slots that the previous group stored, and a group of twelve
+       regular bins on one context in every candidate; prints that group's cycles
+     - DR-4
+   * - ``+test=extremes``
+     - largest SATD, saturated rates, λ of 0xFFFF, κ of 0, state 63, ties, rounding of λR and samples with bits 15 to 11 set
+     -
+   * - ``+test=malformed``
+     - stray candidate beats, clamped counts, refused slot ranges, bins above twelve and header beats in candidate positions,
+       with ERROR checked and cleared
+     - DR-3
+   * - ``+test=core_reset``
+     - two core resets in mid-traffic, one while candidate end states are being stored, each followed by groups that restart at
+       the group boundary and load firmware slots, with ready checks in reset and an access in the first cycle after it
+     - DR-1, DR-3, DR-6
+   * - ``+test=apb_reset``
+     - an APB reset in mid-group, the first APB read after it, and the enable that holds the next header back
+     -
+   * - ``+test=snapshot_init``
+     - slot initializations between groups, a core reset and an APB reset each right after an INIT_CMD write, each followed by a
+       group that loads that slot
+     - DR-2
+   * - ``+test=registers``
+     - on the malformed case: reset values, CTRL read and write with the byte offset ignored, PSLVERR on unmapped addresses,
+       staging read-back, INIT_CMD refused in core reset, INIT_DATA and INIT_CMD refused while INIT_BUSY, no header taken while
+       ENABLE is 0, STATUS.ACTIVE, and ERROR and GROUPS after every group
+     - DR-2, DR-3
+
+Figures
+-------
+
+The bench counts rising edges of ``core_clk``. For each group it keeps the cycle of the first residual beat accepted on any port
+and the cycle of the last winner beat's transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Measure
+   * - ``group_cycles``
+     - workload
+     - largest latency from a 16x16 group's first accepted residual beat to its last winner beat
+   * - ``group_period_cycles``
+     - workload
+     - largest interval between the last winner beats of consecutive groups, so only groups after the first count
+   * - ``group32_cycles``
+     - size32
+     - largest latency of a 32x32 group, measured as ``group_cycles``
+   * - ``worst_context_group_cycles``
+     - contexts
+     - latency of the group whose candidates all carry twelve regular bins on one context (the largest, if several do)
+
+Sign-off holds ``group_cycles`` and ``group_period_cycles`` to 96. The other two figures are reported with no target.
+
+What is not checked
+-------------------
+
+An ERROR event and a W1C write of the same bit in one APB cycle cannot be lined up from the ports, so the bench leaves that case
+out. Slot contents cannot be read over APB, so a slot write that is lost, repeated or misplaced shows only when a later group loads
+that slot. The scan ports are held at 0 and their outputs are not checked.
+
+Verilator simulates two states, so the unknown-value checks only act in a four-state simulator. The bench also builds and passes
+under Icarus (``iverilog -g2012``).

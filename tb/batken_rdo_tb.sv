@@ -1,0 +1,1172 @@
+// Self-checking top-level testbench of batken_rdo, driven by the case files in tests/cases
+`timescale 1ns/1ps
+
+module batken_rdo_tb;
+
+  localparam int MAX_GROUPS = 256;
+  localparam int MAX_DESC = 8192;
+  localparam int MAX_RESID = 8192;
+  localparam int MAX_WINRES = 8192;
+  localparam int MAX_INITS = 512;
+
+  localparam logic [11:0] ADDR_CTRL = 12'h000;
+  localparam logic [11:0] ADDR_STATUS = 12'h004;
+  localparam logic [11:0] ADDR_ERROR = 12'h008;
+  localparam logic [11:0] ADDR_GROUPS = 12'h00C;
+  localparam logic [11:0] ADDR_INIT_CMD = 12'h010;
+  localparam logic [11:0] ADDR_INIT_DATA = 12'h040;
+
+  localparam int FLAG_EXPECT_RESULT = 24;
+  localparam int FLAG_CORE_RESET_MID = 25;
+  localparam int FLAG_APB_RESET_MID = 26;
+  localparam int FLAG_ALT = 27;
+  localparam int FLAG_APB_RESET_DURING_INIT = 28;
+  localparam int FLAG_CORE_RESET_DURING_INIT = 29;
+
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int APB_RESET_CYCLES = 4;
+
+  // Ports
+
+  logic core_clk = 1'b0;
+  logic apb_pclk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic apb_presetn = 1'b0;
+
+  logic [3:0] resid_valid = '0;
+  logic [255:0] resid_data [4];
+  logic [3:0] resid_ready;
+
+  logic desc_valid = 1'b0;
+  logic [127:0] desc_data = '0;
+  logic desc_ready;
+
+  logic result_valid;
+  logic [63:0] result_data;
+  logic result_ready = 1'b0;
+
+  logic winres_valid;
+  logic winres_last;
+  logic [511:0] winres_data;
+  logic winres_ready = 1'b0;
+
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  batken_rdo dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .apb_pclk     (apb_pclk),
+    .apb_presetn  (apb_presetn),
+    .resid0_valid (resid_valid[0]),
+    .resid0_data  (resid_data[0]),
+    .resid0_ready (resid_ready[0]),
+    .resid1_valid (resid_valid[1]),
+    .resid1_data  (resid_data[1]),
+    .resid1_ready (resid_ready[1]),
+    .resid2_valid (resid_valid[2]),
+    .resid2_data  (resid_data[2]),
+    .resid2_ready (resid_ready[2]),
+    .resid3_valid (resid_valid[3]),
+    .resid3_data  (resid_data[3]),
+    .resid3_ready (resid_ready[3]),
+    .desc_valid   (desc_valid),
+    .desc_data    (desc_data),
+    .desc_ready   (desc_ready),
+    .result_valid (result_valid),
+    .result_data  (result_data),
+    .result_ready (result_ready),
+    .winres_valid (winres_valid),
+    .winres_last  (winres_last),
+    .winres_data  (winres_data),
+    .winres_ready (winres_ready),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .scan_en      (scan_en),
+    .scan_mode    (scan_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // Run options
+
+  string test_name = "workload";
+  string case_name = "";
+  int ready_pct = 100;
+  int gap_pct = 0;
+  int seed = 1;
+  real period_ns = 0.909;
+  bit registers_run = 1'b0;
+
+  // Case contents
+
+  logic [31:0] count_mem [0:1];
+  logic [31:0] groups_mem [0:MAX_GROUPS-1];
+  logic [31:0] init_counts_mem [0:MAX_GROUPS-1];
+  logic [127:0] desc_mem [0:MAX_DESC-1];
+  logic [1023:0] resid_mem [0:MAX_RESID-1];
+  logic [63:0] result_mem [0:MAX_GROUPS-1];
+  logic [63:0] result_alt_mem [0:MAX_GROUPS-1];
+  logic [512:0] winres_mem [0:MAX_WINRES-1];
+  logic [455:0] inits_mem [0:MAX_INITS-1];
+
+  int num_groups = 0;
+  int num_inits = 0;
+  int desc_base [MAX_GROUPS];
+  int resid_base [MAX_GROUPS];
+  int winres_base [MAX_GROUPS];
+  int expected_before [MAX_GROUPS+1];
+  int winres_before [MAX_GROUPS+1];
+  int results_expected = 0;
+  int winres_expected = 0;
+  int result_group [MAX_GROUPS];
+  int winres_group [MAX_WINRES];
+  bit group_is_32x32 [MAX_GROUPS];
+  bit group_one_context [MAX_GROUPS];
+  logic [2:0] expected_error = '0;
+  logic [2:0] group_error [MAX_GROUPS];
+  bit [63:0] slots_named = '0;
+  bit case_loaded = 1'b0;
+
+  // Progress shared between the drivers, monitors and the sequence
+
+  bit gate [MAX_GROUPS+1];
+  longint core_cycle = 0;
+  longint first_resid_cycle [MAX_GROUPS];
+  longint last_winres_cycle [MAX_GROUPS];
+  int desc_groups_done = 0;
+  int resid_groups_done [4];
+  int results_received = 0;
+  int winres_received = 0;
+  int winres_in_group = 0;
+  int results_since_core_reset = 0;
+  int resid_accepted = 0;
+  int apb_resets = 0;
+  int error_count = 0;
+
+  logic core_reset_window = 1'b0;
+  logic core_reset_quiet = 1'b1;
+  logic apb_reset_window = 1'b0;
+  logic apb_judged = 1'b0;
+  logic core_judged = 1'b0;
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("BENCH FAIL %s", message);
+    if (error_count >= 10) begin
+      $display("BENCH FAIL stopping after %0d errors", error_count);
+      $finish;
+    end
+  endfunction
+
+  function automatic bit draw(int percent);
+    return $urandom_range(99) < percent;
+  endfunction
+
+  // groups.hex fields
+  function automatic int desc_beats(int g);
+    return int'(groups_mem[g][7:0]);
+  endfunction
+
+  function automatic int resid_beats(int g);
+    return int'(groups_mem[g][15:8]);
+  endfunction
+
+  function automatic int winres_beats(int g);
+    return int'(groups_mem[g][21:16]);
+  endfunction
+
+  function automatic bit flag(int g, int position);
+    return groups_mem[g][position];
+  endfunction
+
+  // A group cut by a core reset sends only the first half of its residual beats.
+  function automatic int resid_sent(int g);
+    return flag(g, FLAG_CORE_RESET_MID) ? resid_beats(g) / 2 : resid_beats(g);
+  endfunction
+
+  // Clocks
+
+  initial begin
+    real high_ns;
+    real low_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+
+    // Halves in whole picoseconds, so that the period is exact
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(low_ns) core_clk = 1'b1;
+      #(high_ns) core_clk = 1'b0;
+    end
+  end
+
+  // The APB clock starts 3.7 ns late, so that its edges fall between the core clock's.
+  initial begin
+    #3.7;
+    forever begin
+      #5.0 apb_pclk = ~apb_pclk;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+  end
+
+  // Case loading
+
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return 1'b0;
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  function automatic bit load_case(string directory);
+    string names [8] = '{"count.hex", "groups.hex", "init_counts.hex", "desc.hex", "resid.hex", "result.hex",
+                         "winres.hex", "inits.hex"};
+    int lines;
+
+    foreach (names[i]) begin
+      if (!file_exists({directory, "/", names[i]})) begin
+        fail($sformatf("case file %s/%s is missing", directory, names[i]));
+        return 1'b0;
+      end
+    end
+
+    $readmemh({directory, "/count.hex"}, count_mem);
+    num_groups = int'(count_mem[0]);
+    num_inits = int'(count_mem[1]);
+    if (num_groups < 1 || num_groups > MAX_GROUPS || num_inits > MAX_INITS) begin
+      fail($sformatf("case %s has %0d groups and %0d inits, beyond the bench's arrays", directory, num_groups, num_inits));
+      return 1'b0;
+    end
+
+    foreach (result_alt_mem[i]) begin
+      result_alt_mem[i] = '0;
+    end
+    $readmemh({directory, "/groups.hex"}, groups_mem, 0, num_groups - 1);
+    $readmemh({directory, "/init_counts.hex"}, init_counts_mem, 0, num_groups - 1);
+    $readmemh({directory, "/result.hex"}, result_mem, 0, num_groups - 1);
+    if (file_exists({directory, "/result_alt.hex"})) begin
+      $readmemh({directory, "/result_alt.hex"}, result_alt_mem, 0, num_groups - 1);
+    end
+
+    // Line offsets of each group
+    desc_base[0] = 0;
+    resid_base[0] = 0;
+    winres_base[0] = 0;
+    expected_before[0] = 0;
+    winres_before[0] = 0;
+    lines = 0;
+    for (int g = 0; g < num_groups; g++) begin
+      bit expects;
+      expects = flag(g, FLAG_EXPECT_RESULT);
+      if (g + 1 < num_groups) begin
+        desc_base[g+1] = desc_base[g] + desc_beats(g);
+        resid_base[g+1] = resid_base[g] + resid_beats(g);
+        winres_base[g+1] = winres_base[g] + (expects ? winres_beats(g) : 0);
+      end
+      if (expects) begin
+        result_group[expected_before[g]] = g;
+        for (int b = 0; b < winres_beats(g) && winres_before[g] + b < MAX_WINRES; b++) begin
+          winres_group[winres_before[g] + b] = g;
+        end
+      end
+      expected_before[g+1] = expected_before[g] + (expects ? 1 : 0);
+      winres_before[g+1] = winres_before[g] + (expects ? winres_beats(g) : 0);
+      lines += int'(init_counts_mem[g]);
+      if (expects && winres_beats(g) == 0) begin
+        fail($sformatf("case %s group %0d expects a result but no winner beats", directory, g));
+        return 1'b0;
+      end
+    end
+    results_expected = expected_before[num_groups];
+    winres_expected = winres_before[num_groups];
+
+    if (lines != num_inits) begin
+      fail($sformatf("case %s applies %0d inits but inits.hex has %0d", directory, lines, num_inits));
+      return 1'b0;
+    end
+    if (desc_base[num_groups-1] + desc_beats(num_groups - 1) > MAX_DESC
+        || resid_base[num_groups-1] + resid_beats(num_groups - 1) > MAX_RESID || winres_expected > MAX_WINRES) begin
+      fail($sformatf("case %s is larger than the bench's arrays", directory));
+      return 1'b0;
+    end
+
+    $readmemh({directory, "/desc.hex"}, desc_mem, 0, desc_base[num_groups-1] + desc_beats(num_groups - 1) - 1);
+    if (resid_base[num_groups-1] + resid_beats(num_groups - 1) > 0) begin
+      $readmemh({directory, "/resid.hex"}, resid_mem, 0, resid_base[num_groups-1] + resid_beats(num_groups - 1) - 1);
+    end
+    if (winres_expected > 0) begin
+      $readmemh({directory, "/winres.hex"}, winres_mem, 0, winres_expected - 1);
+    end
+    if (num_inits > 0) begin
+      $readmemh({directory, "/inits.hex"}, inits_mem, 0, num_inits - 1);
+    end
+    return 1'b1;
+  endfunction
+
+  // Descriptor walk: the ERROR bits that the stream must raise, each group's size and the worst-context groups.
+  // The parser restarts at every core reset, which the bench applies only at group boundaries.
+  function automatic void parse_descriptors();
+    int remaining;
+    bit saw_header;
+    bit saw_candidate;
+    bit one_context;
+
+    remaining = 0;
+    for (int g = 0; g < num_groups; g++) begin
+      if (flag(g, FLAG_CORE_RESET_DURING_INIT)) begin
+        remaining = 0;
+      end
+      saw_header = 1'b0;
+      saw_candidate = 1'b0;
+      one_context = 1'b1;
+      group_is_32x32[g] = 1'b0;
+      group_error[g] = '0;
+
+      for (int b = 0; b < desc_beats(g); b++) begin
+        logic [127:0] beat;
+        int count;
+        beat = desc_mem[desc_base[g] + b];
+        if (remaining == 0) begin
+          if (!beat[0]) begin
+            group_error[g][2] = 1'b1;
+            continue;
+          end
+          count = int'(beat[5:2]) + 1;
+          if (beat[1] && count > 4) begin
+            count = 4;
+            group_error[g][0] = 1'b1;
+          end
+          if (int'(beat[82:77]) + count - 1 > 63) begin
+            group_error[g][1] = 1'b1;
+          end
+          for (int k = 0; k < count; k++) begin
+            if (int'(beat[82:77]) + k <= 63) begin
+              slots_named[int'(beat[82:77]) + k] = 1'b1;
+            end
+          end
+          if (beat[83]) begin
+            slots_named[beat[89:84]] = 1'b1;
+          end
+          if (!saw_header) begin
+            group_is_32x32[g] = beat[1];
+          end
+          saw_header = 1'b1;
+          remaining = count;
+        end else begin
+          if (beat[0] || beat[4:1] > 12) begin
+            group_error[g][2] = 1'b1;
+          end
+          if (beat[0] || beat[4:1] != 12) begin
+            one_context = 1'b0;
+          end else begin
+            for (int i = 0; i < 12; i++) begin
+              if (beat[8*i+14] || beat[8*i+8 +: 6] != beat[13:8]) begin
+                one_context = 1'b0;
+              end
+            end
+          end
+          saw_candidate = 1'b1;
+          remaining--;
+        end
+      end
+
+      group_one_context[g] = saw_candidate && one_context;
+      expected_error |= group_error[g];
+      if (flag(g, FLAG_CORE_RESET_MID)) begin
+        remaining = 0;
+      end
+    end
+
+    for (int i = 0; i < num_inits; i++) begin
+      slots_named[inits_mem[i][453:448]] = 1'b1;
+    end
+  endfunction
+
+  // Descriptor driver
+
+  int desc_group = 0;
+  int desc_beat = 0;
+
+  always @(posedge core_clk) begin
+    bit presented;
+    presented = desc_valid;
+    if (desc_valid && desc_ready) begin
+      desc_beat++;
+      desc_valid <= 1'b0;
+      presented = 1'b0;
+    end
+
+    while (case_loaded && desc_group < num_groups && desc_beat >= desc_beats(desc_group)) begin
+      desc_group++;
+      desc_beat = 0;
+      desc_groups_done = desc_group;
+    end
+
+    if (!presented && case_loaded && desc_group < num_groups && gate[desc_group] && !draw(gap_pct)) begin
+      desc_valid <= 1'b1;
+      desc_data <= desc_mem[desc_base[desc_group] + desc_beat];
+    end
+  end
+
+  // Residual drivers, one per port
+
+  int resid_group [4];
+  int resid_beat [4];
+
+  always @(posedge core_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      bit presented;
+      presented = resid_valid[p];
+      if (resid_valid[p] && resid_ready[p]) begin
+        if (first_resid_cycle[resid_group[p]] < 0) begin
+          first_resid_cycle[resid_group[p]] = core_cycle;
+        end
+        resid_accepted++;
+        resid_beat[p]++;
+        resid_valid[p] <= 1'b0;
+        presented = 1'b0;
+      end
+
+      while (case_loaded && resid_group[p] < num_groups && resid_beat[p] >= resid_sent(resid_group[p])) begin
+        resid_group[p]++;
+        resid_beat[p] = 0;
+        resid_groups_done[p] = resid_group[p];
+      end
+
+      if (!presented && case_loaded && resid_group[p] < num_groups && gate[resid_group[p]] && !draw(gap_pct)) begin
+        resid_valid[p] <= 1'b1;
+        resid_data[p] <= resid_mem[resid_base[resid_group[p]] + resid_beat[p]][256*p +: 256];
+      end
+    end
+  end
+
+  // Output readies
+  // Outputs are not taken before the first reset has acted, since a gate-level start leaves them random.
+  always @(posedge core_clk) begin
+    result_ready <= core_judged && draw(ready_pct);
+    winres_ready <= core_judged && draw(ready_pct);
+  end
+
+  // Result and winner monitors
+
+  function automatic void compare_result(int g, logic [63:0] got);
+    logic [63:0] expected;
+    string names [7] = '{"TAG", "WINNER", "J", "R", "COUNT_CLAMPED", "SLOT_REFUSED", "FORMAT"};
+    int lows [7] = '{0, 8, 12, 37, 57, 58, 59};
+    int widths [7] = '{8, 4, 25, 20, 1, 1, 1};
+
+    expected = result_mem[g];
+    if (got == expected || (flag(g, FLAG_ALT) && got == result_alt_mem[g])) begin
+      return;
+    end
+    foreach (names[i]) begin
+      logic [63:0] field_mask;
+      field_mask = (64'd1 << widths[i]) - 64'd1;
+      if (((got >> lows[i]) & field_mask) != ((expected >> lows[i]) & field_mask)) begin
+        if (flag(g, FLAG_ALT)) begin
+          fail($sformatf("group %0d result %s expected %0h (or %0h) got %0h", g, names[i],
+                         (expected >> lows[i]) & field_mask, (result_alt_mem[g] >> lows[i]) & field_mask,
+                         (got >> lows[i]) & field_mask));
+        end else begin
+          fail($sformatf("group %0d result %s expected %0h got %0h", g, names[i], (expected >> lows[i]) & field_mask,
+                         (got >> lows[i]) & field_mask));
+        end
+      end
+    end
+    if (got[63:60] != 4'd0) begin
+      fail($sformatf("group %0d result bits 63:60 expected 0 got %0h", g, got[63:60]));
+    end
+  endfunction
+
+  function automatic void check_winres(logic last, logic [511:0] data);
+    int g;
+    logic [512:0] expected;
+    bit expect_last;
+
+    if (winres_received >= winres_expected) begin
+      fail($sformatf("winner beat %0d is beyond the %0d expected, data %0h", winres_received, winres_expected, data));
+      return;
+    end
+    g = winres_group[winres_received];
+    expected = winres_mem[winres_received];
+    expect_last = winres_in_group == winres_beats(g) - 1;
+
+    if (expected[512] != expect_last) begin
+      fail($sformatf("group %0d winner beat %0d: winres.hex gives last %0b", g, winres_in_group, expected[512]));
+    end
+    if (last != expect_last) begin
+      fail($sformatf("group %0d winner beat %0d last expected %0b got %0b", g, winres_in_group, expect_last, last));
+    end
+    for (int half = 0; half < 2; half++) begin
+      if (data[256*half +: 256] != expected[256*half +: 256]) begin
+        fail($sformatf("group %0d winner beat %0d bits %0d:%0d expected %064h got %064h", g, winres_in_group,
+                       256 * half + 255, 256 * half, expected[256*half +: 256], data[256*half +: 256]));
+      end
+    end
+
+    winres_received++;
+    if (expect_last) begin
+      last_winres_cycle[g] = core_cycle;
+      winres_in_group = 0;
+    end else begin
+      winres_in_group++;
+    end
+  endfunction
+
+  logic result_held = 1'b0;
+  logic [63:0] result_held_data;
+  logic winres_held = 1'b0;
+  logic winres_held_last;
+  logic [511:0] winres_held_data;
+
+  always @(posedge core_clk) begin
+    if (result_valid && result_ready) begin
+      if (results_received >= results_expected) begin
+        fail($sformatf("result beat %0h is beyond the %0d expected", result_data, results_expected));
+      end else begin
+        compare_result(result_group[results_received], result_data);
+      end
+      results_received++;
+      results_since_core_reset++;
+    end
+
+    if (winres_valid && winres_ready) begin
+      check_winres(winres_last, winres_data);
+    end
+
+    // Stable while stalled
+    if (!core_reset_quiet && result_held && (!result_valid || result_data != result_held_data)) begin
+      fail($sformatf("result beat changed while stalled: valid %0b data %0h, held %0h", result_valid, result_data,
+                     result_held_data));
+    end
+    if (!core_reset_quiet && winres_held
+        && (!winres_valid || winres_last != winres_held_last || winres_data != winres_held_data)) begin
+      fail($sformatf("winner beat %0d changed while stalled", winres_received));
+    end
+    result_held <= result_valid && !result_ready;
+    result_held_data <= result_data;
+    winres_held <= winres_valid && !winres_ready;
+    winres_held_last <= winres_last;
+    winres_held_data <= winres_data;
+
+    // Nothing moves in reset
+    if (core_reset_window && (resid_ready != 4'd0 || desc_ready || result_valid || winres_valid)) begin
+      fail($sformatf("core reset: resid_ready %04b desc_ready %0b result_valid %0b winres_valid %0b", resid_ready,
+                     desc_ready, result_valid, winres_valid));
+    end
+
+    if (!core_reset_quiet || core_reset_window) begin
+      assert (!$isunknown(resid_ready) && !$isunknown(desc_ready) && !$isunknown(result_valid)
+              && !$isunknown(winres_valid))
+      else fail($sformatf("unknown output: resid_ready %b desc_ready %b result_valid %b winres_valid %b", resid_ready,
+                          desc_ready, result_valid, winres_valid));
+      assert (!winres_valid || !$isunknown(winres_last))
+      else fail("unknown winres_last");
+    end
+  end
+
+  always @(posedge apb_pclk) begin
+    if (apb_reset_window && apb_pready) begin
+      fail("apb_pready high in APB reset");
+    end
+    if (apb_judged) begin
+      assert (!$isunknown(apb_pready))
+      else fail("unknown apb_pready");
+      assert (!(apb_psel && apb_penable && apb_pready && $isunknown(apb_pslverr)))
+      else fail("unknown apb_pslverr");
+    end
+  end
+
+  // Sequence timing
+  // The sequence drives its signals a little after the clock edge, never on it. Verilator lets a suspended
+  // process's nonblocking write reach flops on the same edge, which would make the bench race the design.
+
+  localparam real APB_DRIVE_NS = 1.0;
+
+  task automatic core_wait(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic apb_wait(input int cycles);
+    repeat (cycles) @(posedge apb_pclk);
+    #(APB_DRIVE_NS);
+  endtask
+
+  // APB master
+
+  function automatic string access_kind(bit write);
+    return write ? "write" : "read";
+  endfunction
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit slverr, input int max_waits);
+    int waits;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    apb_wait(1);
+    apb_penable = 1'b1;
+    @(posedge apb_pclk);
+    waits = 0;
+    while (apb_pready !== 1'b1 && waits <= max_waits) begin
+      waits++;
+      @(posedge apb_pclk);
+    end
+    if (apb_pready !== 1'b1) begin
+      fail($sformatf("APB %s of %03h got no pready in %0d wait states", access_kind(write), address, max_waits));
+    end
+    rdata = apb_prdata;
+    slverr = apb_pslverr;
+    #(APB_DRIVE_NS);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    bit slverr;
+    apb_access(1'b1, address, wdata, rdata, slverr, 1);
+    if (slverr) begin
+      fail($sformatf("APB write of %08h to %03h answered with pslverr", wdata, address));
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] rdata);
+    bit slverr;
+    apb_access(1'b0, address, '0, rdata, slverr, 1);
+    if (slverr) begin
+      fail($sformatf("APB read of %03h answered with pslverr", address));
+    end
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] field_mask, input logic [31:0] expected,
+                            input string what);
+    logic [31:0] rdata;
+    apb_read(address, rdata);
+    if ((rdata & field_mask) != expected) begin
+      fail($sformatf("%s: register %03h expected %08h got %08h", what, address, expected, rdata & field_mask));
+    end
+  endtask
+
+  task automatic apb_expect_refused(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                    input string what);
+    logic [31:0] rdata;
+    bit slverr;
+    apb_access(write, address, wdata, rdata, slverr, 1);
+    if (!slverr) begin
+      fail($sformatf("%s: %s of %03h expected pslverr got none", what, access_kind(write), address));
+    end
+    if (!write && rdata != 32'd0) begin
+      fail($sformatf("%s: read of %03h expected 0 got %08h", what, address, rdata));
+    end
+  endtask
+
+  task automatic wait_status_clear(input logic [31:0] field_mask, input string what);
+    logic [31:0] rdata;
+    for (int i = 0; i < 200; i++) begin
+      apb_read(ADDR_STATUS, rdata);
+      if ((rdata & field_mask) == 32'd0) begin
+        return;
+      end
+    end
+    fail($sformatf("%s: STATUS stays at %08h", what, rdata));
+  endtask
+
+  // Resets
+  // The internal resets rise on the second edge after the pin falls and fall on the second edge after it rises.
+  // Ports are judged on every edge in between, since the logic behind them samples its reset there.
+
+  task automatic core_reset_assert(input int next_group);
+    core_rst_n = 1'b0;
+    core_reset_quiet = 1'b1;
+    results_since_core_reset = 0;
+    core_wait(1);
+    if (next_group >= 0 && next_group < num_groups) begin
+      gate[next_group] = 1'b1;
+    end
+    core_wait(1);
+    core_reset_window = 1'b1;
+    core_judged = 1'b1;
+  endtask
+
+  task automatic core_reset_release();
+    core_wait(1);
+    core_rst_n = 1'b1;
+    core_wait(2);
+    core_reset_window = 1'b0;
+    core_wait(2);
+    core_reset_quiet = 1'b0;
+  endtask
+
+  // The next group's beats are presented from the third edge of the reset on, so that they wait at low
+  // readies and go in the first cycle that the block takes them after release.
+  task automatic core_reset_pulse(input int next_group);
+    core_reset_assert(next_group);
+    core_wait(CORE_RESET_CYCLES - 3);
+    core_reset_release();
+  endtask
+
+  // The first access after release starts in the first APB cycle, while the synchronizer still holds the
+  // internal reset, so it may see up to three extra wait states.
+  task automatic apb_reset_pulse();
+    logic [31:0] rdata;
+    bit slverr;
+    apb_presetn = 1'b0;
+    apb_resets++;
+    apb_wait(2);
+    apb_reset_window = 1'b1;
+    apb_judged = 1'b1;
+    apb_wait(APB_RESET_CYCLES - 2);
+    apb_presetn = 1'b1;
+    fork
+      begin
+        apb_wait(2);
+        apb_reset_window = 1'b0;
+      end
+    join_none
+    apb_access(1'b0, ADDR_CTRL, '0, rdata, slverr, 4);
+    if (slverr || rdata != 32'd0) begin
+      fail($sformatf("first read after APB reset: CTRL expected 00000000 got %08h pslverr %0b", rdata, slverr));
+    end
+  endtask
+
+  // Slot initializations
+
+  task automatic stage_init(input logic [447:0] data);
+    for (int i = 0; i < 14; i++) begin
+      apb_write(ADDR_INIT_DATA + 12'(4 * i), data[32*i +: 32]);
+    end
+  endtask
+
+  task automatic apply_init(input int line, input int g, input bit last);
+    logic [5:0] slot;
+    slot = inits_mem[line][453:448];
+    stage_init(inits_mem[line][447:0]);
+    apb_write(ADDR_INIT_CMD, {26'd0, slot});
+
+    if (last && flag(g, FLAG_APB_RESET_DURING_INIT)) begin
+      apb_reset_pulse();
+      wait_status_clear(32'h2, $sformatf("group %0d init of slot %0d after APB reset", g, slot));
+      apb_write(ADDR_CTRL, 32'd1);
+      return;
+    end
+
+    if (last && flag(g, FLAG_CORE_RESET_DURING_INIT)) begin
+      core_reset_pulse(-1);
+      apb_wait(1);
+    end
+
+    // INIT_BUSY may lag the write by a few APB cycles, so polling starts after them.
+    apb_wait(3);
+    wait_status_clear(32'h2, $sformatf("group %0d init of slot %0d", g, slot));
+    apb_expect(ADDR_INIT_CMD, 32'h13F, {26'd0, slot}, $sformatf("group %0d INIT_CMD after init", g));
+  endtask
+
+  task automatic wait_drained(input int g);
+    while (results_received < expected_before[g] || winres_received < winres_before[g]) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // A group without slot initializations may be presented while earlier groups are still in flight.
+  function automatic bit free_running(int g);
+    return int'(init_counts_mem[g]) == 0 && !registers_run;
+  endfunction
+
+  int init_line = 0;
+
+  task automatic start_group(input int g);
+    int inits;
+    inits = int'(init_counts_mem[g]);
+    if (inits > 0) begin
+      if (flag(g, FLAG_CORE_RESET_DURING_INIT)) begin
+        wait_drained(g);
+      end
+      apb_wait(1);
+      for (int k = 0; k < inits; k++) begin
+        apply_init(init_line, g, k == inits - 1);
+        init_line++;
+      end
+    end
+    gate[g] = 1'b1;
+  endtask
+
+  task automatic finish_group(input int g);
+    if (flag(g, FLAG_APB_RESET_MID)) begin
+      bit next_idle;
+      if (g + 1 < num_groups && free_running(g + 1)) begin
+        gate[g+1] = 1'b1;
+      end
+      while (first_resid_cycle[g] < 0) begin
+        @(posedge core_clk);
+      end
+      apb_wait(1);
+      apb_reset_pulse();
+      if (flag(g, FLAG_EXPECT_RESULT)) begin
+        wait_drained(g + 1);
+      end
+
+      // The next header waits for ENABLE, unless it was taken before ENABLE fell.
+      repeat (10) @(posedge core_clk);
+      next_idle = g + 1 < num_groups && first_resid_cycle[g+1] < 0;
+      repeat (150) @(posedge core_clk);
+      if (next_idle && gap_pct == 0 && first_resid_cycle[g+1] >= 0) begin
+        fail($sformatf("group %0d residual accepted while CTRL.ENABLE is 0 after the APB reset", g + 1));
+      end
+      apb_wait(1);
+      apb_write(ADDR_CTRL, 32'd1);
+    end
+
+    if (flag(g, FLAG_CORE_RESET_MID)) begin
+      while (desc_groups_done <= g || resid_groups_done[0] <= g || resid_groups_done[1] <= g
+             || resid_groups_done[2] <= g || resid_groups_done[3] <= g) begin
+        @(posedge core_clk);
+      end
+      wait_drained(g);
+      core_wait(20);
+      core_reset_pulse(g + 1 < num_groups && free_running(g + 1) ? g + 1 : -1);
+    end
+  endtask
+
+  // Register checks
+
+  function automatic int unused_slot(int skip);
+    for (int s = 63; s >= 0; s--) begin
+      if (!slots_named[s] && s != skip) begin
+        return s;
+      end
+    end
+    return 63 - skip;
+  endfunction
+
+  function automatic logic [31:0] staging_pattern(int i);
+    return 32'h5A00_0000 ^ (32'h0101_0101 * (i + 1)) ^ 32'(i << 4);
+  endfunction
+
+  task automatic register_checks();
+    logic [31:0] rdata;
+    logic [447:0] staging;
+    int slot_a;
+    int slot_b;
+    logic [11:0] unmapped [6] = '{12'h014, 12'h018, 12'h03C, 12'h078, 12'h400, 12'hFFC};
+
+    // Reset values
+    apb_wait(4);
+    apb_expect(ADDR_CTRL, 32'h1, 32'h0, "CTRL reset value");
+    apb_expect(ADDR_STATUS, 32'h7, 32'h0, "STATUS reset value");
+    apb_expect(ADDR_ERROR, 32'h7, 32'h0, "ERROR reset value");
+    apb_expect(ADDR_GROUPS, 32'hFFFF, 32'h0, "GROUPS reset value");
+    apb_expect(ADDR_INIT_CMD, 32'h13F, 32'h0, "INIT_CMD reset value");
+
+    // CTRL, with the byte offset ignored
+    apb_write(ADDR_CTRL, 32'h1);
+    apb_expect(ADDR_CTRL, 32'h1, 32'h1, "CTRL after writing 1");
+    apb_write(ADDR_CTRL, 32'hFFFF_FFFE);
+    apb_expect(ADDR_CTRL, 32'h1, 32'h0, "CTRL after writing 0");
+    apb_write(ADDR_CTRL | 12'h3, 32'h1);
+    apb_expect(ADDR_CTRL | 12'h2, 32'h1, 32'h1, "CTRL through byte offsets");
+    apb_write(ADDR_CTRL | 12'h1, 32'h0);
+    apb_expect(ADDR_CTRL, 32'h1, 32'h0, "CTRL through byte offsets");
+
+    // Unmapped addresses
+    foreach (unmapped[i]) begin
+      apb_expect_refused(1'b0, unmapped[i], '0, "unmapped read");
+      apb_expect_refused(1'b1, unmapped[i], 32'hFFFF_FFFF, "unmapped write");
+    end
+    apb_expect(ADDR_CTRL, 32'h1, 32'h0, "CTRL after unmapped writes");
+    apb_expect(ADDR_ERROR, 32'h7, 32'h0, "ERROR after unmapped writes");
+    apb_expect(ADDR_INIT_CMD, 32'h13F, 32'h0, "INIT_CMD after unmapped writes");
+
+    // Staging read-back
+    for (int i = 0; i < 14; i++) begin
+      staging[32*i +: 32] = staging_pattern(i);
+    end
+    stage_init(staging);
+    for (int i = 0; i < 14; i++) begin
+      apb_expect(ADDR_INIT_DATA + 12'(4 * i), 32'hFFFF_FFFF, staging_pattern(i), $sformatf("INIT_DATA%0d", i));
+    end
+
+    slot_a = unused_slot(-1);
+    slot_b = unused_slot(slot_a);
+
+    // INIT_CMD in core reset
+    core_reset_assert(-1);
+    apb_wait(1);
+    for (int i = 0; i < 20; i++) begin
+      apb_read(ADDR_STATUS, rdata);
+      if (rdata[2]) begin
+        break;
+      end
+    end
+    if (!rdata[2]) begin
+      fail($sformatf("STATUS.CORE_RESET not set while core_rst_n is low, STATUS %08h", rdata));
+    end
+    apb_expect_refused(1'b1, ADDR_INIT_CMD, 32'(slot_a), "INIT_CMD in core reset");
+    apb_expect(ADDR_STATUS, 32'h2, 32'h0, "INIT_BUSY after a refused INIT_CMD");
+    core_reset_release();
+    apb_wait(1);
+    wait_status_clear(32'h4, "STATUS.CORE_RESET after release");
+    apb_expect(ADDR_STATUS, 32'h7, 32'h0, "STATUS after core reset");
+    apb_expect(ADDR_INIT_CMD, 32'h13F, 32'h0, "INIT_CMD after a refused write");
+
+    // INIT_DATA while busy
+    apb_write(ADDR_INIT_CMD, 32'(slot_a));
+    apb_expect_refused(1'b1, ADDR_INIT_DATA, ~staging_pattern(0), "INIT_DATA0 while INIT_BUSY");
+    apb_wait(3);
+    wait_status_clear(32'h2, $sformatf("init of slot %0d", slot_a));
+    apb_expect(ADDR_INIT_DATA, 32'hFFFF_FFFF, staging_pattern(0), "INIT_DATA0 after a refused write");
+    apb_expect(ADDR_INIT_CMD, 32'h13F, 32'(slot_a), "INIT_CMD after init");
+
+    // INIT_CMD while busy
+    apb_write(ADDR_INIT_CMD, 32'(slot_b));
+    apb_expect_refused(1'b1, ADDR_INIT_CMD, 32'(slot_a), "INIT_CMD while INIT_BUSY");
+    apb_wait(3);
+    wait_status_clear(32'h2, $sformatf("init of slot %0d", slot_b));
+    apb_expect(ADDR_INIT_CMD, 32'h13F, 32'(slot_b), "INIT_CMD after a refused INIT_CMD");
+  endtask
+
+  // With ENABLE low the first group's beats are presented, but no header may be taken.
+  task automatic disabled_hold();
+    repeat (300) @(posedge core_clk);
+    if (resid_accepted != 0 || results_received != 0 || winres_received != 0) begin
+      fail($sformatf("CTRL.ENABLE is 0 but %0d residual beats, %0d results and %0d winner beats moved", resid_accepted,
+                     results_received, winres_received));
+    end
+    apb_wait(1);
+    apb_write(ADDR_CTRL, 32'h1);
+    apb_expect(ADDR_CTRL, 32'h1, 32'h1, "CTRL enabled");
+  endtask
+
+  // In the register run groups go one at a time, so that each group's faults and count can be read alone.
+  task automatic group_register_checks(input int g, inout bit active_seen);
+    logic [31:0] rdata;
+    if (!flag(g, FLAG_EXPECT_RESULT)) begin
+      return;
+    end
+    apb_wait(1);
+    while (results_received <= expected_before[g] || winres_received < winres_before[g+1] || desc_groups_done <= g) begin
+      apb_read(ADDR_STATUS, rdata);
+      active_seen |= rdata[0];
+    end
+    apb_wait(4);
+    apb_expect(ADDR_ERROR, 32'h7, 32'(group_error[g]), $sformatf("group %0d ERROR", g));
+    apb_write(ADDR_ERROR, 32'h7);
+    apb_expect(ADDR_ERROR, 32'h7, 32'h0, $sformatf("group %0d ERROR after clearing", g));
+    apb_expect(ADDR_GROUPS, 32'hFFFF, 32'(results_since_core_reset % 65536), $sformatf("group %0d GROUPS", g));
+    expected_error = '0;
+  endtask
+
+  // End of run
+
+  task automatic final_register_checks();
+    logic [31:0] rdata;
+    logic [2:0] lowest;
+    logic [2:0] others;
+
+    apb_wait(6);
+    apb_expect(ADDR_STATUS, 32'h7, 32'h0, "STATUS when idle");
+    apb_expect(ADDR_GROUPS, 32'hFFFF, 32'(results_since_core_reset % 65536), "GROUPS");
+    apb_expect(ADDR_CTRL, 32'h1, 32'h1, "CTRL at the end");
+
+    apb_read(ADDR_ERROR, rdata);
+    if (apb_resets == 1 && rdata[2:0] != expected_error) begin
+      fail($sformatf("ERROR expected %0h got %0h", expected_error, rdata[2:0]));
+    end
+    if (rdata[2:0] != 3'd0) begin
+      lowest = rdata[2:0] & -rdata[2:0];
+      others = rdata[2:0] & ~lowest;
+      apb_write(ADDR_ERROR, 32'(lowest));
+      apb_expect(ADDR_ERROR, 32'h7, 32'(others), "ERROR after clearing its lowest bit");
+      apb_write(ADDR_ERROR, 32'h0);
+      apb_expect(ADDR_ERROR, 32'h7, 32'(others), "ERROR after writing 0");
+    end
+    apb_write(ADDR_ERROR, 32'h7);
+    apb_expect(ADDR_ERROR, 32'h7, 32'h0, "ERROR after clearing");
+  endtask
+
+  function automatic void report_figures();
+    longint latency;
+    longint period;
+    longint context_latency;
+    longint latency_32x32;
+    bit context_found;
+
+    latency = 0;
+    period = 0;
+    context_latency = 0;
+    latency_32x32 = 0;
+    context_found = 1'b0;
+    for (int g = 0; g < num_groups; g++) begin
+      longint cycles;
+      if (!flag(g, FLAG_EXPECT_RESULT) || first_resid_cycle[g] < 0 || last_winres_cycle[g] < 0) begin
+        continue;
+      end
+      cycles = last_winres_cycle[g] - first_resid_cycle[g];
+      if (group_is_32x32[g]) begin
+        latency_32x32 = cycles > latency_32x32 ? cycles : latency_32x32;
+      end else begin
+        latency = cycles > latency ? cycles : latency;
+      end
+      if (group_one_context[g]) begin
+        context_found = 1'b1;
+        context_latency = cycles > context_latency ? cycles : context_latency;
+      end
+      if (g > 0 && flag(g - 1, FLAG_EXPECT_RESULT) && last_winres_cycle[g-1] >= 0) begin
+        period = last_winres_cycle[g] - last_winres_cycle[g-1] > period ? last_winres_cycle[g] - last_winres_cycle[g-1]
+                                                                        : period;
+      end
+    end
+
+    if (test_name == "workload") begin
+      $display("FIGURE group_cycles %0d", latency);
+      $display("FIGURE group_period_cycles %0d", period);
+    end
+    if (test_name == "size32") begin
+      $display("FIGURE group32_cycles %0d", latency_32x32);
+    end
+    if (test_name == "contexts") begin
+      if (!context_found) begin
+        fail("the contexts case has no group of twelve regular bins on one context");
+      end
+      $display("FIGURE worst_context_group_cycles %0d", context_latency);
+    end
+  endfunction
+
+  // Watchdog
+
+  int watchdog_cycles = 0;
+
+  initial begin
+    wait (case_loaded);
+    watchdog_cycles = 20000 + 4000 * num_groups;
+    repeat (watchdog_cycles) @(posedge core_clk);
+    fail($sformatf("watchdog after %0d core cycles: %0d of %0d results, %0d of %0d winner beats, %0d descriptor groups sent",
+                   watchdog_cycles, results_received, results_expected, winres_received, winres_expected,
+                   desc_groups_done));
+    $finish;
+  end
+
+  // Sequence
+
+  initial begin
+    logic [31:0] rdata;
+    bit active_seen;
+    int random_state;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("ready_pct=%d", ready_pct));
+    void'($value$plusargs("gap_pct=%d", gap_pct));
+    void'($value$plusargs("seed=%d", seed));
+    registers_run = test_name == "registers";
+    case_name = test_name;
+    if (registers_run) begin
+      case_name = "malformed";
+    end
+    void'($value$plusargs("case=%s", case_name));
+    random_state = seed;
+    void'($urandom(random_state));
+
+    foreach (first_resid_cycle[g]) begin
+      first_resid_cycle[g] = -1;
+      last_winres_cycle[g] = -1;
+    end
+    foreach (gate[g]) begin
+      gate[g] = 1'b0;
+    end
+    for (int p = 0; p < 4; p++) begin
+      resid_data[p] = '0;
+      resid_group[p] = 0;
+      resid_beat[p] = 0;
+      resid_groups_done[p] = 0;
+    end
+
+    if (!load_case({"tests/cases/", case_name})) begin
+      $finish;
+    end
+    parse_descriptors();
+    $display("case %s: %0d groups, %0d results, %0d winner beats, %0d inits, ready %0d%%, gaps %0d%%, seed %0d", case_name,
+             num_groups, results_expected, winres_expected, num_inits, ready_pct, gap_pct, seed);
+
+    // Both resets at start, with the first group waiting at the ports when it needs no initialization.
+    // The core leaves reset only after the APB side, because until then CTRL.ENABLE has no defined value.
+    case_loaded = 1'b1;
+    core_reset_assert(free_running(0) ? 0 : -1);
+    apb_reset_pulse();
+    core_reset_release();
+
+    active_seen = 1'b0;
+    if (registers_run) begin
+      register_checks();
+    end else begin
+      apb_write(ADDR_CTRL, 32'h1);
+    end
+
+    for (int g = 0; g < num_groups; g++) begin
+      start_group(g);
+      if (g == 0 && registers_run) begin
+        disabled_hold();
+      end
+      finish_group(g);
+      if (registers_run) begin
+        group_register_checks(g, active_seen);
+      end
+    end
+
+    // Drain, sampling STATUS.ACTIVE in the register run
+    while (results_received < results_expected || winres_received < winres_expected) begin
+      if (registers_run) begin
+        apb_read(ADDR_STATUS, rdata);
+        active_seen |= rdata[0];
+      end else begin
+        @(posedge core_clk);
+      end
+    end
+    if (registers_run && results_expected > 0 && !active_seen) begin
+      fail("STATUS.ACTIVE never read 1 while groups were in flight");
+    end
+
+    // Late extra beats would show up here
+    repeat (200) @(posedge core_clk);
+    apb_wait(1);
+    final_register_checks();
+
+    report_figures();
+
+    if (error_count == 0 && results_received == results_expected && winres_received == winres_expected) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors, %0d of %0d results, %0d of %0d winner beats", error_count, results_received,
+               results_expected, winres_received, winres_expected);
+    end
+    $finish;
+  end
+
+endmodule
