@@ -79,8 +79,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/batken_rdo_func.sdc",
-      "constraints/batken_rdo_shift.sdc"
+      "constraints/batken_rdo_func.sdc"
     ]
   },
   "goal": {

@@ -324,8 +324,9 @@ CTRL.ENABLE low stops the block from taking a new header. A group already taken 
 Registers
 ---------
 
-APB3 slave, 32-bit words on byte addresses, ``apb_paddr[1:0]`` ignored. Every access completes with one wait state or none, and
-``apb_pready`` is low while the APB side is in reset. An access to an unmapped address reads 0, writes nothing and answers with
+APB3 slave, 32-bit words on byte addresses, ``apb_paddr[1:0]`` ignored. Every access completes with one wait state, and
+``apb_pready`` is high for exactly one cycle of each access phase and low at every other time, in reset too. The first access
+after an APB reset may wait up to four cycles while the reset synchronizer releases. An access to an unmapped address reads 0, writes nothing and answers with
 ``apb_pslverr``.
 
 .. list-table::

@@ -17,7 +17,8 @@ The bench is one module with these parts:
 
 - A descriptor driver and four residual drivers, one per port. Each walks the case's beats group by group and keeps valid and data
   stable until the transfer. With ``+gap_pct`` each driver leaves a random number of idle cycles before a beat.
-- Ready generators for the result and winner ports, high in every cycle unless ``+ready_pct`` makes them random.
+- Ready generators for the result and winner ports, high in every cycle unless ``+ready_pct`` makes them random. A group that
+  is to be reset with its result waiting holds both low once every earlier beat has arrived.
 - A result monitor and a winner monitor. They compare every beat in order with result.hex (or result_alt.hex for groups whose
   initialization may or may not have landed) and winres.hex, and report the group, the field, the expected value and the value
   seen. ``winres_last`` must be high on exactly the group's last winner beat.
@@ -27,6 +28,9 @@ The bench is one module with these parts:
   to the second edge after it rises. The same holds for ``apb_pready`` in an APB reset.
 - An APB3 master. Every access must complete with at most one wait state. The first access after an APB reset starts in the
   first APB cycle after ``apb_presetn`` rises, while the synchronizer still holds the internal reset, so it may take three more.
+  ``apb_pready`` must be high for exactly one APB cycle per access, in its access phase. APB3 lets PREADY take any value
+  while PENABLE is low, so this is stricter than the protocol. It holds because the slave registers ``apb_pready`` from the
+  access, and it catches a slave that commits an access twice.
 - A sequence that applies the resets, enables the block, programs slot initializations and opens each group to the drivers.
   It changes its signals a quarter of a core period (or 1 ns on APB) after the clock edge, never on it. Verilator lets a
   nonblocking write from a suspended process reach flops on the same edge, so driving on the edge would race the design.
@@ -47,7 +51,7 @@ Groups follow each other without a pause, so the descriptor and residual drivers
 wait at the ports. A group with slot initializations is held back until they are written. For each one the bench writes
 INIT_DATA0 to INIT_DATA13 and INIT_CMD, polls STATUS.INIT_BUSY until it clears, and checks that INIT_CMD reads back the slot.
 
-The flags of groups.hex ask for the resets:
+The flags of groups.hex, and two more in more_flags.hex, ask for the resets:
 
 - A core reset mid-group comes once the group's descriptor beats and half of its residual beats are in, all earlier results
   have arrived and 20 more cycles have passed. The pin is held low for eight core cycles. From the third edge on, the next
@@ -59,6 +63,14 @@ The flags of groups.hex ask for the resets:
   be either of two values, since the write may or may not have started.
 - A core reset during an initialization also follows the INIT_CMD write at once, after all earlier groups have finished. The
   write must land, which the group that loads the slot shows.
+- A core reset with a result waiting (more_flags.hex bit 0) comes once the group's result beat is held at a low
+  ``result_ready`` and four more cycles have passed. The winner port is held too, so the group sends neither. The reset is
+  judged like the one mid-group, and ``result_valid`` must fall with the internal reset although a beat was waiting.
+- A repeated initialization around a core reset (more_flags.hex bit 1) takes the group's last two initializations, which carry
+  the same data to two slots. The bench writes the first INIT_CMD without polling and the second one a single idle APB cycle
+  later, which can fall in the cycles where the request has dropped but the core's acknowledge has not yet been seen to fall.
+  The core pin goes low after the second write's setup cycle for 24 core cycles. Each write refused with ``apb_pslverr`` is
+  repeated, and the accepted one must land, which the group that loads the second slot shows. All earlier groups finish first.
 
 At the end of every run the bench reads STATUS (all clear), GROUPS (the number of result beats since the last core reset), CTRL
 and ERROR. Unless the run had an APB reset, ERROR must hold exactly the faults that the descriptor stream contains. The bench
@@ -95,25 +107,31 @@ design_review.rst.
      - DR-5
    * - ``+test=contexts``
      - repeated contexts, bypass runs, empty candidates, loads of slots that the previous group stored, and a group of twelve
-       regular bins on one context in every candidate; prints that group's cycles
+       regular bins on one context in every candidate; prints that group's cycles. Then 128 one-candidate groups, each
+       starting from the previous one's end state, write every context through every write port with states 62, 1 and 0, and
+       read each write back
      - DR-4
    * - ``+test=extremes``
-     - largest SATD, saturated rates, λ of 0xFFFF, κ of 0, state 63, ties, rounding of λR and samples with bits 15 to 11 set
+     - largest SATD, saturated rates, λ of 0xFFFF, κ of 0, state 63, ties, rounding of λR and samples with bits 15 to 11 set.
+       Winners whose blocks set every magnitude bit of every coefficient on every port (one coefficient of ±16368 a block,
+       then full-range random samples), and a threshold equal to one odd coefficient of each block
      -
    * - ``+test=malformed``
      - stray candidate beats, clamped counts, refused slot ranges, bins above twelve and header beats in candidate positions,
-       with ERROR checked and cleared
+       with ERROR checked and cleared. Two refused ranges would wrap onto firmware slots 8 and 0, which later groups load
      - DR-3
    * - ``+test=core_reset``
-     - two core resets in mid-traffic, one while candidate end states are being stored, each followed by groups that restart at
-       the group boundary and load firmware slots, with ready checks in reset and an access in the first cycle after it
+     - two core resets in mid-traffic, one while candidate end states are being stored, and one while a result beat waits at a
+       low ``result_ready``, each followed by groups that restart at the group boundary and load firmware slots, with ready
+       checks in reset and an access in the first cycle after it
      - DR-1, DR-3, DR-6
    * - ``+test=apb_reset``
      - an APB reset in mid-group, the first APB read after it, and the enable that holds the next header back
      -
    * - ``+test=snapshot_init``
-     - slot initializations between groups, a core reset and an APB reset each right after an INIT_CMD write, each followed by a
-       group that loads that slot
+     - slot initializations between groups, a core reset and an APB reset each right after an INIT_CMD write, two
+       initializations of one slot back to back, and an INIT_CMD repeated around a core reset, each followed by a group that
+       loads that slot
      - DR-2
    * - ``+test=registers``
      - on the malformed case: reset values, CTRL read and write with the byte offset ignored, PSLVERR on unmapped addresses,
@@ -147,6 +165,27 @@ and the cycle of the last winner beat's transfer.
      - latency of the group whose candidates all carry twelve regular bins on one context (the largest, if several do)
 
 Sign-off holds ``group_cycles`` and ``group_period_cycles`` to 96. The other two figures are reported with no target.
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic. The runs catch 28 of the first and
+19 of the second, and two others are proved equivalent. The three that survive cannot show at the ports in functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why the ports cannot show it
+   * - ``mark_valid[3]`` in ``u_accum`` ignores the core reset
+     - On the first reset edge the stage takes ``mark_valid[2]`` instead of 0, but ``mark_valid[2]`` is cleared on that edge
+       and ``mark_valid[4]`` is still held in reset on the next, so the difference is gone after two edges. The pin must be
+       held low for at least four cycles, so the internal reset is never that short.
+   * - ``hold_count`` in ``u_status`` resets to 1 instead of 0
+     - The first error toggle after an APB reset may leave one core cycle later. ERROR reaches the APB side through a
+       synchronizer that lags by two to three APB cycles, so no read can tell.
+   * - The scan-mode path of ``u_status.u_error_rst_sync`` is stuck
+     - The path is taken only with ``scan_mode`` high, which functional mode holds low.
 
 What is not checked
 -------------------

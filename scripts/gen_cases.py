@@ -48,6 +48,10 @@ FLAG_ALT = 1 << 27
 FLAG_APB_RESET_DURING_INIT = 1 << 28
 FLAG_CORE_RESET_DURING_INIT = 1 << 29
 
+# Flags from bit 32 on go to more_flags.hex, bit 0 up
+FLAG_CORE_RESET_RESULT_HELD = 1 << 32
+FLAG_INIT_RETRY_IN_CORE_RESET = 1 << 33
+
 
 # Context planes
 
@@ -203,6 +207,11 @@ def random_upper(rng):
     return [[rng.randrange(32) for _ in range(4)] for _ in range(4)]
 
 
+def basis_block(row, column, amplitude):
+    """Block whose only nonzero coefficient is Z(row, column) = 16 x amplitude."""
+    return [[amplitude * model.HADAMARD[row][r] * model.HADAMARD[column][c] for c in range(4)] for r in range(4)]
+
+
 # Cases
 
 @dataclass
@@ -257,6 +266,10 @@ def simulate(case, skipped_init=None):
             # The reset would drop a group in flight, so only a first group carries it
             assert index == 0
             engine.reset_core()
+        if spec.flags & FLAG_INIT_RETRY_IN_CORE_RESET:
+            # The bench lets every earlier group finish before this reset
+            assert len(spec.inits) >= 2 and spec.inits[-1][1] == spec.inits[-2][1]
+            engine.reset_core()
 
         parsed = None
         for number, beat in enumerate(spec.desc):
@@ -268,6 +281,10 @@ def simulate(case, skipped_init=None):
 
         if spec.flags & FLAG_CORE_RESET_MID:
             load_slot, _ = engine.starting_state(parsed.header)
+            engine.drop(parsed)
+            outcomes.append(parsed)
+        elif spec.flags & FLAG_CORE_RESET_RESULT_HELD:
+            load_slot = engine.score(parsed, spec.resid).load_slot
             engine.drop(parsed)
             outcomes.append(parsed)
         else:
@@ -294,7 +311,7 @@ def simulate(case, skipped_init=None):
 
 
 def expects_result(spec):
-    return not spec.flags & FLAG_CORE_RESET_MID
+    return not spec.flags & (FLAG_CORE_RESET_MID | FLAG_CORE_RESET_RESULT_HELD)
 
 
 def estimate_cycles(case, outcomes):
@@ -317,6 +334,10 @@ def estimate_cycles(case, outcomes):
             decided = banks_free = descriptors_sent = end = release
             continue
         decision = max(resid_open + resid_beats + 13, bins_done + 3)
+        if spec.flags & FLAG_CORE_RESET_RESULT_HELD:
+            release = decision + 4 + 8 + 2
+            decided = banks_free = descriptors_sent = end = release
+            continue
         reads = parsed.header.beats_per_candidate()
         last_read = decision + 1 + 2 * (reads - 1)
         banks_free = last_read + 1
@@ -358,10 +379,12 @@ def write_case(case):
 
     inits = [(slot, plane) for spec in case.groups for slot, plane in spec.inits]
     groups = []
+    more_flags = []
     results = []
     winres = []
     for spec, outcome in zip(case.groups, outcomes):
-        word = len(spec.desc) | len(spec.resid) << 8 | spec.flags
+        word = len(spec.desc) | len(spec.resid) << 8 | spec.flags & 0xFFFFFFFF
+        more_flags.append(spec.flags >> 32)
         assert len(spec.desc) < 256 and len(spec.resid) <= 64
         if expects_result(spec):
             word |= len(outcome.winres) << 16 | 1 << 24
@@ -374,6 +397,7 @@ def write_case(case):
     path = os.path.join(directory, "{}.hex").format
     write_hex(path("count"), [len(case.groups), len(inits)], 8)
     write_hex(path("groups"), groups, 8)
+    write_hex(path("more_flags"), more_flags, 8)
     write_hex(path("init_counts"), [len(spec.inits) for spec in case.groups], 8)
     write_hex(path("desc"), [beat for spec in case.groups for beat in spec.desc], 32)
     write_hex(path("resid"), [word for spec in case.groups for word in spec.resid], 256)
@@ -502,6 +526,32 @@ class ContextPatterns:
         return Candidate(bins)
 
 
+def write_port_sweep(case, start_slot, start_plane, high):
+    """Single-candidate groups, each starting from the previous group's end state, so that every context update is
+    read back by a later bin. Four passes of rotated quads write every context through every port."""
+    rng = case.rng
+
+    # From state 61 and MPS 1 every bin writes state 62 (1111101). From state 0 the bins alternate between MPS and LPS
+    # and write 0000010 and 0000000, and the rotation gives each port both.
+    plane = list(start_plane)
+    for shift in range(4):
+        for quad in range(16):
+            contexts = [(4 * quad + shift + j) % 64 for j in range(4)]
+            order = contexts + contexts[2:] + contexts[:2] + contexts[3:] + contexts[:3]
+            bins = []
+            for context in order:
+                state, mps = plane[context] >> 1, plane[context] & 1
+                value = mps if high or state == 0 else 1 - mps
+                bins.append(regular(context, value))
+                _, plane = model.code_bins(plane, [bins[-1]])
+            header = Header(count_m1=0, lam=rng.randint(0x100, 0x4000), kappa=rng.randint(0x100, 0x2000),
+                            threshold=rng.randint(10, 60), cbf_cost=rng.randint(50, 300))
+            if shift == 0 and quad == 0:
+                header.load_en = 1
+                header.load_slot = start_slot
+            case.group(header, [Candidate(bins)], small_blocks(case, 1))
+
+
 def case_contexts():
     case = Case("contexts", 1004)
     rng = case.rng
@@ -509,6 +559,8 @@ def case_contexts():
     high = [model.context_value(rng.choice((55, 58, 60, 61, 62, 63)), rng.randrange(2)) for _ in range(64)]
     case.init(50, high)
     case.init(51, model.zero_plane())
+    near_top = [model.context_value(61, 1)] * model.CONTEXT_COUNT
+    case.init(52, near_top)
 
     def header(count, store_base=0, load_slot=None):
         result = Header(count_m1=count - 1, lam=rng.randint(600, 3000), kappa=rng.randint(2000, 12000),
@@ -561,6 +613,9 @@ def case_contexts():
         case.group(header(count), [rng.choice(choices)() for _ in range(count)], small_blocks(case, count))
     case.group(header(7, store_base=40, load_slot=35), [rng.choice(choices)() for _ in range(7)],
                small_blocks(case, 7))
+
+    write_port_sweep(case, 52, near_top, True)
+    write_port_sweep(case, 51, model.zero_plane(), False)
     return case
 
 
@@ -653,8 +708,31 @@ def case_extremes():
     case.group(garbage_tight, [mix.candidate() for _ in range(8)],
                [[model.encode_block(edge_block, random_upper(rng)) for _ in range(16)] for _ in range(8)])
 
+    # Winner blocks that set every magnitude bit of every coefficient in every lane, with one coefficient at +-16368 a
+    # block and then full-range random samples for the low bits. The loser's largest SATD keeps these blocks winning.
+    loser = [model.encode_block(largest[i % 4]) for i in range(64)]
+    for amplitude in (1023, -1023, None):
+        if amplitude is None:
+            winner = [model.encode_block([[rng.randint(-1024, 1023) for _ in range(4)] for _ in range(4)])
+                      for _ in range(64)]
+        else:
+            winner = [model.encode_block(basis_block(beat // 4, beat % 4, amplitude)) for beat in range(16)
+                      for _ in range(4)]
+        bits = Header(size=1, count_m1=1, lam=0x0200, kappa=0, threshold=0, cbf_cost=0)
+        case.group(bits, [Candidate([]), Candidate([])], [loser, winner])
+
+    # Magnitudes always sum to an even number, so bit 0 of a magnitude shows only in the all-zero test. Each block has
+    # one coefficient of 337, exactly the threshold, and every other coefficient at 1.
+    edge_blocks = []
+    for beat in range(16):
+        block = basis_block(beat // 4, beat % 4, 21)
+        block[0][0] += 1
+        edge_blocks += [model.encode_block(block)] * 4
+    odd = Header(size=1, count_m1=1, lam=0x0200, kappa=0x0400, threshold=337, cbf_cost=100)
+    case.group(odd, [Candidate([]), Candidate([])], [loser, edge_blocks])
+
     def limits(outcomes):
-        first, saturated, all_zero, large, tied, rounded, _, loose, tight = outcomes
+        first, saturated, all_zero, large, tied, rounded, _, loose, tight = outcomes[:9]
         return (first.scores[0].distortion == 16 * 32756
                 and saturated.scores[0].residual_rate == model.RATE_MAX
                 and saturated.scores[1].residual_rate == 1048560
@@ -667,7 +745,8 @@ def case_extremes():
                 and tied.winner == 3 and tied.scores[3].cost == tied.scores[12].cost
                 and rounded.winner == 1 and rounded.scores[1].cost == rounded.scores[3].cost
                 and rounded.scores[1].rate != rounded.scores[3].rate
-                and loose.scores[0].all_zero_blocks > 0 and tight.scores[0].all_zero_blocks == 0)
+                and loose.scores[0].all_zero_blocks > 0 and tight.scores[0].all_zero_blocks == 0
+                and all(outcome.winner == 1 for outcome in outcomes[9:]))
     case.checks.append(limits)
     return case
 
@@ -681,10 +760,14 @@ def case_malformed():
     def junk_candidate():
         return Candidate(mix.candidate().bins, reserved_low=rng.randrange(8), reserved_high=rng.getrandbits(24))
 
-    def header(size, count_m1, store_base=0):
-        return Header(size=size, count_m1=count_m1, lam=rng.randint(800, 2500), kappa=rng.randint(2000, 9000),
-                      threshold=rng.randint(30, 120), cbf_cost=rng.randint(100, 300), store_base=store_base,
-                      reserved=rng.getrandbits(38))
+    def header(size, count_m1, store_base=0, load_slot=None):
+        result = Header(size=size, count_m1=count_m1, lam=rng.randint(800, 2500), kappa=rng.randint(2000, 9000),
+                        threshold=rng.randint(30, 120), cbf_cost=rng.randint(100, 300), store_base=store_base,
+                        reserved=rng.getrandbits(38))
+        if load_slot is not None:
+            result.load_en = 1
+            result.load_slot = load_slot
+        return result
 
     def group(head, candidates, strays=()):
         count, _ = head.count()
@@ -696,7 +779,9 @@ def case_malformed():
     # Clamped to 4, which makes 60 + 3 a legal range
     group(header(1, 7, store_base=60), [junk_candidate() for _ in range(4)])
 
-    # Two beats past the clamped count arrive as strays, then a refused range
+    # Two beats past the clamped count arrive as strays, then a refused range. Slot 8, which the range would reach
+    # after wrapping, holds a firmware plane that a later group loads.
+    case.init(8, firmware_plane(rng, 30))
     extra = [junk_candidate().encode() for _ in range(2)]
     group(header(0, 15, store_base=60), [junk_candidate() for _ in range(16)], extra)
 
@@ -706,21 +791,22 @@ def case_malformed():
         item = junk_candidate()
         item.nbins = nbins
         long_bins.append(item)
-    group(header(0, 4), long_bins)
+    group(header(0, 4, store_base=20), long_bins)
 
     # Header beat in a candidate position
     impostor = header(1, 2, store_base=9).encode()
-    group(header(0, 4), [junk_candidate(), junk_candidate(), impostor, junk_candidate(), junk_candidate()])
+    group(header(0, 4, store_base=26, load_slot=8),
+          [junk_candidate(), junk_candidate(), impostor, junk_candidate(), junk_candidate()])
 
-    # Clamped and refused
+    # Clamped and refused, with slot 0 at the wrapped end of the range
+    case.init(0, firmware_plane(rng, 34))
     group(header(1, 15, store_base=61), [junk_candidate() for _ in range(4)])
 
-    group(header(0, 15, store_base=48), [junk_candidate() for _ in range(16)])
+    # Loads slot 0, which the refused range would have overwritten
+    group(header(0, 15, store_base=48, load_slot=0), [junk_candidate() for _ in range(16)])
 
     # Load of a slot that the previous group stored, header beat as the last candidate
-    last = header(0, 5)
-    last.load_en = 1
-    last.load_slot = 53
+    last = header(0, 5, load_slot=53)
     tail = Header(tag=0, count_m1=0).encode()
     group(last, [junk_candidate() for _ in range(5)] + [tail])
     return case
@@ -755,6 +841,9 @@ def case_core_reset():
     normal()
     normal(count=8, flags=FLAG_CORE_RESET_MID)
     normal()
+
+    # Reset while the result beat waits at a low result_ready
+    normal(count=5, flags=FLAG_CORE_RESET_RESULT_HELD)
     normal(count=11, load_slot=31)
     return case
 
@@ -814,6 +903,19 @@ def case_snapshot_init():
 
     # Loaded slot lies in the group's own store range and was stored by the previous group
     group(count=6, load_slot=2)
+
+    # Second initialization of a slot right after the first, then a group that loads it
+    case.init(23, firmware_plane(rng, 25))
+    case.init(23, firmware_plane(rng, 38))
+    case.init(24, firmware_plane(rng, 22))
+    group(count=10, load_slot=23)
+
+    # The same data to slots 25 and 24 back to back, the second INIT_CMD repeated around a core reset
+    shared = firmware_plane(rng, 30)
+    case.init(25, shared)
+    case.init(24, shared)
+    group(count=7, load_slot=24, flags=FLAG_INIT_RETRY_IN_CORE_RESET)
+    group(count=5, load_slot=25)
     return case
 
 

@@ -23,7 +23,12 @@ module batken_rdo_tb;
   localparam int FLAG_APB_RESET_DURING_INIT = 28;
   localparam int FLAG_CORE_RESET_DURING_INIT = 29;
 
+  // more_flags.hex
+  localparam int MORE_CORE_RESET_RESULT_HELD = 0;
+  localparam int MORE_INIT_RETRY_IN_CORE_RESET = 1;
+
   localparam int CORE_RESET_CYCLES = 8;
+  localparam int RETRY_RESET_CYCLES = 24;
   localparam int APB_RESET_CYCLES = 4;
 
   // Ports
@@ -119,6 +124,7 @@ module batken_rdo_tb;
 
   logic [31:0] count_mem [0:1];
   logic [31:0] groups_mem [0:MAX_GROUPS-1];
+  logic [31:0] more_flags_mem [0:MAX_GROUPS-1];
   logic [31:0] init_counts_mem [0:MAX_GROUPS-1];
   logic [127:0] desc_mem [0:MAX_DESC-1];
   logic [1023:0] resid_mem [0:MAX_RESID-1];
@@ -197,6 +203,10 @@ module batken_rdo_tb;
     return groups_mem[g][position];
   endfunction
 
+  function automatic bit more_flag(int g, int position);
+    return more_flags_mem[g][position];
+  endfunction
+
   // A group cut by a core reset sends only the first half of its residual beats.
   function automatic int resid_sent(int g);
     return flag(g, FLAG_CORE_RESET_MID) ? resid_beats(g) / 2 : resid_beats(g);
@@ -264,12 +274,16 @@ module batken_rdo_tb;
 
     foreach (result_alt_mem[i]) begin
       result_alt_mem[i] = '0;
+      more_flags_mem[i] = '0;
     end
     $readmemh({directory, "/groups.hex"}, groups_mem, 0, num_groups - 1);
     $readmemh({directory, "/init_counts.hex"}, init_counts_mem, 0, num_groups - 1);
     $readmemh({directory, "/result.hex"}, result_mem, 0, num_groups - 1);
     if (file_exists({directory, "/result_alt.hex"})) begin
       $readmemh({directory, "/result_alt.hex"}, result_alt_mem, 0, num_groups - 1);
+    end
+    if (file_exists({directory, "/more_flags.hex"})) begin
+      $readmemh({directory, "/more_flags.hex"}, more_flags_mem, 0, num_groups - 1);
     end
 
     // Line offsets of each group
@@ -337,7 +351,7 @@ module batken_rdo_tb;
 
     remaining = 0;
     for (int g = 0; g < num_groups; g++) begin
-      if (flag(g, FLAG_CORE_RESET_DURING_INIT)) begin
+      if (flag(g, FLAG_CORE_RESET_DURING_INIT) || more_flag(g, MORE_INIT_RETRY_IN_CORE_RESET)) begin
         remaining = 0;
       end
       saw_header = 1'b0;
@@ -464,13 +478,6 @@ module batken_rdo_tb;
     end
   end
 
-  // Output readies
-  // Outputs are not taken before the first reset has acted, since a gate-level start leaves them random.
-  always @(posedge core_clk) begin
-    result_ready <= core_judged && draw(ready_pct);
-    winres_ready <= core_judged && draw(ready_pct);
-  end
-
   // Result and winner monitors
 
   function automatic void compare_result(int g, logic [63:0] got);
@@ -537,6 +544,17 @@ module batken_rdo_tb;
     end
   endfunction
 
+  // A group whose result is to wait at the port holds both readies low once every earlier beat has arrived.
+  int held_group = -1;
+
+  function automatic bit holding_result();
+    return held_group >= 0 && results_received >= expected_before[held_group];
+  endfunction
+
+  function automatic bit holding_winres();
+    return held_group >= 0 && winres_received >= winres_before[held_group];
+  endfunction
+
   logic result_held = 1'b0;
   logic [63:0] result_held_data;
   logic winres_held = 1'b0;
@@ -557,6 +575,11 @@ module batken_rdo_tb;
     if (winres_valid && winres_ready) begin
       check_winres(winres_last, winres_data);
     end
+
+    // Output readies, after the counts of this edge
+    // Outputs are not taken before the first reset has acted, since a gate-level start leaves them random.
+    result_ready <= core_judged && !holding_result() && draw(ready_pct);
+    winres_ready <= core_judged && !holding_winres() && draw(ready_pct);
 
     // Stable while stalled
     if (!core_reset_quiet && result_held && (!result_valid || result_data != result_held_data)) begin
@@ -592,6 +615,11 @@ module batken_rdo_tb;
   always @(posedge apb_pclk) begin
     if (apb_reset_window && apb_pready) begin
       fail("apb_pready high in APB reset");
+    end
+
+    // One pready per access, and none outside the access phase
+    if (apb_judged && !apb_reset_window && apb_pready === 1'b1 && !(apb_psel && apb_penable)) begin
+      fail($sformatf("apb_pready high outside an access phase, psel %0b penable %0b", apb_psel, apb_penable));
     end
     if (apb_judged) begin
       assert (!$isunknown(apb_pready))
@@ -728,9 +756,9 @@ module batken_rdo_tb;
 
   // The next group's beats are presented from the third edge of the reset on, so that they wait at low
   // readies and go in the first cycle that the block takes them after release.
-  task automatic core_reset_pulse(input int next_group);
+  task automatic core_reset_pulse(input int next_group, input int cycles = CORE_RESET_CYCLES);
     core_reset_assert(next_group);
-    core_wait(CORE_RESET_CYCLES - 3);
+    core_wait(cycles - 3);
     core_reset_release();
   endtask
 
@@ -766,11 +794,14 @@ module batken_rdo_tb;
     end
   endtask
 
-  task automatic apply_init(input int line, input int g, input bit last);
+  task automatic apply_init(input int line, input int g, input bit last, input bit no_poll);
     logic [5:0] slot;
     slot = inits_mem[line][453:448];
     stage_init(inits_mem[line][447:0]);
     apb_write(ADDR_INIT_CMD, {26'd0, slot});
+    if (no_poll) begin
+      return;
+    end
 
     if (last && flag(g, FLAG_APB_RESET_DURING_INIT)) begin
       apb_reset_pulse();
@@ -790,6 +821,53 @@ module batken_rdo_tb;
     apb_expect(ADDR_INIT_CMD, 32'h13F, {26'd0, slot}, $sformatf("group %0d INIT_CMD after init", g));
   endtask
 
+  // The INIT_CMD follows the previous one after a single idle cycle, which can fall while INIT_BUSY still waits for the
+  // core's acknowledge to drop, and the core reset starts during it. A refused write is repeated, and the one that is
+  // accepted must land.
+  task automatic retry_init(input int line, input int g);
+    logic [5:0] slot;
+    logic [31:0] rdata;
+    bit slverr;
+    bit reset_done;
+    int attempts;
+
+    slot = inits_mem[line][453:448];
+    if (line == 0 || inits_mem[line][447:0] != inits_mem[line-1][447:0]) begin
+      fail($sformatf("group %0d: the repeated init of slot %0d must carry the previous init's data", g, slot));
+    end
+
+    reset_done = 1'b0;
+    apb_wait(1);
+    fork
+      begin
+        apb_wait(1);
+        core_reset_pulse(-1, RETRY_RESET_CYCLES);
+        reset_done = 1'b1;
+      end
+    join_none
+
+    attempts = 0;
+    do begin
+      apb_access(1'b1, ADDR_INIT_CMD, {26'd0, slot}, rdata, slverr, 1);
+      attempts++;
+    end while (slverr && attempts < 50);
+    if (slverr) begin
+      fail($sformatf("group %0d: INIT_CMD of slot %0d refused %0d times", g, slot, attempts));
+    end
+
+    wait (reset_done);
+    apb_wait(3);
+    wait_status_clear(32'h2, $sformatf("group %0d init of slot %0d around a core reset", g, slot));
+    apb_expect(ADDR_INIT_CMD, 32'h13F, {26'd0, slot}, $sformatf("group %0d INIT_CMD after init", g));
+  endtask
+
+  task automatic wait_sent(input int g);
+    while (desc_groups_done <= g || resid_groups_done[0] <= g || resid_groups_done[1] <= g
+           || resid_groups_done[2] <= g || resid_groups_done[3] <= g) begin
+      @(posedge core_clk);
+    end
+  endtask
+
   task automatic wait_drained(input int g);
     while (results_received < expected_before[g] || winres_received < winres_before[g]) begin
       @(posedge core_clk);
@@ -807,14 +885,21 @@ module batken_rdo_tb;
     int inits;
     inits = int'(init_counts_mem[g]);
     if (inits > 0) begin
-      if (flag(g, FLAG_CORE_RESET_DURING_INIT)) begin
+      if (flag(g, FLAG_CORE_RESET_DURING_INIT) || more_flag(g, MORE_INIT_RETRY_IN_CORE_RESET)) begin
         wait_drained(g);
       end
       apb_wait(1);
       for (int k = 0; k < inits; k++) begin
-        apply_init(init_line, g, k == inits - 1);
+        if (more_flag(g, MORE_INIT_RETRY_IN_CORE_RESET) && k == inits - 1) begin
+          retry_init(init_line, g);
+        end else begin
+          apply_init(init_line, g, k == inits - 1, more_flag(g, MORE_INIT_RETRY_IN_CORE_RESET) && k == inits - 2);
+        end
         init_line++;
       end
+    end
+    if (more_flag(g, MORE_CORE_RESET_RESULT_HELD)) begin
+      held_group = g;
     end
     gate[g] = 1'b1;
   endtask
@@ -846,13 +931,20 @@ module batken_rdo_tb;
     end
 
     if (flag(g, FLAG_CORE_RESET_MID)) begin
-      while (desc_groups_done <= g || resid_groups_done[0] <= g || resid_groups_done[1] <= g
-             || resid_groups_done[2] <= g || resid_groups_done[3] <= g) begin
-        @(posedge core_clk);
-      end
+      wait_sent(g);
       wait_drained(g);
       core_wait(20);
       core_reset_pulse(g + 1 < num_groups && free_running(g + 1) ? g + 1 : -1);
+    end
+
+    if (more_flag(g, MORE_CORE_RESET_RESULT_HELD)) begin
+      wait_sent(g);
+      while (result_valid !== 1'b1 || results_received != expected_before[g]) begin
+        @(posedge core_clk);
+      end
+      core_wait(4);
+      core_reset_pulse(g + 1 < num_groups && free_running(g + 1) ? g + 1 : -1);
+      held_group = -1;
     end
   endtask
 
