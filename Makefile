@@ -1,0 +1,139 @@
+# Batken-RDO build
+
+FLOW_HOME ?= /opt/orfs/flow
+WORK_HOME ?= $(CURDIR)/build/flow
+FLOW_VARIANT ?= base
+PYTHON ?= python3
+
+# Flow
+# The platform sets DONT_USE_CELLS itself, so ours goes on make's command line. DFFHQx4 has no scan twin, and
+# synthesis maps no scan flop or clock gate of its own. The later stages may size the scan flops that the flow
+# puts in, since a context flop drives its four read muxes.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*
+VERILOG_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+ORFS_CALL = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+            FLOW_VARIANT=$(FLOW_VARIANT) VERILOG_FILES="$(VERILOG_FILES)"
+ORFS_SYNTH = $(ORFS_CALL) DONT_USE_CELLS="$(SYNTH_DONT_USE)"
+ORFS = $(ORFS_CALL) DONT_USE_CELLS="$(DONT_USE)"
+STAMPS = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
+COMMA = ,
+RESULTS = $(WORK_HOME)/results/asap7/batken_rdo/$(FLOW_VARIANT)
+
+# Stage inputs
+# A stage runs again only when the content of its inputs, or of an earlier stage's, has changed.
+SYNTH_INPUTS = $(VERILOG_FILES) constraints/batken_rdo_func.sdc
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/floorplan.py flow/post_floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+PLACE_INPUTS = flow/pins.tcl flow/lift_blockages.tcl flow/restore_blockages.tcl flow/post_skip_io.tcl flow/scan_stitch.tcl \
+               flow/scan_enable_tree.tcl flow/fence_members.tcl flow/post_detail_place.tcl
+CTS_INPUTS = flow/post_cts.tcl constraints/batken_rdo_func.sdc constraints/batken_rdo_shift.sdc
+ROUTE_INPUTS =
+FINAL_INPUTS =
+
+.PHONY: synth floorplan place cts route final clean check_floorplan place_report FORCE
+
+synth: $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place: $(STAMPS)/place.done
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
+
+# Content keys
+# Each key file is rewritten only when its hash changes, so its date marks the last change of content. A key covers
+# the stage's own files, its section of flow/config.mk and the key of the stage before.
+define stage_key
+$(STAMPS)/$(1).key: FORCE
+	@mkdir -p $$(@D)
+	@{ echo "$(SYNTH_DONT_USE) $(DONT_USE) $(VERILOG_FILES)"; sed -n '$(4)' flow/config.mk; cat $(2) /dev/null; cat $(3) 2>/dev/null; } \
+	  | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call stage_key,synth,$(SYNTH_INPUTS),,1$(COMMA)/^# Floorplan/p))
+$(eval $(call stage_key,floorplan,$(FLOORPLAN_INPUTS),$(STAMPS)/synth.key,/^# Floorplan/$(COMMA)/^# Placement/p))
+$(eval $(call stage_key,place,$(PLACE_INPUTS),$(STAMPS)/floorplan.key,/^# Placement/$(COMMA)/^# Clock tree/p))
+$(eval $(call stage_key,cts,$(CTS_INPUTS),$(STAMPS)/place.key,/^# Clock tree/$(COMMA)/^# Routing/p))
+$(eval $(call stage_key,route,$(ROUTE_INPUTS),$(STAMPS)/cts.key,/^# Routing/$(COMMA)$$$$p))
+$(eval $(call stage_key,final,$(FINAL_INPUTS),$(STAMPS)/route.key,/^# Final/$(COMMA)$$$$p))
+
+# Stages
+$(STAMPS)/synth.done: $(STAMPS)/synth.key
+	$(ORFS_SYNTH) clean_synth
+	$(ORFS_SYNTH) synth
+	touch $@
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.key $(STAMPS)/synth.done
+	$(ORFS) clean_floorplan
+	$(ORFS) do-floorplan
+	touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/place.key $(STAMPS)/floorplan.done
+	$(ORFS) clean_place
+	$(ORFS) do-place
+	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
+	$(ORFS) clean_route
+	$(ORFS) do-route
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	touch $@
+
+# Floorplan and scan targets on the placed design
+check_floorplan: place
+	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --odb $(RESULTS)/3_place.odb \
+	  --floorplan-odb $(RESULTS)/2_floorplan.odb
+
+# Cells by unit, Vt mix, densities and worst paths of the placed design
+place_report: place
+	echo "source $(CURDIR)/flow/report_place.tcl" | $(ORFS) GUI_TIMING=1 open_3_place.odb \
+	  | tee $(WORK_HOME)/reports/asap7/batken_rdo/$(FLOW_VARIANT)/place_report.txt
+
+# Model, cases and own checks
+cases:
+	$(PYTHON) scripts/check_model.py
+	$(PYTHON) scripts/gen_cases.py
+
+xprop:
+	./scripts/run_xprop.sh
+
+probe:
+	./scripts/run_probe.sh
+
+# Sign-off
+SIGNOFF = signoff run signoff/batken_rdo.toml -j 8
+
+function_checks:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+
+early: place
+	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out build/signoff/early
+
+signoff: final
+	$(SIGNOFF) --out build/signoff/batken_rdo
+	$(MAKE) xprop probe
+
+# CI: function checks, own checks, the flow through placement, the early run and the floorplan check
+test:
+	$(MAKE) function_checks
+	$(PYTHON) scripts/check_model.py
+	$(MAKE) xprop probe
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check_floorplan
+
+ci: test
+
+.PHONY: cases xprop probe function_checks early signoff test ci
+
+clean:
+	rm -rf $(WORK_HOME)

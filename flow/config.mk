@@ -1,0 +1,77 @@
+# Batken-RDO on ASAP7 with OpenROAD-flow-scripts
+
+export BATKEN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# Design
+export DESIGN_NAME     = batken_rdo
+export DESIGN_NICKNAME = batken_rdo
+export PLATFORM        = asap7
+export VERILOG_FILES  ?= $(sort $(wildcard $(BATKEN_ROOT)/rtl/*.sv))
+export SDC_FILE        = $(BATKEN_ROOT)/constraints/batken_rdo_func.sdc
+export SHIFT_SDC_FILE  = $(BATKEN_ROOT)/constraints/batken_rdo_shift.sdc
+export NUM_CORES       = 8
+
+# Libraries
+# LVT comes first, so flops, tie cells and clock buffers are LVT.
+export ASAP7_USE_VT    = LVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# Synthesis
+# The stock adder map and ABC's own pass inside synth give slow arithmetic on ASAP7, so both are off.
+export SYNTH_HDL_FRONTEND      = slang
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS  = 909
+
+# Floorplan targets
+export FLOORPLAN_UTILIZATION = 53
+export FLOORPLAN_ASPECT      = 1.25
+export KEEPOUT_SHARE         = 6
+export KEEPOUT_CENTER        = 0.6 0.4
+export KEEPOUT_LAYERS        = M1 M2 M3 M4
+export FENCE_MODULES         = u_ctx_file u_bit_est
+export FENCE_DENSITY         = 0.58
+export FENCE_SHARE_MAX       = 16
+export SCAN_CHAINS           = 8
+
+# Floorplan
+export PRE_FLOORPLAN_TCL   = $(BATKEN_ROOT)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(BATKEN_ROOT)/flow/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(BATKEN_ROOT)/flow/macros.tcl
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+export PDN_TCL             = $(BATKEN_ROOT)/flow/pdn.tcl
+
+# Placement
+export PLACE_DENSITY                 = 0.60
+export SKIP_REPORT_METRICS           = 1
+export IO_PLACER_H                   = M6
+export IO_PLACER_V                   = M5
+export PRE_IO_PLACEMENT_TCL          = $(BATKEN_ROOT)/flow/pins.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(BATKEN_ROOT)/flow/lift_blockages.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BATKEN_ROOT)/flow/post_skip_io.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(BATKEN_ROOT)/flow/lift_blockages.tcl
+export POST_GLOBAL_PLACE_TCL         = $(BATKEN_ROOT)/flow/restore_blockages.tcl
+export PRE_RESIZE_TCL                = $(BATKEN_ROOT)/flow/scan_enable_tree.tcl
+export PRE_DETAIL_PLACE_TCL          = $(BATKEN_ROOT)/flow/fence_members.tcl
+export POST_DETAIL_PLACE_TCL         = $(BATKEN_ROOT)/flow/post_detail_place.tcl
+
+# Clock tree and timing repair
+# Port budgets follow the built tree, so the SDC is read again after CTS and timing is repaired there.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(BATKEN_ROOT)/flow/post_cts.tcl
+export FUNC_SDC_FILE          = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

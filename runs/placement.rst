@@ -1,0 +1,92 @@
+Placement at 909 ps
+===================
+
+Two placements of the full design were made on the same floorplan outline: 171.9 x 214.9 um of core at 53% starting utilization
+(52.99% measured), with the keep-out at 6.02% of the core centred at (0.5999 W, 0.4001 H), the four banks in a column on the west
+edge, the snapshot pair on the north edge with a 21.8 um channel, and 10,203 scan flops on eight chains of 1,275 or 1,276. The
+tables give the slow corner with scan flops, clock gates, 5% OCV, 10% on the SRAMs and ideal clocks. ORFS's place stage repairs
+only slew and capacitance, so a trial ``repair_timing`` was run on each placed database to see where setup would land.
+
+place-1
+-------
+
+The fence was sized at 45% density (3,750 um², 10.1% of the core) and the scan flops were barred from resizing. The worst paths
+were all in the context-update loop, running through a weak scan flop (SDFHx1, 140 ps from clock to QN), the 64-to-1 read mux,
+the transition and the new-value broadcast to every entry.
+
+::
+
+  u_ctx_file/g_entry[46].value[4] -> u_ctx_file/g_entry[2].value[1]     slack -447.7
+  worst slack max -447.7    tns max -321897.9
+
+The trial repair reached -4.1 ps with the loop at +0.6 ps and 18.4% SLVT. A short global route overflowed and had not converged
+after 19 of its 50 extra iterations. The overflow sat inside the fence and along the top edge of the keep-out.
+
+place-2
+-------
+
+The fence was shrunk to 55% density (2,906 um², 7.9% of the core) so the loop is shorter, and the later stages may size the scan
+flops (``SDF*`` stays barred in synthesis only, since synthesis must map plain flops for the swap).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - place-1
+     - place-2
+   * - WNS / TNS at placement
+     - -448 ps / -322 ns
+     - -279 ps / -165 ns
+   * - Context-update loop
+     - -267 ps
+     - -140 ps
+   * - After trial repair: WNS, loop
+     - -4.1 ps, +0.6 ps
+     - 0.0 ps, +3.9 ps
+   * - SLVT share after trial repair
+     - 18.4%
+     - 18.6%
+   * - Fence
+     - 10.1% of the core, 43% dense
+     - 7.9% of the core, 55.7% dense
+   * - Hold at FF before the tree
+     - not checked
+     - -14 ps
+
+.. list-table:: Density by region, place-2
+   :header-rows: 1
+
+   * - Region
+     - Density
+   * - bank column and lanes
+     - 50.6% of 9,320 um²
+   * - south band
+     - 30.1% of 5,791 um²
+   * - east of the keep-out
+     - 37.9% of 2,138 um²
+   * - fence
+     - 55.7% of 2,906 um²
+   * - north band outside the fence
+     - 34.2% of 4,394 um²
+   * - whole core
+     - 42.3% of 24,572 um²
+
+The placer's own estimate has 1.33% of its tiles overflowing. A short global route of place-2 (two congestion iterations, no
+clock tree) left 3,150 overflows at 28.5% average use, again in the fence and along the keep-out's top edge.
+
+What failed and what it led to
+------------------------------
+
+- The placed database of place-2 fails the floorplan check on 10,158 unconnected supply pins: the buffers that placement repair
+  adds carry no supply connection until the final report. ``flow/post_detail_place.tcl`` now runs ``global_connect`` after
+  detailed placement. The same database with ``global_connect`` applied passes every item of ``scripts/check_floorplan.py``.
+- The loop meets only with nearly every cell on it in SLVT, so it leaves nothing for clock skew and routed wires. The RTL is being
+  changed so that each context entry applies the transition to its own value, selected by a hit decoded from the registered
+  batch, which takes the read mux and the broadcast out of the loop.
+- The global placer counted every placement blockage inside the fence region and diverged, so the blockages are lifted during
+  global placement and restored after it (``flow/lift_blockages.tcl``, ``flow/restore_blockages.tcl``).
+- pdngen would not stack vias from M6 to M8 (PDN-0179), so the grid has narrow M7 straps (0.288 um at a 10.8 um pitch).
+- ``scan_en`` under case analysis got no buffer tree for its 10,309 loads, so the resize step lifts the case analysis while the
+  tree is built.
+
+Not checked at this stage: hold in shift mode, and the cell that legalization moved by 97 um.

@@ -1,0 +1,54 @@
+Runs
+====
+
+Every run below was made at 909 ps on the SS corner with 5% OCV and the 27 ps setup uncertainty. Slack before the clock tree is
+with ideal clocks and placement parasitics. Area is standard-cell area without the six macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um²)
+     - Record
+   * - synth-1
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 9,360
+     - synthesis.rst
+   * - place-1
+     - placement, trial repair
+     - -447, then -4 after a trial repair
+     - -322, then -21
+     - not checked
+     - global route stopped with overflow after 19 of 50 extra iterations
+     -
+     - 10,280
+     - placement.rst
+   * - place-2
+     - placement, trial repair
+     - -279, then 0 after a trial repair
+     - -165, then 0
+     - not checked
+     - trial global route under way at the time of writing
+     -
+     - 10,286
+     - placement.rst
+   * - cts-1
+     - clock tree, repair stopped
+     - -185 after 270 repair iterations
+     - -119
+     - not reached
+     -
+     -
+     -
+     - cts.rst
