@@ -177,3 +177,101 @@ therefore costs only its batches.
 
 After the decision, u_seq makes one snapshot read that loads the base plane (the next header's ``LOAD_SLOT``, else the winner's slot),
 the working plane is restored from the base in the next cycle, and the next group's first batch runs in the cycle after.
+
+Schedule of a sustained group
+-----------------------------
+
+Counting from a 16x16 group's first accepted residual beat with every input valid and every output ready, the RTL gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - residual beats accepted
+     - 0 to 63
+   * - lane stages L1 to L6 of the last blocks
+     - 65 to 70
+   * - candidate 15's sums complete
+     - 72
+   * - decision (``dec_valid``)
+     - 77
+   * - bank reads of the winner
+     - 78, 80, 82, 84
+   * - winner beats
+     - 81 to 88
+   * - next group's intake opens (last word taken from the banks)
+     - 87
+
+The header bins of the next group start 4 cycles after the decision (one snapshot read, base load, restore, first batch) and need
+48 to 64 cycles at three to four batches a candidate, so the residual path, not the bins, sets the period. The bench measures 88
+cycles a group and 87 between groups against the limit of 96. A candidate with more than four batches adds its extra batches to
+the bin side, which becomes the longer path once a group has more than about 20 extra batches.
+
+Clocks and resets
+-----------------
+
+``core_clk`` clocks everything but the APB registers, which run on ``apb_pclk``. The two are asynchronous in functional mode, and
+every signal between them crosses through a two-flop synchronizer (CTRL.ENABLE, the initialization request and acknowledge, the
+status flags, the error toggles and each bit of the Gray-coded group count) or is staging held stable by the four-phase handshake
+(the 448-bit initialization data and slot). The SDC bounds every path between the clocks to one core period and drops its hold
+check. In shift mode both clocks come from the tester at 100 MHz in phase, and in scan mode each reset synchronizer passes its pin
+straight through so that the tester controls reset in capture cycles.
+
+Both resets are synchronous inside the block, because ASAP7's scan flops have no asynchronous reset and so that the macros' control
+pins change only at clock edges. The block is flat, so the sign-off timing of the block is already flat timing and no script
+joins levels.
+
+Floorplan
+---------
+
+The outline follows from the synthesized netlist at 53% starting utilization. The 9,145 um² of standard cells, an allowance for
+the taps and for one hold buffer on each macro input, and 9,337 um² of macros need about 36,940 um² of core, which at a height of
+1.25 times the width is 171.9 x 214.9 um. It is provisional until RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size and place
+     - Reason
+   * - keep-out
+     - 47.1 um square (6.02% of the core) at x 80.7 to 127.8 um and y 63.7 to 111.0 um, centred at (0.6 W, 0.4 H)
+     - the SoC's monitor; hard placement blockage and routing blockages on M1 to M4
+   * - residual banks
+     - one column on the west edge, mirrored so the pins face east, bank N beside port N's pins
+     - 4 x 46.8 = 187.2 um fits the 214.9 um core, so no second column is needed
+   * - snapshot pair
+     - north edge, pins facing each other across a 21.8 um channel
+     - the 448-bit store and reload paths stay short
+   * - context file and bit estimator
+     - exclusive fence of 54 x 53.5 um (7.9% of the core) between the keep-out and the snapshot pair
+     - the update loop stays compact; the limit is 16%
+   * - lanes, intake and first read-out stage
+     - between the bank column and the keep-out, spilling into the south band
+     - the 1,024-bit intake and the bank outputs stay short
+   * - cost and decision
+     - east of the keep-out, beside the result pins
+     - the north band is taken by the fence
+   * - pins
+     - residual and descriptor ports on the west on M6 (descriptors north), winner residual and results on the east (winner
+       residual in the lower half), APB, scan, clocks and resets on the south
+     - the banks block M4 along the west edge
+
+The power grid has M1 and M2 rails, M5 and M6 straps, narrow M7 straps (pdngen would not stack vias from M6 to M8 without them),
+and M8 and M9 straps with the supply pins on M9. Signals route on M2 to M7.
+
+Timing budget
+-------------
+
+At 909 ps on the SS corner, the setup uncertainty (27 ps), clock to output (about 55 ps for a strong flop, 140 ps for SDFHx1),
+setup (about 25 ps), skew and 5% OCV leave about 700 ps of logic a stage. Port paths keep 909 ps less the budget less 27 ps inside
+the block: 562 ps from a residual pin, 432 ps from a descriptor pin, 522 ps to a winner-residual pin and 472 ps to a result pin.
+The context-update loop is the tightest path. At placement it needed nearly all of its cells in SLVT to meet, so its RTL is being
+restructured (runs/placement.rst).
+
+Size
+----
+
+The first synthesis gave 70,530 cells against the plan's estimate of about 50,000. The four lanes take 33,400 and the context file
+9,200 (runs/synthesis.rst). ``NUM_LANES`` stays at 4 because three lanes would take a 16x16 group to about 110 cycles.
