@@ -61,14 +61,16 @@ that covers the case.
      - The north band between the keep-out and the snapshot macros cannot hold a 12% fence and the cost and decision cells.
      - high
      - Fence sized from its content (about 8% of the core), cost and decision placed east of the keep-out.
-     - trial placement: fence area and share, density by region (runs/)
+     - runs place-2 and place-3 (runs/placement.rst): fence area and share of the core, density by region
    * - DR-8
      - The lanes' column beside the bank column is 63% dense (82% with a 10 um halo) while the rest of the core averages 23%.
      - medium
      - No 1,024-bit read capture, lanes spill into the south band, halos set from pin access.
-     - trial placement: density map and global-route congestion around the bank column, picture in runs/
+     - runs place-1 and place-2 (runs/placement.rst): density by region, short global routes and their overflow, layout picture
+       runs/layout.png
    * - DR-9
      - The size table left out the 512-bit read-out stages and the hold buffers on 1,584 macro inputs.
      - medium
      - Estimate raised to about 50,000 cells and 7,200 um².
-     - first synthesis: cell count by unit (runs/); hold buffers counted after the clock tree
+     - run synth-1 (runs/synthesis.rst): cell count by unit. Hold buffers are not counted yet, since no clock-tree run has
+       reached hold repair

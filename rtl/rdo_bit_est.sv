@@ -227,10 +227,23 @@ module rdo_bit_est
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_cost
+    logic [11:0] mps_cost;
+    logic [11:0] lps_cost;
     logic [11:0] table_cost;
     logic [11:0] other_cost;
 
-    assign table_cost = cost_match[p] ? cost_mps(cost_state[p]) : cost_lps(cost_state[p]);
+    // We decode the state and OR in the tables' constants rather than index the tables with the register's output.
+    // Yosys turns an indexed table into a ROM and merges cost_state into it, which pulls the table into the read cycle.
+    always_comb begin
+      mps_cost = 12'd0;
+      lps_cost = 12'd0;
+      for (int s = 0; s < 64; s++) begin
+        mps_cost = mps_cost | ({12{cost_state[p] == 6'(s)}} & cost_mps(6'(s)));
+        lps_cost = lps_cost | ({12{cost_state[p] == 6'(s)}} & cost_lps(6'(s)));
+      end
+    end
+
+    assign table_cost = cost_match[p] ? mps_cost : lps_cost;
     assign other_cost = cost_bypass[p] ? BypassCost : 12'd0;
     assign bin_cost[p] = cost_regular[p] ? table_cost : other_cost;
   end

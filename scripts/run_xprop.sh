@@ -6,4 +6,4 @@ out=build/xprop
 mkdir -p $out
 iverilog -g2012 -o $out/xprop.vvp -s xprop_tb $rtl/rdo_cabac_pkg.sv $(ls $rtl/*.sv | grep -v rdo_cabac_pkg) tb/models/*.sv tests/xprop/xprop_tb.sv
 vvp -n $out/xprop.vvp | tee $out/xprop.txt
-tail -1 $out/xprop.txt | grep -q "^XPROP PASS"
+grep -q "^XPROP PASS" $out/xprop.txt && ! grep -q "^XPROP FAIL" $out/xprop.txt
