@@ -80,9 +80,9 @@ What failed and what it led to
 - The placed database of place-2 fails the floorplan check on 10,158 unconnected supply pins: the buffers that placement repair
   adds carry no supply connection until the final report. ``flow/post_detail_place.tcl`` now runs ``global_connect`` after
   detailed placement. The same database with ``global_connect`` applied passes every item of ``scripts/check_floorplan.py``.
-- The loop meets only with nearly every cell on it in SLVT, so it leaves nothing for clock skew and routed wires. The RTL is being
+- The loop meets only with nearly every cell on it in SLVT, so it leaves nothing for clock skew and routed wires. The RTL was
   changed so that each context entry applies the transition to its own value, selected by a hit decoded from the registered
-  batch, which takes the read mux and the broadcast out of the loop.
+  batch, which takes the read mux and the broadcast out of the loop (place-3 below).
 - The global placer counted every placement blockage inside the fence region and diverged, so the blockages are lifted during
   global placement and restored after it (``flow/lift_blockages.tcl``, ``flow/restore_blockages.tcl``).
 - pdngen would not stack vias from M6 to M8 (PDN-0179), so the grid has narrow M7 straps (0.288 um at a 10.8 um pitch).
@@ -90,3 +90,35 @@ What failed and what it led to
   tree is built.
 
 Not checked at this stage: hold in shift mode, and the cell that legalization moved by 97 um.
+
+place-3
+-------
+
+place-3 ran the flow from synthesis on the context file with per-entry transitions. It used an intermediate form of that RTL, in
+which each entry still indexed the transition table with its own flop's output and the bit estimator indexed its cost tables with
+the registered state. Yosys turned both tables into ROMs and merged the flops into them, which added six flops to each entry
+(16,885 cells in ``u_ctx_file`` against 9,169) and pulled the cost tables back into the read-mux cycle. The committed RTL decodes
+both tables instead. place-3 is therefore not the committed RTL, and its figures show the direction only.
+
+After global placement and the resize step, timed at SS with the same settings as above:
+
+::
+
+  u_bit_est/_5011_/D (SDFHx1_ASAP7_75t_L)   853.53  904.05  -50.52 (VIOLATED)
+  u_ctx_file/_30783_/D (SDFHx1_ASAP7_75t_L) 858.42  871.07  -12.65 (VIOLATED)
+  wns max -50.52
+  tns max -331.04
+
+The working plane, which set WNS at -279 ps in place-2, is no longer among the worst paths. What is left sits on the two merged
+tables that the committed RTL removes. Detailed placement then failed on one placement-repair buffer:
+
+::
+
+  [INFO DPL-0035]  load_slew9092
+  [ERROR DPL-0036] Detailed placement failed.
+
+The fence grew with its content to 76.1 x 55.7 um. The buffer that failed (a BUFx12f from the slew repair) sits at
+(99.3, 140.8) um, inside the exclusive fence, but belongs to no group, so the legalizer has to move it out of the fence and found
+no site. ``flow/fence_members.tcl`` adds repair buffers to the fence group before detailed placement, but it missed this one,
+whose loads lie outside the fence. The next run needs that hook to move such buffers out of the region (or join them to it)
+before legalization, and must start from synthesis of the committed RTL.

@@ -52,3 +52,21 @@ with ideal clocks and placement parasitics. Area is standard-cell area without t
      -
      -
      - cts.rst
+   * - cts-2
+     - clock tree, repair stopped
+     - -200 after 220 repair iterations
+     - -117
+     - not reached
+     -
+     -
+     -
+     - cts.rst
+   * - place-3
+     - global placement and resize; detailed placement failed on one buffer
+     - -51
+     - -0.33
+     - not checked
+     -
+     -
+     - about 9,860 after synthesis
+     - placement.rst

@@ -7,22 +7,38 @@ four SATD lanes, a 64-context CABAC context file and six `fakeram7_64x256` macro
 
 ![placed layout](runs/layout.png)
 
+The picture is run place-2 (runs/placement.rst): the four residual banks in a column on the west edge, the snapshot pair on the
+north edge, the fence of the context file and bit estimator (red) above the keep-out, and the lanes (blue) between the banks and
+the keep-out. It predates the context-file change of commit 750c9fb.
+
 ## Status
 
-The design is **not signed off**. The RTL, bench, model and constraints are complete, the sign-off command passes its function
-checks, and the flow runs through placement at 909 ps. What is open is listed below and, item by item, in `signoff/pending`.
+The design is **not signed off**. The RTL, bench, model and constraints are in place and the sign-off command passes lock, design,
+bench, coverage and mutants. The flow has placed the design at 909 ps, but no run has yet built a clock tree through hold repair,
+routed or written a GDS, so every layout, timing and deck check of the sign-off run is open. Each open item is a row of
+`signoff/pending`.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Where |
 |---|---|---|---|
-| Group of sixteen 16x16 candidates, first residual beat to last winner beat | 96 cycles | 88 | bench `test=workload`, commit below |
-| Interval between groups | 96 cycles | 87 | bench `test=workload` |
-| Decision to first bin of the next group | 6 cycles | 4 | `make probe` |
-| Context update | 1 cycle | 1 (every dependent bin pair read its update in the next cycle) | `make probe` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants` |
-| Coverage, lines and branches | 90% | passes | sign-off `coverage` |
-| Setup at SS, 5% OCV, placed, ideal clock | 0 ps | see runs/ | runs/ |
+| Group of sixteen 16x16 candidates, first residual beat to last winner beat | 96 cycles | 88 | bench `test=workload`, commit 3a7da81 |
+| Interval between groups | 96 cycles | 87 | bench `test=workload`, commit 3a7da81 |
+| Decision to first bin of the next group | 6 cycles | 4 | `make probe`, commit 3a7da81 |
+| Context update | 1 cycle | 1 (every dependent bin pair read its update one cycle later) | `make probe`, commit 3a7da81 |
+| Control outputs known after reset (four-state) | none unknown | none unknown | `make xprop`, commit 3a7da81 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants`, commit 0d656c2 |
+| Coverage, lines and branches | 90% | passes | sign-off `coverage`, commit fb7510d |
+| Outline aspect | 1.25 | 1.2500 | place-2 |
+| Starting utilization | 53% | 52.99% | place-2 |
+| Keep-out | 6% at (0.6 W, 0.4 H) | 6.02% at (0.5999 W, 0.4001 H), empty | place-2 |
+| Fence of context file and bit estimator | at most 16% | 7.9% | place-2 |
+| SLVT share | at most 25% | 18.6% after a trial repair | place-2 |
+| Setup at SS, placed, ideal clocks | 0 ps | -279 ps (place-2), -51 ps (place-3, intermediate RTL) | runs/placement.rst |
+| Setup and hold after routing, every corner | 0 ps | not reached | |
+| Static IR drop | 3% | not reached | |
+| DRC and LVS | clean | not reached | |
 
-Figures come from commit `see git log` unless the row names another run.
+place-2 ran on commit 0d656c2's RTL. place-3 ran on an intermediate form of the context-file change that is not committed
+(runs/placement.rst says how it differs) and failed in detailed placement. The committed RTL has not been placed yet.
 
 ## Layout of the repository
 
@@ -55,4 +71,5 @@ as signed off.
 | `make final` | clock tree, routing, GDS |
 | `make signoff` | every level from a clean checkout to GDS, then the full sign-off run and the own scripts |
 
-`.ci/run` installs what it needs and calls `make test`.
+`.ci/run` installs what it needs and calls `make test`. Until the fence hook keeps repair buffers out of the fence, the flow
+part of `make test` may stop in detailed placement as place-3 did.
