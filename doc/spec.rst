@@ -168,10 +168,12 @@ Context side
 ~~~~~~~~~~~~
 
 The context file holds 64 contexts of 7 bits in a working plane and a base plane, both flops. The batcher takes up to four bins in
-order each cycle and closes a batch before a bin whose context is already in it. In the update cycle each bin of the batch reads its
-context from the working plane through a 64-to-1 mux, applies the transition and writes the new value back, so the next batch sees it.
-This loop is the block's hardest path. Write decode comes from registered context indices, so it runs beside the read, and costs come
-from the table one stage later, off the loop. On the edge that ends a candidate's last batch, the working plane is restored from the
+order each cycle and closes a batch before a bin whose context is already in it. In the update cycle each entry that a regular bin of the batch names
+applies the transition to its own value, selected by a hit decoded from the registered context indices, so the next batch sees it.
+This loop is the block's hardest path, and keeping the transition inside each entry keeps the 64-to-1 read muxes and any broadcast
+of new values out of it. The read muxes give the batch's old states to the cost stage, which looks up the table one cycle later.
+Both tables are decoded from a registered state rather than indexed, because Yosys otherwise turns them into ROMs and merges the
+registers into them. On the edge that ends a candidate's last batch, the working plane is restored from the
 base and the 448-bit store register takes the candidate's end state, which goes to the snapshot macros in the next cycle. A candidate
 therefore costs only its batches.
 
@@ -267,8 +269,8 @@ Timing budget
 At 909 ps on the SS corner, the setup uncertainty (27 ps), clock to output (about 55 ps for a strong flop, 140 ps for SDFHx1),
 setup (about 25 ps), skew and 5% OCV leave about 700 ps of logic a stage. Port paths keep 909 ps less the budget less 27 ps inside
 the block: 562 ps from a residual pin, 432 ps from a descriptor pin, 522 ps to a winner-residual pin and 472 ps to a result pin.
-The context-update loop is the tightest path. At placement it needed nearly all of its cells in SLVT to meet, so its RTL is being
-restructured (runs/placement.rst).
+The context-update loop is the tightest path. At placement it needed nearly all of its cells in SLVT to meet, so each entry now
+applies the transition to its own value (runs/placement.rst).
 
 Size
 ----
