@@ -26,11 +26,11 @@ SYNTH_INPUTS = $(VERILOG_FILES) constraints/batken_rdo_func.sdc
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/floorplan.py flow/post_floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/pins.tcl flow/lift_blockages.tcl flow/restore_blockages.tcl flow/post_skip_io.tcl flow/scan_stitch.tcl \
                flow/scan_enable_tree.tcl flow/fence_members.tcl flow/post_detail_place.tcl
-CTS_INPUTS = flow/post_cts.tcl constraints/batken_rdo_func.sdc constraints/batken_rdo_shift.sdc
+CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/fence_members.tcl constraints/batken_rdo_func.sdc constraints/batken_rdo_shift.sdc
 ROUTE_INPUTS =
-FINAL_INPUTS =
+FINAL_INPUTS = flow/pre_final_report.tcl
 
-.PHONY: synth floorplan place cts route final clean check_floorplan place_report FORCE
+.PHONY: synth floorplan place cts route final clean check_floorplan check_layout place_report FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -43,7 +43,7 @@ final: $(STAMPS)/final.done
 # Each key file is rewritten only when its hash changes, so its date marks the last change of content. A key covers
 # the stage's own files, its section of flow/config.mk and the key of the stage before.
 define stage_key
-$(STAMPS)/$(1).key: FORCE
+$(STAMPS)/$(1).key: FORCE $(3)
 	@mkdir -p $$(@D)
 	@{ echo "$(SYNTH_DONT_USE) $(DONT_USE) $(VERILOG_FILES)"; sed -n '$(4)' flow/config.mk; cat $(2) /dev/null; cat $(3) 2>/dev/null; } \
 	  | sha256sum > $$@.new
@@ -92,6 +92,13 @@ $(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done
 check_floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --odb $(RESULTS)/3_place.odb \
 	  --floorplan-odb $(RESULTS)/2_floorplan.odb
+
+# Layout targets that the sign-off command leaves to us, on the final database unless LAYOUT_ODB names another.
+# SPEF_DIR may name the sign-off run's parasitics folder, and LAYOUT_CORNERS the corners (default SS and FF).
+LAYOUT_ODB ?= $(RESULTS)/6_final.odb
+check_layout: $(if $(filter $(RESULTS)/6_final.odb,$(LAYOUT_ODB)),final)
+	$(PYTHON) scripts/check_layout.py --odb $(LAYOUT_ODB) $(if $(SPEF_DIR),--spef-dir $(SPEF_DIR)) \
+	  $(if $(LAYOUT_CORNERS),--corners $(LAYOUT_CORNERS))
 
 # Cells by unit, Vt mix, densities and worst paths of the placed design
 place_report: place

@@ -64,4 +64,4 @@ set_output_delay {*}$core_clock -max 320 [get_ports {resid*_ready desc_ready res
 set_input_delay {*}$core_clock -min 0 [get_ports core_rst_n]
 set_input_delay {*}$core_clock -max 320 [get_ports core_rst_n]
 set_input_delay {*}$apb_clock -min 0 [get_ports apb_presetn]
-set_input_delay {*}$apb_clock -max 320 [get_ports apb_presetn]
+set_input_delay {*}$apb_clock -max 4000 [get_ports apb_presetn]

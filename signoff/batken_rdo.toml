@@ -23,3 +23,14 @@ model = ["tb/models/fakeram7_64x256.sv"]
 scheme = "reset"
 from = ["core_rst_n", "apb_presetn"]
 reason = "asynchronous reset pins, each into its own two-flop synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in the scan flops after the floorplan and stitches the eight chains after global placement; in the RTL the scan outputs are tied low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch of the last chain, between the last core_clk flop and the first apb_pclk flop"
