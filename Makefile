@@ -116,18 +116,27 @@ xprop:
 probe:
 	./scripts/run_probe.sh
 
+# Scan shift through every chain of the final netlist, or of another netlist or database (.odb) named by NETLIST
+NETLIST ?= $(RESULTS)/6_final.v
+
+scan_sim:
+	$(PYTHON) scripts/scan_shift_sim.py $(NETLIST)
+
 # Sign-off
 SIGNOFF = signoff run signoff/batken_rdo.toml -j 8
 
 function_checks:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 early: place
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
+# The own scripts run even when the sign-off run fails, and the target fails if either did.
 signoff: final
-	$(SIGNOFF) --out build/signoff/batken_rdo
-	$(MAKE) xprop probe
+	status=0; \
+	$(SIGNOFF) --out build/signoff/batken_rdo || status=1; \
+	$(MAKE) -k xprop probe scan_sim check_floorplan check_layout SPEF_DIR=build/signoff/batken_rdo/parasitics || status=1; \
+	exit $$status
 
 # CI: function checks, own checks, the flow through placement, the early run and the floorplan check
 test:
@@ -140,7 +149,7 @@ test:
 
 ci: test
 
-.PHONY: cases xprop probe function_checks early signoff test ci
+.PHONY: cases xprop probe scan_sim function_checks early signoff test ci
 
 clean:
 	rm -rf $(WORK_HOME)

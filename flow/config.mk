@@ -65,7 +65,10 @@ export PRE_DETAIL_PLACE_TCL          = $(BATKEN_ROOT)/flow/fence_members.tcl
 export POST_DETAIL_PLACE_TCL         = $(BATKEN_ROOT)/flow/post_detail_place.tcl
 
 # Clock tree and timing repair
-# Port budgets follow the built tree, so the SDC is read again after CTS and timing is repaired there.
+# Port budgets follow the built tree, so the SDC is read again after CTS and timing is repaired there. The tree is
+# built of BUFx12f on M4 and above (flow/pre_cts.tcl); the SRAM clock pins join register leaves afterwards.
+export PRE_CTS_TCL            = $(BATKEN_ROOT)/flow/pre_cts.tcl
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(BATKEN_ROOT)/flow/post_cts.tcl
 export FUNC_SDC_FILE          = $(SDC_FILE)
@@ -73,5 +76,9 @@ export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # Routing
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Final
+export PRE_FINAL_REPORT_TCL = $(BATKEN_ROOT)/flow/pre_final_report.tcl

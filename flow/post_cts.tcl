@@ -1,12 +1,268 @@
-# Timing repair on the built tree
-# The port budgets count from the mean arrival at the registers, which exists only now, so the SDC is read again
-# before the repair.
+# After the clock tree: latency trim, SRAM clocks, then timing repair on the built tree
+set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+proc batken_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return {}
+}
+
+proc batken_parent {net} {
+  # The net that feeds the buffer or inverter driving this one, or nothing at a port, gate or other cell
+  set driver [batken_driver $net]
+  if {$driver eq "" || [llength [$net getBTerms]]} { return {} }
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+  }
+  if {[llength $inputs] != 1} { return {} }
+  return [lindex $inputs 0]
+}
+
+proc batken_root {net} {
+  while {[set parent [batken_parent $net]] ne ""} { set net $parent }
+  return $net
+}
+
+proc batken_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return "[$inst getName]/[[$iterm getMTerm] getName]" }
+  }
+}
+
+proc batken_gated {root_name} {
+  # Whether a root net is the output of a clock gate on core_clk
+  set net [[ord::get_db_block] findNet $root_name]
+  set driver [batken_driver $net]
+  if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} { return 0 }
+  return [expr {[[batken_root [[$driver findITerm CLK] getNet]] getName] eq "core_clk"}]
+}
+
+proc batken_arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+proc batken_mean {values} {
+  if {![llength $values]} { return 0.0 }
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Leaf nets of the tree, each with its flops' centre and clock arrival at the slow corner
+proc batken_leaves {block} {
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set arrivals {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![string match SDFH* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend arrivals [batken_arrival "[$inst getName]/CLK"]
+    }
+    if {[llength $arrivals]} {
+      set count [llength $arrivals]
+      lappend leaves [dict create net $net x [expr {$sum_x / $count}] y [expr {$sum_y / $count}] \
+        root [[batken_root $net] getName] arrival [batken_mean $arrivals] count $count]
+    }
+  }
+  return $leaves
+}
+
+# Register-tree delay chain
+# The builder delays the tree of the ungated registers to match the gated branches, but by its own estimate; at
+# placement parasitics the ungated registers came out 50 to 60 ps after the gated ones at the fast corner, which
+# costs hold buffers on every scan hop and port path between the two. We take delay buffers out of that chain, one
+# at a time, while the ungated registers still arrive later than the gated ones by more than half a buffer.
+set removed 0
+while {1} {
+  set ungated {}
+  set gated {}
+  set chain {}
+  foreach leaf [batken_leaves $block] {
+    if {[dict get $leaf root] eq "core_clk"} {
+      lappend ungated {*}[lrepeat [dict get $leaf count] [dict get $leaf arrival]]
+      if {![llength $chain]} {
+        set net [dict get $leaf net]
+        while {[set parent [batken_parent $net]] ne ""} {
+          set driver [batken_driver $net]
+          if {[string match delaybuf_* [$driver getName]]} { lappend chain $driver }
+          set net $parent
+        }
+      }
+    } elseif {[batken_gated [dict get $leaf root]]} {
+      lappend gated {*}[lrepeat [dict get $leaf count] [dict get $leaf arrival]]
+    }
+  }
+  set offset [expr {[batken_mean $ungated] - [batken_mean $gated]}]
+  puts [format "Ungated registers %.1f ps after gated ones (slow corner), %d delay buffers in their chain" $offset [llength $chain]]
+  if {![llength $chain] || ![llength $gated] || $offset < 12.0} break
+  set buffer [lindex $chain 0]
+  set input {}
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+  }
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  incr removed
+  estimate_parasitics -placement
+}
+puts "Delay buffers removed from the register tree: $removed"
+
+# SRAM clocks
+# Each SRAM gets a clock buffer of its own, fed from the branch of the tree that clocks the registers driving its
+# inputs, at the level whose arrival at the SRAM comes closest to 70 ps (slow corner) ahead of those registers. The
+# SRAMs' 50 ps hold is then met with few buffers, their inputs keep hundreds of ps of setup slack, and the read data
+# gains that much. The buffer stands at the branch's driver, so the branch sees one input pin and the buffer drives
+# the wire to the SRAM. Each level is tried for all SRAMs at once.
+proc batken_source {net} {
+  # The clock port above a net, through buffers, inverters and clock gates
+  while {1} {
+    set net [batken_root $net]
+    set driver [batken_driver $net]
+    if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} { return $net }
+    set net [[$driver findITerm CLK] getNet]
+  }
+}
+
+proc batken_launch_clocks {inst} {
+  # Clock pins of the registers that drive the SRAM's write data, found back through the logic between
+  set pins {}
+  set seen {}
+  set frontier {}
+  foreach iterm [$inst getITerms] {
+    if {[string match wd_in* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} { lappend frontier [$iterm getNet] }
+  }
+  for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      set driver [batken_driver $net]
+      if {$driver eq "" || [dict exists $seen [$driver getName]]} continue
+      dict set seen [$driver getName] 1
+      if {[string match SDFH* [[$driver getMaster] getName]]} {
+        lappend pins [$driver findITerm CLK]
+        continue
+      }
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend next [$iterm getNet] }
+      }
+    }
+    set frontier $next
+  }
+  return $pins
+}
+
+set levels 6
+set ::batken_branches {}
+foreach entry $::batken_sram_clocks {
+  set name [lindex $entry 0]
+  set launches {}
+  set counts {}
+  set source [batken_source [$block findNet [lindex $entry 1]]]
+  foreach iterm [batken_launch_clocks [$block findInst $name]] {
+    if {[batken_source [$iterm getNet]] ne $source} continue
+    lappend launches [batken_arrival "[[$iterm getInst] getName]/CLK"]
+    dict incr counts [[$iterm getNet] getName]
+  }
+  if {![llength $launches]} {
+    error "No registers found driving $name"
+  }
+  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  set nets [list [$block findNet $leaf]]
+  while {[llength $nets] < $levels} {
+    set net [lindex $nets end]
+    set parent [batken_parent $net]
+    if {$parent eq ""} {
+      set driver [batken_driver $net]
+      if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} break
+      set parent [[$driver findITerm CLK] getNet]
+    }
+    lappend nets $parent
+  }
+  dict set ::batken_branches $name [dict create nets $nets mean [batken_mean $launches] target [expr {[batken_mean $launches] - 70.0}]]
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set sram_buffers {}
+foreach entry $::batken_sram_clocks {
+  set name [lindex $entry 0]
+  set index [llength $sram_buffers]
+  set buffer [odb::dbInst_create $block $buffer_master sram_clkbuf_$index]
+  set net [odb::dbNet_create $block sram_clknet_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  [[$block findInst $name] findITerm clk] connect $net
+  $buffer setPlacementStatus PLACED
+  lappend sram_buffers $buffer
+  dict set ::batken_branches $name buffer $buffer
+}
+
+proc batken_feed {block name level} {
+  # Feed the SRAM's buffer from the branch net at this level, standing at that net's driver
+  set nets [dict get $::batken_branches $name nets]
+  set net [lindex $nets [expr {min($level, [llength $nets] - 1)}]]
+  set buffer [dict get $::batken_branches $name buffer]
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+  $buffer setLocation {*}[[batken_driver $net] getLocation]
+  return $net
+}
+
+set choice {}
+for {set level 0} {$level < $levels} {incr level} {
+  foreach entry $::batken_sram_clocks {
+    batken_feed $block [lindex $entry 0] $level
+  }
+  estimate_parasitics -placement
+  foreach entry $::batken_sram_clocks {
+    set name [lindex $entry 0]
+    set arrival [batken_arrival $name/clk]
+    set error [expr {abs($arrival - [dict get $::batken_branches $name target])}]
+    if {![dict exists $choice $name] || $error < [lindex [dict get $choice $name] 1]} {
+      dict set choice $name [list [expr {min($level, [llength [dict get $::batken_branches $name nets]] - 1)}] $error $arrival]
+    }
+  }
+}
+foreach entry $::batken_sram_clocks {
+  set name [lindex $entry 0]
+  lassign [dict get $choice $name] level error arrival
+  set net [batken_feed $block $name $level]
+  puts [format "SRAM %s clocked from %s (%d above its writers' leaf) at %.1f ps, the writers at %.1f ps" \
+    $name [$net getName] $level $arrival [dict get $::batken_branches $name mean]]
+}
+
+# Timing repair
+# The port budgets count from the mean arrival at the registers, which exists only now, so the SDC is read again
+# before the repair. Repair sees the scan paths too: with scan_en free, each flop-to-SI hop of the chains is timed
+# for hold at the core clock, as it runs in shift. scan_en itself has no input delay here, so it adds no setup path.
+source $::env(FUNC_SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
 repair_timing_helper
 source $::env(BATKEN_ROOT)/flow/fence_members.tcl
 detailed_placement
 check_placement -verbose
+global_connect
+estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+report_clock_latency

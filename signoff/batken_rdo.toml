@@ -22,7 +22,30 @@ model = ["tb/models/fakeram7_64x256.sv"]
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "apb_presetn"]
-reason = "asynchronous reset pins, each into its own two-flop synchronizer"
+modes = ["func"]
+reason = "asynchronous reset pins, each into its own two-flop synchronizer; in scan mode the synchronizers pass the pins through"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_rst_sync.synchronized"]
+reason = "the core reset as synchronized, read on the APB side only through its own two-flop synchronizer (STATUS.CORE_RESET)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.ctrl_enable", "u_apb.init_req", "u_snapshot.init_ack", "u_status.error_toggle", "u_status.groups_gray", "u_status.status_active"]
+reason = "level signals and toggles, each bit into a two-flop synchronizer; the group count crosses in Gray code"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.init_slot", "u_apb.init_word"]
+to = ["u_snap_hi.u_macro.addr_in", "u_snap_lo.u_macro.addr_in", "u_snap_hi.u_macro.wd_in", "u_snap_lo.u_macro.wd_in"]
+reason = "initialization slot and data, held stable by the four-phase handshake; the snapshot writes them only after the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb.init_word"]
+to = ["scan_out"]
+reason = "the last scan chain ends on the APB flops, so its scan output leaves from apb_pclk; it carries nothing outside shift"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -34,3 +57,13 @@ reason = "the flow swaps in the scan flops after the floorplan and stitches the 
 what = "latch"
 names = ["scan_lockup"]
 reason = "lockup latch of the last chain, between the last core_clk flop and the first apb_pclk flop"
+
+[[allow]]
+what = "constant_output"
+names = ["result_data[60]", "result_data[61]", "result_data[62]", "result_data[63]"]
+reason = "bits 63 to 60 of the result beat are zero by the interface"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "desc_data[104]", "desc_data[105]", "desc_data[106]", "desc_data[107]", "desc_data[108]", "desc_data[109]", "desc_data[110]", "desc_data[111]", "desc_data[112]", "desc_data[113]", "desc_data[114]", "desc_data[115]", "desc_data[116]", "desc_data[117]", "desc_data[118]", "desc_data[119]", "desc_data[120]", "desc_data[121]", "desc_data[122]", "desc_data[123]", "desc_data[124]", "desc_data[125]", "desc_data[126]", "desc_data[127]"]
+reason = "APB addresses are of 32-bit words, and descriptor bits 127 to 104 are reserved in both beat types"
