@@ -30,7 +30,7 @@ CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/fence_members.tcl constrain
 ROUTE_INPUTS =
 FINAL_INPUTS = flow/pre_final_report.tcl
 
-.PHONY: synth floorplan place cts route final clean check_floorplan check_layout place_report FORCE
+.PHONY: synth floorplan place cts route final views clean check_floorplan check_layout place_report FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -104,6 +104,15 @@ check_layout: $(if $(filter $(RESULTS)/6_final.odb,$(LAYOUT_ODB)),final)
 place_report: place
 	echo "source $(CURDIR)/flow/report_place.tcl" | $(ORFS) GUI_TIMING=1 open_3_place.odb \
 	  | tee $(WORK_HOME)/reports/asap7/batken_rdo/$(FLOW_VARIANT)/place_report.txt
+
+# Hand-off views: LEF, Liberty for each corner in a session of its own, netlist, SPEF, GDS and SDC
+VIEWS = $(CURDIR)/build/views
+
+views: final
+	for corner in slow fast; do \
+	  echo "source $(CURDIR)/flow/views.tcl" | $(ORFS) GUI_TIMING=1 CORNERS=$$corner VIEWS_DIR=$(VIEWS) open_6_final.odb || exit 1; \
+	  test -s $(VIEWS)/batken_rdo_$$corner.lib || exit 1; \
+	done
 
 # Model, cases and own checks
 cases:

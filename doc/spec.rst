@@ -220,6 +220,16 @@ status flags, the error toggles and each bit of the Gray-coded group count) or i
 check. In shift mode both clocks come from the tester at 100 MHz in phase, and in scan mode each reset synchronizer passes its pin
 straight through so that the tester controls reset in capture cycles.
 
+The clock trees are built of BUFx12f on M4 and above, where the wire has 19 to 20 ohm/um against the 51 ohm/um that the
+platform assumes for clocks, so the builder spaces its buffers for M5's figures. The builder balances the ungated registers
+against the gated branches by its own estimate. After the tree, the flow measures both at placement parasitics and takes delay
+buffers out of the ungated registers' chain while they arrive later than the gated ones on average (one buffer in cts-3).
+
+The SRAMs are held out of the builder, which would clock them on a macro tree of their own ahead of everything else. Each SRAM
+gets its own BUFx12f, fed from the branch that clocks the registers writing it, at the level whose arrival comes closest to 70 ps
+(slow corner) before those registers. The write side then meets the SRAMs' 50 ps hold with few buffers, and the read data and
+write inputs keep several hundred ps of setup slack (runs/cts.rst).
+
 Both resets are synchronous inside the block, because ASAP7's scan flops have no asynchronous reset and so that the macros' control
 pins change only at clock edges. The block is flat, so the sign-off timing of the block is already flat timing and no script
 joins levels.

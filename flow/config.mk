@@ -38,7 +38,7 @@ export KEEPOUT_SHARE         = 6
 export KEEPOUT_CENTER        = 0.6 0.4
 export KEEPOUT_LAYERS        = M1 M2 M3 M4
 export FENCE_MODULES         = u_ctx_file u_bit_est
-export FENCE_DENSITY         = 0.58
+export FENCE_DENSITY         = 0.45
 export FENCE_SHARE_MAX       = 16
 export SCAN_CHAINS           = 8
 

@@ -194,7 +194,11 @@ def main():
     winres_top = core[1] + height / 2
     result = named(r"result_.*")
     regions.append(("right", die[1], winres_top, named(r"winres_.*")))
-    regions.append(("right", winres_top, winres_top + pins_length(len(result), M6_PITCH) * 1.5, result))
+    # The decision unit sits east of the fence, between the accumulators' costs and the bit estimator's rates, so the
+    # result pins are centred on the fence's height.
+    result_length = pins_length(len(result), M6_PITCH) * 1.5
+    result_low = max(winres_top, (fence[1] + fence[3]) / 2 - result_length / 2)
+    regions.append(("right", result_low, result_low + result_length, result))
     regions.append(("bottom", at(0.25, 0)[0], at(0.40, 0)[0], named(r"scan_.*")))
     regions.append(("bottom", at(0.45, 0)[0], at(0.52, 0)[0], ["core_clk", "core_rst_n", "apb_pclk", "apb_presetn"]))
     regions.append(("bottom", at(0.55, 0)[0], at(0.90, 0)[0], [port for port in named(r"apb_.*")

@@ -23,3 +23,49 @@ four new values behind the 64-to-1 read muxes, and sizing cannot shorten that. T
 the transition to its own value (runs/placement.rst), and the flow restarts from synthesis.
 
 Neither run reached hold repair, so clock skew, insertion delay and hold were not measured.
+
+cts-3 on place-4
+================
+
+cts-3 is the first tree on the committed RTL. The tree is built of BUFx12f with the clock wire estimated on M5
+(``flow/pre_cts.tcl``), and the SRAM clock pins are held out of the builder. Two trials on a copy of the place-4 database came
+first, timed at the fast corner with placement parasitics and ``scan_en`` free so that the scan hops count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM clock
+     - Worst hold
+     - Hold misses at SRAM pins
+     - Other hold misses
+   * - on the nearest leaf of the register tree
+     - -131.5 ps
+     - 1,487
+     - 3,006
+   * - own buffer on the writers' branch, one delay buffer taken out of the register chain
+     - -71.6 ps
+     - 192
+     - 1,145
+
+On the nearest leaf the SRAM was clocked about 100 ps after the intake registers that write it, because those sit on gated
+branches, which the builder had made about 60 ps earlier than the ungated registers, and the leaf was 59 um from the SRAM's clock
+pin. ``flow/post_cts.tcl`` now gives each SRAM its own buffer, fed from the writers' branch at the level whose arrival comes
+closest to 70 ps ahead of them, and trims the ungated registers' delay chain. Hanging the SRAMs straight on an upper branch
+without a buffer was tried once and slowed the intake's gated branch by 130 ps through the added wire, so the buffer stays.
+
+::
+
+  SRAM u_resid_bank0/u_macro clocked from ...g_holding[0].u_holding_gate/delaynet_5_core_clk at 258.6 ps, the writers at 332.9 ps
+  SRAM u_snap_hi/u_macro clocked from clknet_leaf_7_core_clk (4 above its writers' leaf) at 379.2 ps, the writers at 455.4 ps
+  worst slack max -149.79
+  worst slack min -101.75
+  [INFO RSZ-0094] Found 86 endpoints with setup violations.
+  [INFO RSZ-0046] Found 4073 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 8360 hold buffers.
+  worst slack max 0.48
+  worst slack min 9.38
+
+The repair took 200 s and legalization moved no cell more than 36 um. Most of the 8,360 hold buffers sit on scan hops between
+gated branches that the builder left up to 130 ps apart at the fast corner (the worst was a hop from the read-out's winner
+register to an intake holding register), and on the remaining SRAM inputs. Core-clock latency spans 146 ps (an SRAM, early by
+design) to 506 ps (a context entry behind its own clock gate) at the slow corner, and the APB tree 114 to 215 ps.

@@ -122,3 +122,46 @@ The fence grew with its content to 76.1 x 55.7 um. The buffer that failed (a BUF
 no site. ``flow/fence_members.tcl`` adds repair buffers to the fence group before detailed placement, but it missed this one,
 whose loads lie outside the fence. The next run needs that hook to move such buffers out of the region (or join them to it)
 before legalization, and must start from synthesis of the committed RTL.
+
+place-4
+-------
+
+place-4 is the first placement of the committed RTL (commit 68e7aab, RTL unchanged since commit 3a7da81). Synthesis gave
+74,376 cells with the scan flops in, 10,612 um² of standard cells. The outline derived from that netlist at 53% is a core of
+173.45 x 216.81 um (37,605 um²) in a die of 175.61 x 219.51 um. Detailed placement passed: the buffer that stopped place-3 did not
+recur, and ``flow/fence_members.tcl`` added 557 repair buffers to the fence group (16,942 cells in the fence).
+
+::
+
+  u_ctx_file/store_data[298]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  858.85  991.62 -132.78 (VIOLATED)
+  u_ctx_file/store_data[297]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  848.43  904.08  -55.65 (VIOLATED)
+  u_ctx_file/store_data[300]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  845.21  888.08  -42.87 (VIOLATED)
+  worst slack max -132.8
+  tns max -713.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - place-4
+   * - WNS / TNS at placement, ideal clocks
+     - -132.8 ps / -0.71 ns
+   * - Context-update loop
+     - +115.1 ps
+   * - SLVT share
+     - 12.9% (9,578 of 74,376)
+   * - Fence
+     - 10.1% of the core, 55.2% dense
+   * - Hold at FF before the tree
+     - -14.1 ps
+
+The loop that set WNS in place-1 and place-2 now has 115 ps to spare. The worst path is a single one into the store register: the
+batch's context index from the bit estimator is decoded once for every entry, and one AND4 of that decode drove ten loads at
+298 ps of slew. ORFS's place stage repairs only slew and capacitance, so no timing repair had run yet. The setup repair after the
+clock tree (cts-3) took it to +1.5 ps with 67 resizes and two buffers, without touching the RTL.
+
+The floorplan check failed one item. The result pins lay above the winner-residual pins, centred at 121.0 um, while the placer put
+the decision unit at a height of 146.2 um, 25.2 um away against a reach of 25 um. ``flow/floorplan.py`` now centres the result
+pins on the fence's height, beside the decision unit (place-5). The other items passed, among them the keep-out (6.00% at
+(0.5999 W, 0.3998 H), empty), the fence (10.14%), pin sides, macro orientation and legality, supply connections and the eight
+chains of 1,269 or 1,270 flops.
