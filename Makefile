@@ -108,9 +108,11 @@ place_report: place
 # Hand-off views: LEF, Liberty for each corner in a session of its own, netlist, SPEF, GDS and SDC
 VIEWS = $(CURDIR)/build/views
 
+# The typical corner's Liberty list is the platform's, named on the command line for this target alone.
 views: final
-	for corner in slow fast; do \
-	  echo "source $(CURDIR)/flow/views.tcl" | $(ORFS) GUI_TIMING=1 CORNERS=$$corner VIEWS_DIR=$(VIEWS) open_6_final.odb || exit 1; \
+	for corner in slow typical fast; do \
+	  echo "source $(CURDIR)/flow/views.tcl" | $(ORFS) GUI_TIMING=1 CORNERS=$$corner VIEWS_DIR=$(VIEWS) \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' open_6_final.odb || exit 1; \
 	  test -s $(VIEWS)/batken_rdo_$$corner.lib || exit 1; \
 	done
 

@@ -62,6 +62,7 @@
       "+test=backpressure +ready_pct=30 +gap_pct=10 +seed=2",
       "+test=size32",
       "+test=contexts",
+      "+test=states",
       "+test=extremes",
       "+test=malformed",
       "+test=core_reset",

@@ -82,7 +82,7 @@ clears it and reads GROUPS.
 Runs
 ----
 
-The bench has eleven runs. Each takes its case from tests/cases with the run's test name, except the register run, which
+The bench has twelve runs. Each takes its case from tests/cases with the run's test name, except the register run, which
 uses the malformed case (``+case=NAME`` picks another). The findings are those of the design review table in
 design_review.rst.
 
@@ -111,6 +111,10 @@ design_review.rst.
        starting from the previous one's end state, write every context through every write port with states 62, 1 and 0, and
        read each write back
      - DR-4
+   * - ``+test=states``
+     - 86 one-candidate groups from two firmware planes that cost every state 0 to 63 on every batch position with an MPS
+       bin and an LPS bin, under either MPS value
+     -
    * - ``+test=extremes``
      - largest SATD, saturated rates, λ of 0xFFFF, κ of 0, state 63, ties, rounding of λR and samples with bits 15 to 11 set.
        Winners whose blocks set every magnitude bit of every coefficient on every port (one coefficient of ±16368 a block,
@@ -138,6 +142,14 @@ design_review.rst.
        staging read-back, INIT_CMD refused in core reset, INIT_DATA and INIT_CMD refused while INIT_BUSY, no header taken while
        ENABLE is 0, STATUS.ACTIVE, and ERROR and GROUPS after every group
      - DR-2, DR-3
+
+The states run is there for the cost decode, which picks each position's cost by comparing its state with all 64 values.
+In the first plane context c holds state c with MPS c mod 2, and in the second each state sits 32 contexts further on with
+its MPS flipped. A candidate has twelve regular bins (the last of a plane eight) on distinct contexts, so bin i is costed on
+position i mod 4 in its context's starting state, and the 43 candidates of a plane give every state on every position one MPS
+bin and one LPS bin. Only the winner's rate reaches the result beat, so each candidate is a group of its own and a wrong cost
+for any one state on any one position changes R. The generator takes the positions from the model's batches and stops unless
+winners cost all 1,024 combinations of position, state, MPS value and bin value.
 
 Figures
 -------
@@ -186,6 +198,19 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in contr
        synchronizer that lags by two to three APB cycles, so no read can tell.
    * - The scan-mode path of ``u_status.u_error_rst_sync`` is stuck
      - The path is taken only with ``scan_mode`` high, which functional mode holds low.
+
+Scan shift
+----------
+
+The bench holds the scan ports at 0, so the chains are tested on the gate-level netlist by ``make scan_sim``
+(scripts/scan_shift_sim.py). It first traces each chain from ``scan_in[k]`` through SI and QN to ``scan_out[k]``, and fails on a
+fork, a break, a flop on two chains or on none, chains more than one flop apart, or a change of clock that does not pass exactly one
+lockup latch. Icarus then shifts a random pattern and a 0011 flush through all eight chains at once, with ``scan_en`` and
+``scan_mode`` high and both clocks from one tester clock, and each scan output must show the input delayed by the chain's length
+and inverted by its parity (SDFH has only QN). Cells are the kit's models renamed to the LVT and SLVT cells, without delays. By
+default only the cells that reach a chain through SI, SE, the clock or a clock gate's test enable are simulated, with the functional
+inputs left unknown, which is stricter than the chip. A copy of the netlist with one SI pin moved to another flop fails
+(``--damage``). The run is zero-delay, so shift hold is left to timing in the ``shift`` mode.
 
 What is not checked
 -------------------

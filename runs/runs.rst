@@ -70,3 +70,30 @@ with ideal clocks and placement parasitics. Area is standard-cell area without t
      -
      - about 9,860 after synthesis
      - placement.rst
+   * - place-4
+     - detailed placement, first of the committed RTL
+     - -133 (one path), -56 next
+     - -0.71
+     - -14 at FF, ideal clocks
+     -
+     -
+     - 10,612
+     - placement.rst
+   * - cts-3
+     - clock tree on place-4, setup and hold repair
+     - +0.5
+     - 0
+     - +9.4 at FF (10 ps margin), 8,360 hold buffers
+     -
+     -
+     - about 11,500
+     - cts.rst
+   * - grt-1
+     - global route on cts-3, stopped
+     -
+     -
+     -
+     - 5,877 congestion violations after 5 extra iterations, in the fence
+     -
+     -
+     - route.rst

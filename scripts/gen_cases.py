@@ -619,6 +619,70 @@ def case_contexts():
     return case
 
 
+def state_sweep(plane):
+    """Candidates of up to twelve distinct contexts that cost every state on every batch position, once as an MPS and
+    once as an LPS, from a plane that holds each state in exactly one context."""
+    context_of = {value >> 1: context for context, value in enumerate(plane)}
+    assert sorted(context_of) == list(range(model.CONTEXT_COUNT))
+
+    # Positions sit 16 states apart, so the three rows of a candidate name twelve distinct contexts
+    batches = []
+    for half in range(2):
+        for row in range(64):
+            batch = []
+            for position in range(model.BINS_PER_CYCLE):
+                context = context_of[(row + 16 * position) % 64]
+                lps = half ^ ((row + position) & 1)
+                batch.append(regular(context, (plane[context] & 1) ^ lps))
+            batches.append(batch)
+    return [Candidate([item for batch in batches[i:i + 3] for item in batch]) for i in range(0, len(batches), 3)]
+
+
+def costed_states(outcomes):
+    """(position, state, MPS, LPS) of each regular bin that a winner costs, with positions from the model's batches."""
+    seen = set()
+    for outcome in outcomes:
+        bins = outcome.group.candidates[outcome.winner]
+        plane = list(outcome.start_state)
+        index = 0
+        for size in model.batches(bins):
+            for position in range(size):
+                item = bins[index]
+                index += 1
+                if not item.bypass:
+                    value = plane[item.context]
+                    seen.add((position, value >> 1, value & 1, int(item.value != (value & 1))))
+                _, plane = model.code_bins(plane, [item])
+    return seen
+
+
+def case_states():
+    case = Case("states", 1010)
+    rng = case.rng
+
+    # Context c holds state c, then the states move by 32 contexts with their MPS flipped
+    planes = {40: [model.context_value(c, c & 1) for c in range(64)],
+              41: [model.context_value((c + 32) % 64, 1 - (c & 1)) for c in range(64)]}
+    for slot, plane in planes.items():
+        case.init(slot, plane)
+
+    # Only the winner's rate reaches the result beat, so every candidate gets a group of its own
+    for slot, plane in planes.items():
+        for candidate in state_sweep(plane):
+            header = Header(count_m1=0, lam=rng.randint(0x100, 0x4000), kappa=rng.randint(0x100, 0x2000),
+                            threshold=rng.randint(10, 60), cbf_cost=rng.randint(50, 300), load_en=1, load_slot=slot)
+            case.group(header, [candidate], small_blocks(case, 1))
+
+    def complete(outcomes):
+        seen = costed_states(outcomes)
+        either = {(p, s, lps) for p, s, _, lps in seen}
+        print(f"states: {len(either)} of 512 (position, state, MPS or LPS) and {len(seen)} of 1024 with each MPS value "
+              f"costed by a winner")
+        return len(either) == 512 and len(seen) == 1024
+    case.checks.append(complete)
+    return case
+
+
 def case_extremes():
     case = Case("extremes", 1005)
     rng = case.rng
@@ -919,7 +983,7 @@ def case_snapshot_init():
     return case
 
 
-CASES = (case_workload, case_backpressure, case_size32, case_contexts, case_extremes, case_malformed,
+CASES = (case_workload, case_backpressure, case_size32, case_contexts, case_states, case_extremes, case_malformed,
          case_core_reset, case_apb_reset, case_snapshot_init)
 
 
