@@ -60,8 +60,10 @@ that covers the case.
    * - DR-7
      - The north band between the keep-out and the snapshot macros cannot hold a 12% fence and the cost and decision cells.
      - high
-     - Fence sized from its content (about 8% of the core), cost and decision placed east of the keep-out.
-     - runs place-2 and place-3 (runs/placement.rst): fence area and share of the core, density by region
+     - Fence sized from its content (13.1% of the core at 45% density once global routing showed that 55% could not be
+       routed), cost and decision placed east of the keep-out.
+     - runs place-2 to place-5 (runs/placement.rst): fence area and share of the core, density by region; grt-1
+       (runs/route.rst): congestion of the denser fence
    * - DR-8
      - The lanes' column beside the bank column is 63% dense (82% with a 10 um halo) while the rest of the core averages 23%.
      - medium
@@ -72,5 +74,5 @@ that covers the case.
      - The size table left out the 512-bit read-out stages and the hold buffers on 1,584 macro inputs.
      - medium
      - Estimate raised to about 50,000 cells and 7,200 um².
-     - run synth-1 (runs/synthesis.rst): cell count by unit. Hold buffers are not counted yet, since no clock-tree run has
-       reached hold repair
+     - run synth-1 (runs/synthesis.rst): cell count by unit; runs cts-3 and cts-4 (runs/cts.rst): hold buffers after the
+       tree, most of them on scan hops between gated branches rather than on the macro inputs

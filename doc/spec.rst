@@ -237,9 +237,10 @@ joins levels.
 Floorplan
 ---------
 
-The outline follows from the synthesized netlist at 53% starting utilization. The 9,145 um² of standard cells, an allowance for
-the taps and for one hold buffer on each macro input, and 9,337 um² of macros need about 36,940 um² of core, which at a height of
-1.25 times the width is 171.9 x 214.9 um. It is provisional until RTL freeze.
+The RTL is frozen at commit 3a7da81, and the outline follows from its synthesized netlist at 53% starting utilization. The
+10,471 um² of standard cells (scan flops included), an allowance for the taps, and 9,337 um² of macros need 37,605 um² of core,
+which at a height of 1.25 times the width is 173.45 x 216.81 um. With the 1.08 um and 1.35 um margins to the rows, the die is
+175.61 x 219.51 um (die_area_um2 38,548).
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +249,7 @@ the taps and for one hold buffer on each macro input, and 9,337 um² of macros n
      - Size and place
      - Reason
    * - keep-out
-     - 47.1 um square (6.02% of the core) at x 80.7 to 127.8 um and y 63.7 to 111.0 um, centred at (0.6 W, 0.4 H)
+     - 47.5 um square (6.00% of the core) at x 81.4 to 128.9 um and y 64.3 to 111.8 um, centred at (0.6 W, 0.4 H)
      - the SoC's monitor; hard placement blockage and routing blockages on M1 to M4
    * - residual banks
      - one column on the west edge, mirrored so the pins face east, bank N beside port N's pins
@@ -257,8 +258,8 @@ the taps and for one hold buffer on each macro input, and 9,337 um² of macros n
      - north edge, pins facing each other across a 21.8 um channel
      - the 448-bit store and reload paths stay short
    * - context file and bit estimator
-     - exclusive fence of 54 x 53.5 um (7.9% of the core) between the keep-out and the snapshot pair
-     - the update loop stays compact; the limit is 16%
+     - exclusive fence of 90.0 x 54.6 um (13.1% of the core) between the keep-out and the snapshot pair, sized for 45% density
+     - the update loop stays compact and its read muxes can be routed (runs/route.rst); the limit is 16%
    * - lanes, intake and first read-out stage
      - between the bank column and the keep-out, spilling into the south band
      - the 1,024-bit intake and the bank outputs stay short
@@ -267,7 +268,8 @@ the taps and for one hold buffer on each macro input, and 9,337 um² of macros n
      - the north band is taken by the fence
    * - pins
      - residual and descriptor ports on the west on M6 (descriptors north), winner residual and results on the east (winner
-       residual in the lower half), APB, scan, clocks and resets on the south
+       residual in the lower half, results at the fence's height beside the decision unit), APB, scan, clocks and resets on the
+       south
      - the banks block M4 along the west edge
 
 The power grid has M1 and M2 rails, M5 and M6 straps, narrow M7 straps (pdngen would not stack vias from M6 to M8 without them),

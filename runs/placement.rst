@@ -165,3 +165,52 @@ the decision unit at a height of 146.2 um, 25.2 um away against a reach of 25 um
 pins on the fence's height, beside the decision unit (place-5). The other items passed, among them the keep-out (6.00% at
 (0.5999 W, 0.3998 H), empty), the fence (10.14%), pin sides, macro orientation and legality, supply connections and the eight
 chains of 1,269 or 1,270 flops.
+
+place-5
+-------
+
+place-5 is place-4's netlist on the floorplan that grt-1 called for: the fence sized for 45% density (90.0 x 54.6 um, 13.07% of
+the core) and the result pins centred on the fence's height. Every item of the floorplan check passes, the decision unit now
+centred 10.5 um from the result pins, and the early sign-off run on the placed database passes lock, placement, exceptions,
+constrained and sdc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - place-4
+     - place-5
+   * - WNS / TNS at placement, ideal clocks
+     - -132.8 ps / -0.71 ns
+     - -191.2 ps / -27.4 ns
+   * - Context-update loop
+     - +115.1 ps
+     - +120.6 ps
+   * - SLVT share
+     - 12.9%
+     - 12.8%
+   * - Fence
+     - 10.1% of the core, 55.2% dense
+     - 13.1% of the core, 43.2% dense
+   * - Hold at FF before the tree
+     - -14.1 ps
+     - -14.2 ps
+
+The wider fence lengthened the context file's broadcast nets, and the worst paths are now the store register and the bit
+estimator's batch registers behind the decoded context index, with slews of 230 to 310 ps on unrepaired nets:
+
+::
+
+  u_bit_est/update_context[21]$_DFFE_PP_/QN   97.2
+  u_ctx_file/_14249_/Y (INVx2, fanout 21)    354.5
+  u_ctx_file/_14575_/Y (AND3x1, fanout 8)    538.5   slew 309
+  u_ctx_file/store_data[167]$_DFF_P_/D      1031.8   slack -191.2
+
+The picture (runs/place5.png) shows why. The fence's cells are piled into its four corners around an empty diamond, and
+place-2's picture (runs/layout.png) shows the same at the smaller size. The likely cause, not yet confirmed by a run, is that the
+global placer spreads the fence's cells as if the fence were open core and then clamps each one to the fence's edge, so the fence
+fills from its boundary inward. The content of the fence
+is placed at nearly full density in the corners while the middle stays empty, which lengthens the update and store paths and crowds
+the routing in the corners. This is not fixed yet. The next placement should either let the fence cells be placed with the fence
+taken out of global placement and legalized into it afterwards, or give the global placer a target density for the fence that
+matches its content.

@@ -1,0 +1,20 @@
+# Buffers left inside the fence
+# Hold and clock buffers join no group, and one that repair puts inside the exclusive fence, on a path leaving it, must be
+# moved out by the legalizer, which can find no site near it (DPL-0036 on a hold buffer in cts-4). We join every such cell to
+# the fence group where it stands instead.
+set block [ord::get_db_block]
+set group [$block findGroup context_fence]
+set boxes [[$group getRegion] getBoundaries]
+set joined 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
+  foreach box $boxes {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      $group addInst $inst
+      incr joined
+      break
+    }
+  }
+}
+puts "Context fence: $joined cells inside it joined the group"

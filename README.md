@@ -5,40 +5,40 @@ J = D + λR, where D is the Hadamard SATD of the candidate's residual and R its 
 blocks, and returns the winner and its residual. It is built as one flat hard macro, `batken_rdo`, on ASAP7 at 1.1 GHz with
 four SATD lanes, a 64-context CABAC context file and six `fakeram7_64x256` macros.
 
-![placed layout](runs/layout.png)
+![layout](runs/layout.png)
 
-The picture is run place-2 (runs/placement.rst): the four residual banks in a column on the west edge, the snapshot pair on the
-north edge, the fence of the context file and bit estimator (red) above the keep-out, and the lanes (blue) between the banks and
-the keep-out. It predates the context-file change of commit 750c9fb.
+LAYOUT_CAPTION
 
 ## Status
 
-The design is **not signed off**. The RTL, bench, model and constraints are in place and the sign-off command passes lock, design,
-bench, coverage and mutants. The flow has placed the design at 909 ps, but no run has yet built a clock tree through hold repair,
-routed or written a GDS, so every layout, timing and deck check of the sign-off run is open. Each open item is a row of
-`signoff/pending`.
+The design is **not signed off**. STATUS_TEXT
+
+The RTL is frozen at commit 3a7da81 (its files are unchanged since). The outline derived from the frozen netlist at 53% starting
+utilization is a die of 175.61 x 219.51 um (38,548 um²) with a core of 173.45 x 216.81 um (37,605 um²), doc/spec.rst.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Group of sixteen 16x16 candidates, first residual beat to last winner beat | 96 cycles | 88 | bench `test=workload`, commit 3a7da81 |
-| Interval between groups | 96 cycles | 87 | bench `test=workload`, commit 3a7da81 |
+| Group of sixteen 16x16 candidates, first residual beat to last winner beat | 96 cycles | 88 | bench `test=workload`, commit 1287db7 |
+| Interval between groups | 96 cycles | 87 | bench `test=workload`, commit 1287db7 |
 | Decision to first bin of the next group | 6 cycles | 4 | `make probe`, commit 3a7da81 |
-| Context update | 1 cycle | 1 (every dependent bin pair read its update one cycle later) | `make probe`, commit 3a7da81 |
+| Context update | 1 cycle | 1 | `make probe`, commit 3a7da81 |
 | Control outputs known after reset (four-state) | none unknown | none unknown | `make xprop`, commit 3a7da81 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants`, commit 0d656c2 |
-| Coverage, lines and branches | 90% | passes | sign-off `coverage`, commit fb7510d |
-| Outline aspect | 1.25 | 1.2500 | place-2 |
-| Starting utilization | 53% | 52.99% | place-2 |
-| Keep-out | 6% at (0.6 W, 0.4 H) | 6.02% at (0.5999 W, 0.4001 H), empty | place-2 |
-| Fence of context file and bit estimator | at most 16% | 7.9% | place-2 |
-| SLVT share | at most 25% | 18.6% after a trial repair | place-2 |
-| Setup at SS, placed, ideal clocks | 0 ps | -279 ps (place-2), -51 ps (place-3, intermediate RTL) | runs/placement.rst |
-| Setup and hold after routing, every corner | 0 ps | not reached | |
-| Static IR drop | 3% | not reached | |
-| DRC and LVS | clean | not reached | |
+| Mutants caught | 85%, 70% in control | 28 of 30, 19 of 20 | sign-off `mutants`, commit 1287db7 |
+| Coverage, lines and branches | 90% | 99.2%, 98.4% | sign-off `coverage`, commit 1287db7 |
+| Outline aspect, starting utilization | 1.25, 53% | 1.2500, 53.00% | place-5, commit b199637 |
+| Keep-out | 6% at (0.6 W, 0.4 H), no cell, no M1 to M4 shape | 6.00% at (0.5999 W, 0.3998 H), no cell | place-5; shapes: ROUTED_KEEPOUT |
+| Fence of context file and bit estimator | at most 16% | 13.07% | place-5 |
+| SLVT share of cells | at most 25% | SLVT_SHARE | SLVT_WHERE |
+| Setup at SS, placed, ideal clocks | about -45 ps | -191 ps (place-5), -133 ps (place-4) | runs/placement.rst |
+| Setup and hold after the tree, SS and FF, estimated parasitics | 0 ps | CTS_FIGURES | runs/cts.rst |
+| Setup and hold after routing, every mode and corner | 0 ps | ROUTED_TIMING | |
+| Static IR drop | 3% | IR_FIGURE | |
+| DRC and LVS | clean | DECKS_FIGURE | |
+| Scan chains | 8, balanced within one flop | 8 of 1,269 or 1,270, shift simulated | `make scan_sim` on place-4's netlist |
 
-place-2 ran on commit 0d656c2's RTL. place-3 ran on an intermediate form of the context-file change that is not committed
-(runs/placement.rst says how it differs) and failed in detailed placement. The committed RTL has not been placed yet.
+Figures that involve the SRAMs rest on their typical-only Liberty view and are estimates.
+
+OPEN_TEXT
 
 ## Layout of the repository
 
@@ -48,7 +48,7 @@ place-2 ran on commit 0d656c2's RTL. place-3 ran on an intermediate form of the 
 | `tb/` | top-level self-checking bench and the behavioural models of the SRAM and clock-gate cells |
 | `model/` | bit-exact Python reference model |
 | `tests/cases/` | bench cases written by `scripts/gen_cases.py` from the model |
-| `tests/xprop/`, `tests/probe/` | four-state reset check and the context-update probe |
+| `tests/xprop/`, `tests/probe/`, `tests/scan/` | four-state reset check, context-update probe, scan shift bench |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | OpenROAD-flow-scripts configuration, Tcl hooks and the Python floorplan generator |
 | `signoff/` | sign-off configuration, the specification's limits and the list of open items |
@@ -65,11 +65,11 @@ as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: sign-off function checks, own checks, flow through global placement, early sign-off, floorplan check |
+| `make test` | the CI test: sign-off function checks (lock, design, bench, mutants, coverage), the model check, own reset and probe checks, the flow through placement, early sign-off on the placed database, floorplan check |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make place` | synthesis, floorplan and placement under `build/flow` |
-| `make final` | clock tree, routing, GDS |
-| `make signoff` | every level from a clean checkout to GDS, then the full sign-off run and the own scripts |
+| `make final` | clock tree, routing, fill and GDS |
+| `make views` | hand-off views under `build/views`: LEF, Liberty for SS, TT and FF, netlist, SPEF, GDS and SDC |
+| `make signoff` | every stage from a clean checkout to GDS, the full sign-off run, then the own scripts (xprop, probe, scan_sim, check_floorplan, check_layout) |
 
-`.ci/run` installs what it needs and calls `make test`. Until the fence hook keeps repair buffers out of the fence, the flow
-part of `make test` may stop in detailed placement as place-3 did.
+`.ci/run` installs what it needs and calls `make test`, which takes about 75 minutes on 8 cores, most of it in placement.
