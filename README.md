@@ -7,11 +7,16 @@ four SATD lanes, a 64-context CABAC context file and six `fakeram7_64x256` macro
 
 ![layout](runs/layout.png)
 
-LAYOUT_CAPTION
+The picture is run place-5 (runs/placement.rst): the four residual banks in a column on the west edge, the snapshot pair on the
+north edge, the fence of the context file and bit estimator (red) above the keep-out, and the lanes (blue) between the banks and
+the keep-out. The fence's cells pile into its corners, which is open (runs/placement.rst).
 
 ## Status
 
-The design is **not signed off**. STATUS_TEXT
+The design is **not signed off**. The RTL, bench, model, constraints, floorplan, placement and clock trees are in place, and the sign-off
+command passes lock, design, bench, coverage and mutants, and the early run on the placed database. The flow has not yet routed
+the design or written a GDS, so every layout, timing and deck check of the full sign-off run is open. Each open item is a row of
+`signoff/pending`.
 
 The RTL is frozen at commit 3a7da81 (its files are unchanged since). The outline derived from the frozen netlist at 53% starting
 utilization is a die of 175.61 x 219.51 um (38,548 um²) with a core of 173.45 x 216.81 um (37,605 um²), doc/spec.rst.
@@ -26,19 +31,20 @@ utilization is a die of 175.61 x 219.51 um (38,548 um²) with a core of 173.45 x
 | Mutants caught | 85%, 70% in control | 28 of 30, 19 of 20 | sign-off `mutants`, commit 1287db7 |
 | Coverage, lines and branches | 90% | 99.2%, 98.4% | sign-off `coverage`, commit 1287db7 |
 | Outline aspect, starting utilization | 1.25, 53% | 1.2500, 53.00% | place-5, commit b199637 |
-| Keep-out | 6% at (0.6 W, 0.4 H), no cell, no M1 to M4 shape | 6.00% at (0.5999 W, 0.3998 H), no cell | place-5; shapes: ROUTED_KEEPOUT |
+| Keep-out | 6% at (0.6 W, 0.4 H), no cell, no M1 to M4 shape | 6.00% at (0.5999 W, 0.3998 H), no cell | place-5; shapes: not routed yet |
 | Fence of context file and bit estimator | at most 16% | 13.07% | place-5 |
-| SLVT share of cells | at most 25% | SLVT_SHARE | SLVT_WHERE |
+| SLVT share of cells | at most 25% | 12.8% placed, 11.7% after the tree (cts-3) | place-5, `scripts/check_layout.py` on cts-3 |
 | Setup at SS, placed, ideal clocks | about -45 ps | -191 ps (place-5), -133 ps (place-4) | runs/placement.rst |
-| Setup and hold after the tree, SS and FF, estimated parasitics | 0 ps | CTS_FIGURES | runs/cts.rst |
-| Setup and hold after routing, every mode and corner | 0 ps | ROUTED_TIMING | |
-| Static IR drop | 3% | IR_FIGURE | |
-| DRC and LVS | clean | DECKS_FIGURE | |
+| Setup and hold after the tree, SS and FF, estimated parasitics | 0 ps | cts-3: setup +0.5 ps, hold +9.4 ps (8,360 hold buffers) | runs/cts.rst |
+| Setup and hold after routing, every mode and corner | 0 ps | not reached | |
+| Static IR drop | 3% | not reached | |
+| DRC and LVS | clean | not reached | |
 | Scan chains | 8, balanced within one flop | 8 of 1,269 or 1,270, shift simulated | `make scan_sim` on place-4's netlist |
 
 Figures that involve the SRAMs rest on their typical-only Liberty view and are estimates.
 
-OPEN_TEXT
+Open: routing, GDS and the full sign-off run, the fence's corner pile-up and the placed setup figure (-191 ps against about
+-45 ps), and the clock skew of 184 ps at SS among the core registers (cts-3), which costs some 8,000 hold buffers.
 
 ## Layout of the repository
 
