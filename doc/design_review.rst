@@ -68,8 +68,8 @@ that covers the case.
      - The lanes' column beside the bank column is 63% dense (82% with a 10 um halo) while the rest of the core averages 23%.
      - medium
      - No 1,024-bit read capture, lanes spill into the south band, halos set from pin access.
-     - runs place-1 and place-2 (runs/placement.rst): density by region, short global routes and their overflow, layout picture
-       runs/layout.png
+     - runs place-1, place-2 and place-5 (runs/placement.rst): density by region, short global routes and their overflow,
+       layout pictures runs/place2.png and runs/place5.png
    * - DR-9
      - The size table left out the 512-bit read-out stages and the hold buffers on 1,584 macro inputs.
      - medium

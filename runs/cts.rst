@@ -69,3 +69,25 @@ The repair took 200 s and legalization moved no cell more than 36 um. Most of th
 gated branches that the builder left up to 130 ps apart at the fast corner (the worst was a hop from the read-out's winner
 register to an intake holding register), and on the remaining SRAM inputs. Core-clock latency spans 146 ps (an SRAM, early by
 design) to 506 ps (a context entry behind its own clock gate) at the slow corner, and the APB tree 114 to 215 ps.
+
+cts-4 and cts-5 on place-5
+==========================
+
+cts-4 ran the same hooks on place-5. Setup repair took the tree from -237.5 ps to +0.3 ps in 1,258 iterations (331 resized cells,
+55 buffers, 3 clones), and hold repair put in 7,512 buffers. Legalization then failed on one of them:
+
+::
+
+  [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+  [INFO DPL-0035]  hold12016
+  [ERROR DPL-0036] Detailed placement failed.
+
+Repair buffers join no group. A hold buffer that repair puts inside the exclusive fence on a path leaving it has to be moved out,
+and next to the fence's packed corners the legalizer found no site within its reach. ``flow/fence_strays.tcl`` now joins every
+cell standing inside the fence to the fence group before legalization (655 cells in cts-5), and a failed legalization is tried once
+more with a 60 um reach. cts-5 then legalized every cell (largest move 45 um):
+
+::
+
+  worst slack max -0.21
+  worst slack min 8.23

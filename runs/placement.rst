@@ -207,10 +207,14 @@ estimator's batch registers behind the decoded context index, with slews of 230 
   u_ctx_file/store_data[167]$_DFF_P_/D      1031.8   slack -191.2
 
 The picture (runs/place5.png) shows why. The fence's cells are piled into its four corners around an empty diamond, and
-place-2's picture (runs/layout.png) shows the same at the smaller size. The likely cause, not yet confirmed by a run, is that the
+place-2's picture (runs/place2.png) shows the same at the smaller size. One explanation is that the
 global placer spreads the fence's cells as if the fence were open core and then clamps each one to the fence's edge, so the fence
 fills from its boundary inward. The content of the fence
 is placed at nearly full density in the corners while the middle stays empty, which lengthens the update and store paths and crowds
-the routing in the corners. This is not fixed yet. The next placement should either let the fence cells be placed with the fence
-taken out of global placement and legalized into it afterwards, or give the global placer a target density for the fence that
-matches its content.
+the routing in the corners. A trial on place-5's database before global placement then narrowed it down. Global placement alone, with the fence in place but
+without the flow's timing-driven and routability-driven modes (``global_placement -density 0.6 -force_center_initial_place``,
+run gp-fenced), filled the fence evenly from edge to edge (runs/place5_plain_gp.png). With the fence removed (gp-free), the context
+file settled by itself around the fence's place, over a larger area. So the pile-up comes with the flow's routability-driven or
+timing-driven mode, most likely from routability-driven cell inflation, which makes the fence's content larger than the fence,
+whose cells are then clamped to its edges. This is not fixed yet, since the trial came after cts-4 had started. The next placement
+should run with ``GPL_ROUTABILITY_DRIVEN = 0`` (the timing-driven mode kept) and be judged on the fence's picture and placed slack.

@@ -97,3 +97,30 @@ with ideal clocks and placement parasitics. Area is standard-cell area without t
      -
      -
      - route.rst
+   * - place-5
+     - detailed placement, fence at 45% density
+     - -191
+     - -27.4
+     - -14 at FF, ideal clocks
+     -
+     -
+     - 10,627
+     - placement.rst
+   * - cts-4
+     - clock tree on place-5, setup and hold repair, stopped in legalization
+     - +0.3 before hold repair
+     -
+     - 7,512 hold buffers, then DPL-0036 on one of them
+     -
+     -
+     -
+     - cts.rst
+   * - cts-5
+     - clock tree on place-5, as cts-4 with the fence's strays joined
+     - -0.2
+     -
+     - +8.2 at FF (10 ps margin)
+     -
+     -
+     -
+     - cts.rst
