@@ -37,3 +37,39 @@ Every crowded tile lies in the context fence (x 70 to 140 um, y 113 to 167 um) o
 The nets in the report are the context file's read muxes, next-entry values and store register. The run was stopped, and the fence
 is now sized for 45% density (``FENCE_DENSITY``), 13.1% of the core in place of 10.1%, which the 16% limit allows. The
 floorplan and every later stage were run again (place-5).
+
+grt-2 on cts-5
+--------------
+
+grt-2 ran on cts-5, with the fence at 13.1% of the core. Pin access took 9 minutes, and the global route again needed extra
+iterations. After five of them the congestion report held 11,301 violations with 34,567 tracks of overflow in all, twice grt-1's:
+
+.. list-table:: Congestion violations by 20 um tile, grt-2 after five extra iterations
+   :header-rows: 1
+
+   * - Tile (lower left, um)
+     - Violations
+   * - (120, 140)
+     - 1,709
+   * - (60, 140)
+     - 1,650
+   * - (120, 160)
+     - 1,232
+   * - (60, 160)
+     - 1,006
+   * - (60, 120)
+     - 939
+   * - (140, 140)
+     - 868
+
+The crowded tiles are now the fence's four corners (the fence spans x 60 to 150 um and y 113 to 167 um), where place-5 had piled
+the context file's cells (runs/placement.rst), with up to seven tracks over capacity:
+
+::
+
+  violation type: Horizontal congestion
+    comment: capacity:16 usage:23 overflow:7
+    bbox = (137.3700, 158.4600) - (137.9400, 159.0300) on Layer -
+
+A larger fence does not help while its cells pile into the corners, so grt-2 was stopped. The next run places the design with the
+global placer's routability-driven mode off, under which a trial placement filled the fence evenly (runs/placement.rst).

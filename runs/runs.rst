@@ -124,3 +124,12 @@ with ideal clocks and placement parasitics. Area is standard-cell area without t
      -
      -
      - cts.rst
+   * - grt-2
+     - global route on cts-5, stopped
+     -
+     -
+     -
+     - 11,301 congestion violations after 5 extra iterations, in the fence's corners
+     -
+     -
+     - route.rst
