@@ -14,9 +14,10 @@ the keep-out. The fence's cells pile into its corners, which is open (runs/place
 ## Status
 
 The design is **not signed off**. The RTL, bench, model, constraints, floorplan, placement and clock trees are in place, and the sign-off
-command passes lock, design, bench, coverage and mutants, and the early run on the placed database. The flow has not yet routed
-the design or written a GDS, so every layout, timing and deck check of the full sign-off run is open. Each open item is a row of
-`signoff/pending`.
+command passes lock, design, bench, coverage and mutants, and the early run on the placed database. Global routing has not
+converged in any run: the global placer piles the context file's cells into the corners of their fence, and the corners overflow
+(runs/route.rst). So no run has a routed database or a GDS, and every layout, timing and deck check of the full sign-off run is
+open. Each open item is a row of `signoff/pending`.
 
 The RTL is frozen at commit 3a7da81 (its files are unchanged since). The outline derived from the frozen netlist at 53% starting
 utilization is a die of 175.61 x 219.51 um (38,548 um²) with a core of 173.45 x 216.81 um (37,605 um²), doc/spec.rst.
@@ -33,18 +34,20 @@ utilization is a die of 175.61 x 219.51 um (38,548 um²) with a core of 173.45 x
 | Outline aspect, starting utilization | 1.25, 53% | 1.2500, 53.00% | place-5, commit b199637 |
 | Keep-out | 6% at (0.6 W, 0.4 H), no cell, no M1 to M4 shape | 6.00% at (0.5999 W, 0.3998 H), no cell | place-5; shapes: not routed yet |
 | Fence of context file and bit estimator | at most 16% | 13.07% | place-5 |
-| SLVT share of cells | at most 25% | 12.8% placed, 11.7% after the tree (cts-3) | place-5, `scripts/check_layout.py` on cts-3 |
+| SLVT share of cells | at most 25% | 12.8% placed, 11.9% after the tree | place-5, cts-5 (`scripts/check_layout.py`) |
 | Setup at SS, placed, ideal clocks | about -45 ps | -191 ps (place-5), -133 ps (place-4) | runs/placement.rst |
-| Setup and hold after the tree, SS and FF, estimated parasitics | 0 ps | cts-3: setup +0.5 ps, hold +9.4 ps (8,360 hold buffers) | runs/cts.rst |
+| Setup and hold after the tree, SS and FF, estimated parasitics | 0 ps | setup -0.2 ps, hold +8.2 ps with a 10 ps margin | cts-5, runs/cts.rst |
+| Clock spread of the core registers (no limit set) | | 121 ps at SS, 70 ps at FF | cts-5, `scripts/check_layout.py` |
 | Setup and hold after routing, every mode and corner | 0 ps | not reached | |
 | Static IR drop | 3% | not reached | |
 | DRC and LVS | clean | not reached | |
-| Scan chains | 8, balanced within one flop | 8 of 1,269 or 1,270, shift simulated | `make scan_sim` on place-4's netlist |
+| Scan chains | 8, balanced within one flop | 8 of 1,269 or 1,270, shift simulated | `make scan_sim` on cts-5's netlist |
 
 Figures that involve the SRAMs rest on their typical-only Liberty view and are estimates.
 
-Open: routing, GDS and the full sign-off run, the fence's corner pile-up and the placed setup figure (-191 ps against about
--45 ps), and the clock skew of 184 ps at SS among the core registers (cts-3), which costs some 8,000 hold buffers.
+Open: the fence's corner pile-up and with it global routing, detailed routing, GDS and the full sign-off run; the placed setup
+figure (-191 ps against about -45 ps, closed to -0.2 ps only by repair after the tree); and some 7,500 hold buffers, most of them
+on scan hops between gated clock branches.
 
 ## Layout of the repository
 
