@@ -61,7 +61,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BATKEN_ROOT)/flow/post_skip_io.tcl
 export PRE_GLOBAL_PLACE_TCL          = $(BATKEN_ROOT)/flow/lift_blockages.tcl
 export POST_GLOBAL_PLACE_TCL         = $(BATKEN_ROOT)/flow/restore_blockages.tcl
 export PRE_RESIZE_TCL                = $(BATKEN_ROOT)/flow/scan_enable_tree.tcl
-export PRE_DETAIL_PLACE_TCL          = $(BATKEN_ROOT)/flow/fence_members.tcl
+export PRE_DETAIL_PLACE_TCL          = $(BATKEN_ROOT)/flow/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL         = $(BATKEN_ROOT)/flow/post_detail_place.tcl
 
 # Clock tree and timing repair

@@ -1,7 +1,7 @@
 # Buffers left inside the fence
-# Hold and clock buffers join no group, and one that repair puts inside the exclusive fence, on a path leaving it, must be
-# moved out by the legalizer, which can find no site near it (DPL-0036 on a hold buffer in cts-4). We join every such cell to
-# the fence group where it stands instead.
+# Hold and clock buffers join no group, and one that repair puts inside the exclusive fence, on a path leaving it, would
+# have to be moved out by a later legalization, which found no site near it in cts-4 (DPL-0036). We join every such cell
+# to the fence group where it stands instead.
 set block [ord::get_db_block]
 set group [$block findGroup context_fence]
 set boxes [[$group getRegion] getBoundaries]

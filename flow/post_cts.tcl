@@ -259,14 +259,16 @@ report_worst_slack -max
 report_worst_slack -min
 repair_timing_helper
 source $::env(BATKEN_ROOT)/flow/fence_members.tcl
-source $::env(BATKEN_ROOT)/flow/fence_strays.tcl
+source $::env(BATKEN_ROOT)/flow/lift_fence.tcl
 
-# The fence's corners are packed, so a buffer next to them may find no site within the legalizer's default reach of
-# 500 sites and 100 rows. We allow 60 um then, and check_placement below still fails the stage if that is not enough.
+# A buffer next to a crowded spot may find no site within the legalizer's default reach of 500 sites and 100 rows. We
+# allow 60 um then, and check_placement below still fails the stage if that is not enough.
 if {[catch {detailed_placement} message]} {
   puts "Detailed placement: $message; again with a reach of 60 um"
   detailed_placement -max_displacement {60 60}
 }
+source $::env(BATKEN_ROOT)/flow/restore_fence.tcl
+source $::env(BATKEN_ROOT)/flow/fence_strays.tcl
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

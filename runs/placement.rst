@@ -211,10 +211,34 @@ place-2's picture (runs/place2.png) shows the same at the smaller size. One expl
 global placer spreads the fence's cells as if the fence were open core and then clamps each one to the fence's edge, so the fence
 fills from its boundary inward. The content of the fence
 is placed at nearly full density in the corners while the middle stays empty, which lengthens the update and store paths and crowds
-the routing in the corners. A trial on place-5's database before global placement then narrowed it down. Global placement alone, with the fence in place but
-without the flow's timing-driven and routability-driven modes (``global_placement -density 0.6 -force_center_initial_place``,
-run gp-fenced), filled the fence evenly from edge to edge (runs/place5_plain_gp.png). With the fence removed (gp-free), the context
-file settled by itself around the fence's place, over a larger area. So the pile-up comes with the flow's routability-driven or
-timing-driven mode, most likely from routability-driven cell inflation, which makes the fence's content larger than the fence,
-whose cells are then clamped to its edges. This is not fixed yet, since the trial came after cts-4 had started. The next placement
-should run with ``GPL_ROUTABILITY_DRIVEN = 0`` (the timing-driven mode kept) and be judged on the fence's picture and placed slack.
+the routing in the corners. Trials on the databases before and after each placement step then narrowed it down:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Fence after the step
+   * - gp-fenced: place-5 before global placement, ``global_placement -density 0.6 -force_center_initial_place`` with the
+       fence in place, no timing-driven or routability-driven mode
+     - filled evenly from edge to edge (runs/place5_plain_gp.png)
+   * - gp-free: as gp-fenced with the fence removed
+     - the context file settles around the fence's place by itself, over a larger area
+   * - place-rd0: the whole place stage with ``GPL_ROUTABILITY_DRIVEN = 0``
+     - filled evenly after global placement and after the resize step, piled into the corners after detailed placement
+   * - dp-exclusive and dp-inclusive: ``detailed_placement`` alone on place-rd0's resized database, with the fence exclusive
+       and inclusive
+     - piled into the corners in both, with the legalized wire length 48% above the placed one (521,075 to 769,830 um)
+
+So the pile-up is made by the legalizer in detailed placement, not by the global placer, and it does not depend on the region's
+type. place-rd0 passed the floorplan check like place-5, and the routability-driven mode is not the cause, so the committed flow
+keeps it. Two more trials on the same resized database settle it. With the fence
+taken away, ``detailed_placement`` moved the cells by 35 um at most and added 3% to the wire length, and 40 of the 16,691 members
+ended outside the fence (32 had been outside after global placement). With the fence restored, the legalizer could not bring even
+those 40 in while every other cell was locked (DPL-0017), so with a region it does not find the free sites in the fence's middle.
+
+The flow now lifts the fence for legalization (``flow/lift_fence.tcl`` in PRE_DETAIL_PLACE_TCL): it records the members, pulls
+those outside onto the fence's edge and removes the region. After detailed placement, ``flow/restore_fence.tcl`` moves the
+members that legalization left outside 3 um inside the edge, legalizes them alone with every other cell locked, and puts the fence
+and its group back. On place-rd0's resized database this brought 58 members in, check_placement was clean, the floorplan check
+passed every item, and the fence is filled evenly (runs/place_rd0_lifted.png). The clock-tree stage lifts the fence the same way
+around its legalization. place-6 is the first placement with this change.

@@ -133,3 +133,12 @@ with ideal clocks and placement parasitics. Area is standard-cell area without t
      -
      -
      - route.rst
+   * - place-rd0
+     - placement with the routability-driven mode off, and legalization trials on its resized database
+     -
+     -
+     -
+     -
+     -
+     -
+     - placement.rst
