@@ -26,8 +26,8 @@ SYNTH_INPUTS = $(VERILOG_FILES) constraints/batken_rdo_func.sdc
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/floorplan.py flow/post_floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/pins.tcl flow/lift_blockages.tcl flow/restore_blockages.tcl flow/post_skip_io.tcl flow/scan_stitch.tcl \
                flow/scan_enable_tree.tcl flow/fence_members.tcl flow/pre_detail_place.tcl flow/lift_fence.tcl \
-               flow/restore_fence.tcl flow/post_detail_place.tcl
-CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/fence_members.tcl flow/lift_fence.tcl flow/restore_fence.tcl flow/fence_strays.tcl constraints/batken_rdo_func.sdc constraints/batken_rdo_shift.sdc
+               flow/restore_fence.tcl flow/fence_settle.tcl flow/post_detail_place.tcl
+CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/fence_members.tcl flow/lift_fence.tcl flow/restore_fence.tcl flow/fence_settle.tcl flow/fence_strays.tcl constraints/batken_rdo_func.sdc constraints/batken_rdo_shift.sdc
 ROUTE_INPUTS =
 FINAL_INPUTS = flow/pre_final_report.tcl
 
