@@ -272,6 +272,9 @@ which at a height of 1.25 times the width is 173.45 x 216.81 um. With the 1.08 u
        south
      - the banks block M4 along the west edge
 
+Global placement keeps the fence's members inside it, but the legalizer, given the region, piles them into its corners, so
+legalization runs with the fence lifted and the few members that end outside are brought back in alone (runs/placement.rst).
+
 The power grid has M1 and M2 rails, M5 and M6 straps, narrow M7 straps (pdngen would not stack vias from M6 to M8 without them),
 and M8 and M9 straps with the supply pins on M9. Signals route on M2 to M7.
 

@@ -15,8 +15,8 @@ the keep-out. The fence's cells pile into its corners, which is open (runs/place
 
 The design is **not signed off**. The RTL, bench, model, constraints, floorplan, placement and clock trees are in place, and the sign-off
 command passes lock, design, bench, coverage and mutants, and the early run on the placed database. Global routing has not
-converged in any run: the global placer piles the context file's cells into the corners of their fence, and the corners overflow
-(runs/route.rst). So no run has a routed database or a GDS, and every layout, timing and deck check of the full sign-off run is
+converged in any run: the legalizer piled the context file's cells into the corners of their fence, and the corners overflowed
+(runs/route.rst). The flow now legalizes with the fence lifted (runs/placement.rst), which place-6 is the first to use. So no run has a routed database or a GDS, and every layout, timing and deck check of the full sign-off run is
 open. Each open item is a row of `signoff/pending`.
 
 The RTL is frozen at commit 3a7da81 (its files are unchanged since). The outline derived from the frozen netlist at 53% starting
@@ -45,7 +45,7 @@ utilization is a die of 175.61 x 219.51 um (38,548 um²) with a core of 173.45 x
 
 Figures that involve the SRAMs rest on their typical-only Liberty view and are estimates.
 
-Open: the fence's corner pile-up and with it global routing, detailed routing, GDS and the full sign-off run; the placed setup
+Open: global and detailed routing after the fence fix, the GDS and the full sign-off run; the placed setup
 figure (-191 ps against about -45 ps, closed to -0.2 ps only by repair after the tree); and some 7,500 hold buffers, most of them
 on scan hops between gated clock branches.
 
