@@ -242,3 +242,25 @@ members that legalization left outside 3 um inside the edge, legalizes them alon
 and its group back. On place-rd0's resized database this brought 58 members in, check_placement was clean, the floorplan check
 passed every item, and the fence is filled evenly (runs/place_rd0_lifted.png). The clock-tree stage lifts the fence the same way
 around its legalization. place-6 is the first placement with this change.
+place-6
+-------
+
+place-6 ran the whole place stage of the committed flow with the fence lifted for legalization. Its log shows the change at work:
+legalization moved cells by 0.3 um on average and 35.4 um at most and added 2% to the wire length, against 48% with the region,
+and no placement violation was left:
+
+::
+
+  Context fence lifted: 16999 members, 45 pulled onto its edge
+  average displacement        0.3 u
+  max displacement           35.4 u
+  original HPWL          544795.4 u
+  legalized HPWL         558296.0 u
+  [INFO FLW-0012] Placement violations .
+  Context fence: 69 members brought inside
+  Context fence restored with 16999 members
+
+Its database was then lost: a clock-tree run started on it found the place stage's key out of date, because the list of inputs in
+the Makefile had gained ``flow/fence_settle.tcl`` during the run, and cleaned the stage to place it again. So place-6's floorplan
+check, placed slack and picture were not taken. The same hooks passed the floorplan check on place-rd0's database above, and
+the CI run's placement repeats place-6.

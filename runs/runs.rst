@@ -142,3 +142,12 @@ with ideal clocks and placement parasitics. Area is standard-cell area without t
      -
      -
      - placement.rst
+   * - place-6
+     - detailed placement with the fence lifted for legalization; database lost before it was checked
+     -
+     -
+     -
+     -
+     -
+     -
+     - placement.rst

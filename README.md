@@ -16,7 +16,7 @@ the keep-out. The fence's cells pile into its corners, which is open (runs/place
 The design is **not signed off**. The RTL, bench, model, constraints, floorplan, placement and clock trees are in place, and the sign-off
 command passes lock, design, bench, coverage and mutants, and the early run on the placed database. Global routing has not
 converged in any run: the legalizer piled the context file's cells into the corners of their fence, and the corners overflowed
-(runs/route.rst). The flow now legalizes with the fence lifted (runs/placement.rst), which place-6 is the first to use. So no run has a routed database or a GDS, and every layout, timing and deck check of the full sign-off run is
+(runs/route.rst). The flow now legalizes with the fence lifted (runs/placement.rst); place-6 ran so, but its database was lost before it was checked or routed. So no run has a routed database or a GDS, and every layout, timing and deck check of the full sign-off run is
 open. Each open item is a row of `signoff/pending`.
 
 The RTL is frozen at commit 3a7da81 (its files are unchanged since). The outline derived from the frozen netlist at 53% starting
