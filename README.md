@@ -9,15 +9,18 @@ four SATD lanes, a 64-context CABAC context file and six `fakeram7_64x256` macro
 
 The picture is run place-5 (runs/placement.rst): the four residual banks in a column on the west edge, the snapshot pair on the
 north edge, the fence of the context file and bit estimator (red) above the keep-out, and the lanes (blue) between the banks and
-the keep-out. The fence's cells pile into its corners, which is open (runs/placement.rst).
+the keep-out. The fence's cells are piled into its corners by the legalizer, which the flow now avoids by legalizing with the fence
+lifted (runs/placement.rst).
 
 ## Status
 
 The design is **not signed off**. The RTL, bench, model, constraints, floorplan, placement and clock trees are in place, and the sign-off
 command passes lock, design, bench, coverage and mutants, and the early run on the placed database. Global routing has not
 converged in any run: the legalizer piled the context file's cells into the corners of their fence, and the corners overflowed
-(runs/route.rst). The flow now legalizes with the fence lifted (runs/placement.rst); place-6 ran so, but its database was lost before it was checked or routed. So no run has a routed database or a GDS, and every layout, timing and deck check of the full sign-off run is
-open. Each open item is a row of `signoff/pending`.
+(runs/route.rst). The flow now legalizes with the fence lifted (runs/placement.rst); place-6 ran so, but its database was
+lost before it was checked or routed. So no run has a routed database or a GDS, and every layout, timing and deck check of the
+full sign-off run is open. Each open item is a row of `signoff/pending`. The figures below come from the runs named, on the flow
+of the commit given; place-5 ran on commit b199637 and cts-5 on commit f08c4f7.
 
 The RTL is frozen at commit 3a7da81 (its files are unchanged since). The outline derived from the frozen netlist at 53% starting
 utilization is a die of 175.61 x 219.51 um (38,548 um²) with a core of 173.45 x 216.81 um (37,605 um²), doc/spec.rst.
@@ -36,7 +39,7 @@ utilization is a die of 175.61 x 219.51 um (38,548 um²) with a core of 173.45 x
 | Fence of context file and bit estimator | at most 16% | 13.07% | place-5 |
 | SLVT share of cells | at most 25% | 12.8% placed, 11.9% after the tree | place-5, cts-5 (`scripts/check_layout.py`) |
 | Setup at SS, placed, ideal clocks | about -45 ps | -191 ps (place-5), -133 ps (place-4) | runs/placement.rst |
-| Setup and hold after the tree, SS and FF, estimated parasitics | 0 ps | setup -0.2 ps, hold +8.2 ps with a 10 ps margin | cts-5, runs/cts.rst |
+| Setup and hold after the tree, SS and FF, estimated parasitics | 0 ps | setup -0.2 ps, hold +8.2 ps with a 10 ps margin | cts-5, commit f08c4f7, runs/cts.rst |
 | Clock spread of the core registers (no limit set) | | 121 ps at SS, 70 ps at FF | cts-5, `scripts/check_layout.py` |
 | Setup and hold after routing, every mode and corner | 0 ps | not reached | |
 | Static IR drop | 3% | not reached | |
