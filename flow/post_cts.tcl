@@ -1,5 +1,9 @@
 # After the clock tree: latency trim, SRAM clocks, then timing repair on the built tree
 set block [ord::get_db_block]
+
+# The fence was lifted for the tree step's own legalization (flow/pre_cts.tcl). It comes back first, on the legal
+# placement that the flow leaves, with any member that the legalizer moved out brought inside.
+source $::env(BATKEN_ROOT)/flow/restore_fence.tcl
 set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -269,6 +273,13 @@ if {[catch {detailed_placement} message]} {
 }
 source $::env(BATKEN_ROOT)/flow/restore_fence.tcl
 source $::env(BATKEN_ROOT)/flow/fence_strays.tcl
+
+# From here on the fence is inclusive. Its members must stay inside, but a cell of another unit may stand inside it or
+# across its edge. The legalizer, with the exclusive fence restored, left 12 such cells across the edge in cts-6 (DPL-0008,
+# runs/cts.rst), and the router's own repair would meet the same buffers on nets that leave the fence; an exclusive fence
+# would also have to push a buffer out of the fence's middle, beyond the legalizer's reach (DPL-0036 in cts-4).
+[[$block findGroup context_fence] getRegion] setRegionType INCLUSIVE
+puts "Context fence: inclusive from here on"
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

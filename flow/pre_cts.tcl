@@ -16,3 +16,9 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 puts "SRAM clock pins held out of the tree: [llength $::batken_sram_clocks]"
+
+# The flow legalizes the new tree buffers right after the tree is built, before flow/post_cts.tcl runs. With the
+# exclusive fence in place that failed on place-7's database (DPL-0036 on two tree buffers and one fence cell, runs/cts.rst),
+# so the fence is lifted for the whole tree step and put back in flow/post_cts.tcl ahead of the repair.
+source $::env(BATKEN_ROOT)/flow/fence_members.tcl
+source $::env(BATKEN_ROOT)/flow/lift_fence.tcl

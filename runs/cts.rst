@@ -91,3 +91,53 @@ more with a 60 um reach. cts-5 then legalized every cell (largest move 45 um):
 
   worst slack max -0.21
   worst slack min 8.23
+
+cts-6 and cts-7 on place-7
+==========================
+
+cts-6 ran the committed hooks on place-7. The flow legalizes the new tree buffers right after building the tree, before
+``flow/post_cts.tcl``, and with the exclusive fence restored after placement that legalization failed:
+
+::
+
+  [INFO DPL-0034] Detailed placement failed on the following 3 instances:
+  [INFO DPL-0035]  delaybuf_22_core_clk
+  [INFO DPL-0035]  clkbuf_leaf_7_core_clk
+  [INFO DPL-0035]  place6456
+  [ERROR DPL-0036] Detailed placement failed.
+
+``flow/pre_cts.tcl`` now lifts the fence for the whole tree step, and ``flow/post_cts.tcl`` puts it back first, on the legal
+placement the flow leaves. The second attempt built and repaired the tree, legalized every cell, and then failed the placement
+check: 12 cells of other units (in ``u_snapshot``, ``u_desc``, ``u_decide``, ``u_intake``) stood across the fence's edge, and
+``flow/fence_strays.tcl`` had joined cells by their origin alone, so a cell across the north or east edge could join the group:
+
+::
+
+  Context fence: 1600 cells inside it joined the group
+  [WARNING DPL-0008] Region placement check failed (12).
+  [ERROR DPL-0033] detailed placement checks failed.
+
+Two changes followed. ``flow/fence_strays.tcl`` joins only cells that lie wholly inside the fence. And from the end of the tree
+step the fence is inclusive: its members must stay inside, while cells of other units may stand inside it or across its edge.
+An exclusive fence would otherwise have to push each buffer that the router's repair adds on a net leaving the fence out of its
+middle, which is beyond the legalizer's reach (cts-4). cts-7 then passed (commit of this record):
+
+::
+
+  Context fence: 0 members brought inside
+  Context fence restored with 16999 members
+  worst slack max -22.65
+  worst slack min -40.05
+  [INFO RSZ-0032] Inserted 7036 hold buffers.
+  Context fence: 635 cells added, 17634 in all
+  Context fence: 4 members brought inside
+  Context fence restored with 17634 members
+  Context fence: 1588 cells inside it joined the group
+  Context fence: inclusive from here on
+  worst slack max 0.50
+  worst slack min 9.62
+
+With estimated parasitics, setup at SS is +0.5 ps and hold at FF +9.6 ps against its 10 ps margin. 83,243 standard cells
+(11,483 um2), 11.85% SLVT. ``make check_layout`` on the tree's database (estimated parasitics) gives LAYOUT PASS; the core
+registers' clock arrivals span 89.6 ps at SS (297.5 to 387.1 ps) and 47.8 ps at FF, against 121 and 70 ps in cts-5, and the SRAM
+clock pins sit 52 ps (SS) and 12 ps (FF) ahead of the registers' mean.

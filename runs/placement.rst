@@ -264,3 +264,33 @@ Its database was then lost: a clock-tree run started on it found the place stage
 the Makefile had gained ``flow/fence_settle.tcl`` during the run, and cleaned the stage to place it again. So place-6's floorplan
 check, placed slack and picture were not taken. The same hooks passed the floorplan check on place-rd0's database above, and
 the CI run's placement repeats place-6.
+
+place-7
+-------
+
+place-7 repeated place-6 from an empty build folder on the same committed files (commit 6efdb27), and the run repeated
+exactly: the legalizer's log gives the same wire length, 558,296.0 um before legalization, as place-6's. Its database was kept
+and checked (``make check_floorplan``, ``make place_report``):
+
+::
+
+  Context fence: 69 members brought inside
+  Context fence restored with 16999 members
+  PASS fence holds every context file and bit estimator cell: 16714 of 16714 inside []
+  PASS fence size: 13.07% of the core (at most 16)
+  PASS scan chains: 8 chains of [1269, 1270] flops, 10153 of 10153 flops
+  FLOORPLAN PASS
+  Fence context_fence: 4914 um2, 13.1% of the core, 16999 cells, density 42.9%
+  Slow corner
+  worst slack max 30.5
+  tns max 0.0
+  Fast corner hold
+  worst slack min -14.5
+
+Slack at SS with ideal clocks and placement parasitics is +30.5 ps, with no failing endpoint, against -191 ps on place-5. The
+only change between the two runs is the legalization with the fence lifted, so most of place-5's miss came from the wire that the
+corner pile-up added inside the fence. The worst path is now in the SATD lanes (``u_lane3/satd_l4[14]``, 802 ps of arrival).
+The context update loop has 351.5 ps of slack. 74,578 cells hold 10,627 um2; 12.8% of cells are SLVT. Region densities
+(cell area over row area): bank column and lanes 48.5%, south band 36.0%, east of the keep-out 40.0%, fence 44.1%, north band
+35.6%, whole core 42.7%. The picture (runs/place7.png) shows the fence filled evenly; its south strip is left thinner by the
+global placer, which keeps the bit estimator (pink) near its ports on the fence's west and south sides.

@@ -151,3 +151,30 @@ with ideal clocks and placement parasitics. Area is standard-cell area without t
      -
      -
      - placement.rst
+   * - place-7
+     - detailed placement, floorplan check passed; repeats place-6 exactly
+     - +30.5
+     - 0
+     - -14.5 at FF, before the tree
+     -
+     -
+     - 10,627
+     - placement.rst
+   * - cts-6
+     - clock tree; legalization failed (DPL-0036, then DPL-0008 across the fence's edge)
+     -
+     -
+     -
+     -
+     -
+     -
+     - cts.rst
+   * - cts-7
+     - clock tree and repair, legal
+     - +0.5
+     - 0
+     - +9.6 at FF (10 ps margin), 7,036 hold buffers
+     -
+     -
+     - 11,483
+     - cts.rst

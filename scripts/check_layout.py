@@ -195,9 +195,10 @@ def check_keepout(report, facts, odb_path):
 
 def check_fence(report, facts):
     core_area = floorplan.area(facts["core"])
-    regions = [region for region in facts["regions"] if region["type"] == "EXCLUSIVE"]
+    # The fence is exclusive through placement and inclusive from the clock tree on (flow/post_cts.tcl).
+    regions = [region for region in facts["regions"] if region["type"] in ("EXCLUSIVE", "INCLUSIVE")]
     if len(regions) != 1:
-        report.item("fence", False, f"{len(regions)} exclusive regions, expected one")
+        report.item("fence", False, f"{len(regions)} fence regions, expected one")
         return
     boxes = regions[0]["boxes"]
     share = 100 * sum(floorplan.area(box) for box in boxes) / core_area
