@@ -29,15 +29,17 @@ PLACE_INPUTS = flow/pins.tcl flow/lift_blockages.tcl flow/restore_blockages.tcl 
                flow/restore_fence.tcl flow/fence_settle.tcl flow/post_detail_place.tcl
 CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/fence_members.tcl flow/lift_fence.tcl flow/restore_fence.tcl flow/fence_settle.tcl flow/fence_strays.tcl constraints/batken_rdo_func.sdc constraints/batken_rdo_shift.sdc
 ROUTE_INPUTS =
+ECO_INPUTS = flow/eco.tcl constraints/batken_rdo_func.sdc
 FINAL_INPUTS = flow/pre_final_report.tcl
 
-.PHONY: synth floorplan place cts route final views clean check_floorplan check_layout place_report FORCE
+.PHONY: synth floorplan place cts route eco final views clean check_floorplan check_layout place_report FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
 final: $(STAMPS)/final.done
 
 # Content keys
@@ -56,7 +58,8 @@ $(eval $(call stage_key,floorplan,$(FLOORPLAN_INPUTS),$(STAMPS)/synth.key,/^# Fl
 $(eval $(call stage_key,place,$(PLACE_INPUTS),$(STAMPS)/floorplan.key,/^# Placement/$(COMMA)/^# Clock tree/p))
 $(eval $(call stage_key,cts,$(CTS_INPUTS),$(STAMPS)/place.key,/^# Clock tree/$(COMMA)/^# Routing/p))
 $(eval $(call stage_key,route,$(ROUTE_INPUTS),$(STAMPS)/cts.key,/^# Routing/$(COMMA)$$$$p))
-$(eval $(call stage_key,final,$(FINAL_INPUTS),$(STAMPS)/route.key,/^# Final/$(COMMA)$$$$p))
+$(eval $(call stage_key,eco,$(ECO_INPUTS),$(STAMPS)/route.key,/^# ECO/$(COMMA)/^# Final/p))
+$(eval $(call stage_key,final,$(FINAL_INPUTS),$(STAMPS)/eco.key,/^# Final/$(COMMA)$$$$p))
 
 # Stages
 $(STAMPS)/synth.done: $(STAMPS)/synth.key
@@ -84,7 +87,16 @@ $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
 	$(ORFS) do-route
 	touch $@
 
-$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done
+# The ECO reads the routed and filled database and leaves its result as the routed database that the final stage reads.
+$(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
+	rm -f $(RESULTS)/5_4_eco.odb
+	echo 'if {[catch {source $(CURDIR)/flow/eco.tcl} message]} {puts "ECO failed: $$message"; exit 1}; exit 0' \
+	  | $(ORFS) GUI_TIMING=1 open_5_3_fillcell.odb
+	test -s $(RESULTS)/5_4_eco.odb
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/eco.done
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	touch $@

@@ -73,3 +73,27 @@ the context file's cells (runs/placement.rst), with up to seven tracks over capa
 
 A larger fence does not help while its cells pile into the corners, so grt-2 was stopped. The next run places the design with the
 global placer's routability-driven mode off, under which a trial placement filled the fence evenly (runs/placement.rst).
+
+grt-3 on cts-7
+==============
+
+grt-3 is the first global route of a placement legalized with the fence lifted (place-7, cts-7), with the flow's stock settings
+(layer adjustment 0.25 on M2 to M7, the clock on M4 and above). It converged without overflow after two extra iterations, at a
+quarter of the routing resources; the busiest layers are M2 and M3 at 39%:
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2              677263        266864           39.40%             0 /  0 /  0
+  M3              929006        368524           39.67%             0 /  0 /  0
+  M4              710250        194154           27.34%             0 /  0 /  0
+  M5              843545        132402           15.70%             0 /  0 /  0
+  M6              625898        123856           19.79%             0 /  0 /  0
+  M7              668782         24597            3.68%             0 /  0 /  0
+  Total          4454744       1110397           24.93%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 776595 um
+
+With global-route parasitics, setup at SS was -24.8 ps on 13 endpoints (a clock gate's enable in the context file the worst);
+the flow's repair, with 1 buffer removed and 3 cells resized, brought it to +0.9 ps, and hold repair at FF added 387 buffers
+for its 10 ps margin. Antenna repair found no violation (ASAP7's LEF states no antenna rules). Global routing with its repairs
+took 9.6 minutes. With no overflow and setup met, detailed routing followed in the same run (route-1).

@@ -1,0 +1,98 @@
+# Timing ECO on the routed database
+#
+# Sourced in an OpenROAD session on the routed and filled database (make eco, after make route). It extracts the
+# routed wires, reads the SPEF for each corner, and repairs what is left of setup at SS and hold at FF. Only new and
+# resized cells are legalized, the nets whose pins changed or moved lose their wires and are routed again, and the
+# fillers are put back. The result is 5_4_eco.odb; with nothing to repair the database is written unchanged.
+set block [ord::get_db_block]
+set results $::env(RESULTS_DIR)
+set ::clock_tree_built 1
+source $::env(FUNC_SDC_FILE)
+# Repair sees the scan hops too, as after the tree (flow/post_cts.tcl).
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# Margins over sign-off's zero: the flow's extraction rules and sign-off's differ by a few picoseconds.
+set setup_margin 5
+set hold_margin 5
+
+proc batken_extract {name} {
+  # Extraction with the platform's rules, then the SPEF read for each corner: read once, the fast corner would keep
+  # the slow corner's figures (several corners in one session).
+  global results
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $results/$name.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc batken_slack {label} {
+  # STA gives slack in seconds.
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    puts [format "%s %s: worst setup %.1f ps, worst hold %.1f ps" $label $corner \
+      [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+  }
+}
+
+define_process_corner -ext_model_index 0 X
+batken_extract 5_4_eco_before
+batken_slack "ECO before"
+set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
+set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
+
+if {$setup < $setup_margin || $hold < $hold_margin} {
+  remove_fillers
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
+
+  # Unchanged cells stay where they are: only new and resized ones move in legalization.
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  # Nets of new and resized cells are routed again: their pins changed or moved.
+  set nets [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  batken_extract 5_4_eco_after
+  batken_slack "ECO after"
+} else {
+  puts "ECO: nothing to repair"
+}
+write_db $results/5_4_eco.odb
