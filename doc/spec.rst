@@ -258,7 +258,8 @@ which at a height of 1.25 times the width is 173.45 x 216.81 um. With the 1.08 u
      - north edge, pins facing each other across a 21.8 um channel
      - the 448-bit store and reload paths stay short
    * - context file and bit estimator
-     - exclusive fence of 90.0 x 54.6 um (13.1% of the core) between the keep-out and the snapshot pair, sized for 45% density
+     - fence of 90.0 x 54.6 um (13.1% of the core) between the keep-out and the snapshot pair, sized for 45% density, exclusive
+       through placement and inclusive from the clock tree on
      - the update loop stays compact and its read muxes can be routed (runs/route.rst); the limit is 16%
    * - lanes, intake and first read-out stage
      - between the bank column and the keep-out, spilling into the south band
@@ -274,6 +275,8 @@ which at a height of 1.25 times the width is 173.45 x 216.81 um. With the 1.08 u
 
 Global placement keeps the fence's members inside it, but the legalizer, given the region, piles them into its corners, so
 legalization runs with the fence lifted and the few members that end outside are brought back in alone (runs/placement.rst).
+The clock-tree step lifts it the same way. After the tree the fence becomes inclusive: its members stay inside, while the buffers
+that the tree, timing repair and the router's repair add on nets leaving it may stand inside or across its edge (runs/cts.rst).
 
 The power grid has M1 and M2 rails, M5 and M6 straps, narrow M7 straps (pdngen would not stack vias from M6 to M8 without them),
 and M8 and M9 straps with the supply pins on M9. Signals route on M2 to M7.

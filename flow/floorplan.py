@@ -18,6 +18,14 @@ PIN_SPACING_TRACKS = 2
 PIN_HALO = 2.0
 EDGE_HALO = 1.0
 
+# Routing tracks of the platform (make_tracks): M4 runs across, M5 up, both from 12 nm at a 48 nm pitch. Each macro pin
+# is a 24 nm wide M4 stub at the macro's edge, 36 nm deep, its centres 60 nm and then every 48 nm from the macro's foot
+# (the fakeram7_64x256 LEF).
+TRACK_OFFSET_NM = 12
+TRACK_PITCH_NM = 48
+PIN_CENTRE_NM = 60
+PIN_REACH_NM = 2
+
 # Hold buffers in front of each SRAM input, as placed by the flow at every corner
 HOLD_BUFFERS_PER_INPUT = 1
 
@@ -135,6 +143,28 @@ def main():
     snap_x = snap(centre_x - channel / 2 - snap_w, site_w)
     placed[snap_lo["name"]] = (snap_x, snap_y, "MY")
     placed[snap_hi["name"]] = (snap(snap_x + snap_w + channel, site_w), snap_y, "R0")
+
+    # Macro pins on the routing tracks
+    # In route-1 the snapshot macros' pins had their M4 track on the stub's lower edge and an M5 track across the stub,
+    # and the detailed router found no path from them (DRT-0255, runs/route.rst); the banks' pins, whose tracks passed
+    # 6 to 18 nm from their centres and clear of M5, routed. Every macro is moved by less than a track pitch, inwards,
+    # so that its pin centres lie on M4 tracks and the nearest M5 track passes 2 nm beyond the pins' outer ends, leaving
+    # the stubs to be reached along M4.
+    for macro in macros:
+        x, y, orient = placed[macro["name"]]
+        w, h = macro["size"]
+        pins_west = (macro["pin_x"] < w / 2) == (orient == "R0")
+        y_nm = round(y * 1000)
+        y_shift = -((y_nm + PIN_CENTRE_NM - TRACK_OFFSET_NM) % TRACK_PITCH_NM)
+        outer_nm = round(x * 1000) if pins_west else round((x + w) * 1000)
+        track_nm = outer_nm - PIN_REACH_NM if pins_west else outer_nm + PIN_REACH_NM
+        x_shift = -((track_nm - TRACK_OFFSET_NM) % TRACK_PITCH_NM)
+        # A shift that would leave the core goes one pitch the other way.
+        if y + y_shift / 1000 < core[1] - 1e-9:
+            y_shift += TRACK_PITCH_NM
+        if x + x_shift / 1000 < core[0] - 1e-9:
+            x_shift += TRACK_PITCH_NM
+        placed[macro["name"]] = ((round(x * 1000) + x_shift) / 1000, (y_nm + y_shift) / 1000, orient)
 
     # Fence for the context file and the bit estimator, between the keep-out and the snapshot macros
     fence_cells = module_area(fence_modules)

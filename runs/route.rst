@@ -97,3 +97,27 @@ With global-route parasitics, setup at SS was -24.8 ps on 13 endpoints (a clock 
 the flow's repair, with 1 buffer removed and 3 cells resized, brought it to +0.9 ps, and hold repair at FF added 387 buffers
 for its 10 ps margin. Antenna repair found no violation (ASAP7's LEF states no antenna rules). Global routing with its repairs
 took 9.6 minutes. With no overflow and setup met, detailed routing followed in the same run (route-1).
+
+route-1 on grt-3
+================
+
+Detailed routing of grt-3 stopped in its first pass, at 70% of the workers, on nets of the east snapshot macro:
+
+::
+
+  Failed to find a path between pin u_snap_hi/u_macro/rd_out[149] and source aps:
+  ( 329 827 5 ) (Idx) / ( 115710 178384 ) (coords)
+  [ERROR DRT-0255] Maze Route cannot find path of net snap_rdata\[405\] in worker of routeBox ( 115710 175560 ) ( 119700 179550 ).
+  [ERROR DRT-0255] Maze Route cannot find path of net sram_clknet_4 in worker of routeBox ( 115710 215460 ) ( 119700 219510 ).
+  Error: detail_route.tcl, 54 DRT-0255
+
+Every failing net ends on a pin of ``u_snap_hi``. A macro pin is a 24 nm wide M4 stub, 36 nm deep, at the macro's edge, with
+the whole macro an M4 obstruction around it. The M4 tracks run from 12 nm at a 48 nm pitch, and the M5 tracks likewise. The
+snapshot macros stood at y = 171.180 um, which put each pin's M4 track on the stub's lower edge (178,380 nm for a stub from
+178,380 to 178,404) and an M5 track across the stub (116,124 nm on a stub from 116,100 to 116,136). The banks, whose pins were
+reached, had their M4 tracks 6 to 18 nm from the stub centres and no M5 track across a stub. The run stopped before the west
+snapshot macro's column was reported, and that macro had the same M4 offset.
+
+``flow/floorplan.py`` now moves every macro by less than one track pitch, inwards, so that its pin centres lie on M4 tracks and
+the nearest M5 track passes 2 nm beyond the stubs' outer ends: the snapshot macros go to y = 171.168 um and x = 60.936 and
+116.078 um, the banks move up by 6 to 42 nm. The next run (route-2) starts again from the floorplan.
