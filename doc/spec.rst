@@ -290,6 +290,17 @@ the block: 562 ps from a residual pin, 432 ps from a descriptor pin, 522 ps to a
 The context-update loop is the tightest path. At placement it needed nearly all of its cells in SLVT to meet, so each entry now
 applies the transition to its own value (runs/placement.rst).
 
+Routing and closure
+-------------------
+
+Global routing runs on M2 to M7 with the flow's layer adjustment of 0.25, the clock nets on M4 and above. With global-route
+parasitics the flow repairs slew, setup at SS and hold at FF (10 ps margin) and legalizes the new cells with the inclusive fence.
+Macro pins are short M4 stubs inside the macros' M4 obstruction, so every macro stands where its pin centres lie on M4 tracks
+and no M5 track crosses a stub; the router could not reach the snapshot pins when their track ran along the stubs' edge
+(runs/route.rst). After detailed routing and fill, the ECO stage (``flow/eco.tcl``, ``make eco``) extracts the routed wires with
+the platform's rules, reads the SPEF for each corner, and repairs what is left of setup and hold with 5 ps margins; only new and
+resized cells move, their nets are routed again, and the fillers are put back. The final stage reads its result.
+
 Size
 ----
 

@@ -141,3 +141,24 @@ With estimated parasitics, setup at SS is +0.5 ps and hold at FF +9.6 ps against
 (11,483 um2), 11.85% SLVT. ``make check_layout`` on the tree's database (estimated parasitics) gives LAYOUT PASS; the core
 registers' clock arrivals span 89.6 ps at SS (297.5 to 387.1 ps) and 47.8 ps at FF, against 121 and 70 ps in cts-5, and the SRAM
 clock pins sit 52 ps (SS) and 12 ps (FF) ahead of the registers' mean.
+
+cts-8 on place-8
+================
+
+cts-8 ran the hooks of cts-7 on place-8, unchanged, and passed:
+
+::
+
+  Context fence: 0 cells added, 16999 in all ... restored with 17006 members
+  Ungated registers 8.8 ps after gated ones (slow corner), 4 delay buffers in their chain
+  SRAM u_snap_hi/u_macro clocked from clknet_leaf_9_core_clk (4 above its writers' leaf) at 337.6 ps, the writers at 374.3 ps
+  worst slack max -20.72
+  worst slack min -66.05
+  [INFO RSZ-0032] Inserted 5767 hold buffers.
+  Context fence: 1374 cells inside it joined the group
+  Context fence: inclusive from here on
+  worst slack max 2.83
+  worst slack min 9.40
+
+Setup at SS +2.8 ps and hold at FF +9.4 ps (10 ps margin) with estimated parasitics, with 5,767 hold buffers against 7,036 in
+cts-7. The SRAMs are clocked 37 to 69 ps ahead of their writers.

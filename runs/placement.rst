@@ -294,3 +294,27 @@ The context update loop has 351.5 ps of slack. 74,578 cells hold 10,627 um2; 12.
 (cell area over row area): bank column and lanes 48.5%, south band 36.0%, east of the keep-out 40.0%, fence 44.1%, north band
 35.6%, whole core 42.7%. The picture (runs/place7.png) shows the fence filled evenly; its south strip is left thinner by the
 global placer, which keeps the bit estimator (pink) near its ports on the fence's west and south sides.
+
+place-8
+-------
+
+place-8 is the placement after the macros were moved onto the routing tracks (runs/route.rst, route-1), on commit 60475ff. The
+macros moved by 12 to 42 nm and nothing else changed, and the global placer took 10 minutes against 20 in place-7. Checks as
+for place-7:
+
+::
+
+  PASS macros legal: outside the core [], overlapping [], off the grid [], not fixed []
+  PASS snapshot pair on the north edge: tops 0.19 and 0.19 um below the core
+  FLOORPLAN PASS
+  Fence context_fence: 4914 um2, 13.1% of the core, 17006 cells, density 43.0%
+  Slow corner
+  worst slack max 36.5
+  tns max 0.0
+  Fast corner hold
+  worst slack min -13.9
+
+Slack at SS with ideal clocks is +36.5 ps, on a lane's SATD stage (``u_lane3/row_partial[1][19]`` to ``u_lane3/satd_l4[15]``,
+794.9 ps of arrival); the context update loop has 377.9 ps. 74,639 cells hold 10,633 um2, 12.8% SLVT. Region densities: bank
+column and lanes 49.7%, south band 35.4%, east of the keep-out 38.4%, fence 44.1%, north band 33.9%, whole core 42.7%
+(runs/place8.png).

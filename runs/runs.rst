@@ -178,3 +178,30 @@ with ideal clocks and placement parasitics. Area is standard-cell area without t
      -
      - 11,483
      - cts.rst
+   * - route-1
+     - detailed routing of grt-3 (cts-7), stopped in its first pass (DRT-0255 at the east snapshot macro's pins)
+     -
+     -
+     -
+     - 0 (grt-3)
+     -
+     -
+     - route.rst
+   * - place-8
+     - detailed placement with the macros on the routing tracks, floorplan check passed
+     - +36.5
+     - 0
+     - -13.9 at FF, before the tree
+     -
+     -
+     - 10,633
+     - placement.rst
+   * - cts-8
+     - clock tree and repair, legal
+     - +2.8
+     - 0
+     - +9.4 at FF (10 ps margin), 5,767 hold buffers
+     -
+     -
+     -
+     - cts.rst
