@@ -149,7 +149,9 @@ cts-8 ran the hooks of cts-7 on place-8, unchanged, and passed:
 
 ::
 
-  Context fence: 0 cells added, 16999 in all ... restored with 17006 members
+  Context fence lifted: 17006 members, 0 pulled onto its edge
+  Context fence: 0 members brought inside
+  Context fence restored with 17006 members
   Ungated registers 8.8 ps after gated ones (slow corner), 4 delay buffers in their chain
   SRAM u_snap_hi/u_macro clocked from clknet_leaf_9_core_clk (4 above its writers' leaf) at 337.6 ps, the writers at 374.3 ps
   worst slack max -20.72
