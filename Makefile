@@ -32,7 +32,7 @@ ROUTE_INPUTS =
 ECO_INPUTS = flow/eco.tcl constraints/batken_rdo_func.sdc
 FINAL_INPUTS = flow/pre_final_report.tcl
 
-.PHONY: synth floorplan place cts route eco final views clean check_floorplan check_layout place_report FORCE
+.PHONY: synth floorplan place cts route eco final views clean check_floorplan check_layout place_report layout_picture FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -118,6 +118,10 @@ place_report: place
 	echo "source $(CURDIR)/flow/report_place.tcl" | $(ORFS) GUI_TIMING=1 open_3_place.odb \
 	  | tee $(WORK_HOME)/reports/asap7/batken_rdo/$(FLOW_VARIANT)/place_report.txt
 
+# Routed layout picture, signal layers M2 to M7 of the final GDS
+layout_picture: final
+	klayout -zz -r flow/layout_picture.py -rd gds=$(RESULTS)/6_final.gds -rd png=$(CURDIR)/build/layout.png
+
 # Hand-off views: LEF, Liberty for each corner in a session of its own, netlist, SPEF, GDS and SDC
 VIEWS = $(CURDIR)/build/views
 
@@ -162,18 +166,25 @@ signoff: final
 	$(MAKE) -k xprop probe scan_sim check_floorplan check_layout SPEF_DIR=build/signoff/batken_rdo/parasitics || status=1; \
 	exit $$status
 
-# CI: function checks, own checks, the flow through placement, the early run and the floorplan check
+# CI: function checks, own checks, the flow through placement, the early run and the floorplan check. The function
+# checks and the flow run side by side: synthesis is mostly on one thread, and the placer on eight.
 test:
-	$(MAKE) function_checks
+	$(MAKE) -j2 test_function test_flow
+
+# Each side runs serially inside (-j1): the flow's own make must take its steps in order.
+test_function:
+	$(MAKE) -j1 function_checks
 	$(PYTHON) scripts/check_model.py
-	$(MAKE) xprop probe
-	$(MAKE) place
-	$(MAKE) early
-	$(MAKE) check_floorplan
+	$(MAKE) -j1 xprop probe
+
+test_flow:
+	$(MAKE) -j1 place
+	$(MAKE) -j1 early
+	$(MAKE) -j1 check_floorplan
 
 ci: test
 
-.PHONY: cases xprop probe scan_sim function_checks early signoff test ci
+.PHONY: cases xprop probe scan_sim function_checks early signoff test test_function test_flow ci
 
 clean:
 	rm -rf $(WORK_HOME)
