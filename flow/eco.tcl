@@ -3,7 +3,8 @@
 # Sourced in an OpenROAD session on the routed and filled database (make eco, after make route). It extracts the
 # routed wires, reads the SPEF for each corner, and repairs what is left of setup at SS and hold at FF. Only new and
 # resized cells are legalized, the nets whose pins changed or moved lose their wires and are routed again, and the
-# fillers are put back. The result is 5_4_eco.odb; with nothing to repair the database is written unchanged.
+# fillers are put back. The result is 5_4_eco.odb; with nothing to repair, or repair off (below), the database is
+# written unchanged.
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 set ::clock_tree_built 1
@@ -15,6 +16,12 @@ set_propagated_clock [all_clocks]
 # Margins over sign-off's zero: the flow's extraction rules and sign-off's differ by a few picoseconds.
 set setup_margin 5
 set hold_margin 5
+
+# Repair is off. In eco-1 the incremental detailed routing of the 420 repaired nets began with 1.7 million violations
+# in its first pass and was stopped (runs/route.rst); the global router in this session had not been given the flow's
+# layers, which are now set below, but that is untried. With repair off the stage measures and passes the database on.
+# Set BATKEN_ECO_REPAIR=1 in the environment to try it.
+set repair [expr {[info exists ::env(BATKEN_ECO_REPAIR)] && $::env(BATKEN_ECO_REPAIR)}]
 
 proc batken_extract {name} {
   # Extraction with the platform's rules, then the SPEF read for each corner: read once, the fast corner would keep
@@ -43,7 +50,15 @@ batken_slack "ECO before"
 set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
 set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
 
-if {$setup < $setup_margin || $hold < $hold_margin} {
+if {!$repair} {
+  puts [format "ECO: repair off; worst setup %.1f ps, worst hold %.1f ps over both corners" $setup $hold]
+} elseif {$setup < $setup_margin || $hold < $hold_margin} {
+  # The global router's layers as the flow's global route stage sets them
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  # Extraction above dropped the router's patches from this session's database; the incremental routing below does
+  # not put them back on unchanged nets, which is one more reason this path is untried.
   remove_fillers
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -90,9 +105,14 @@ if {$setup < $setup_margin || $hold < $hold_margin} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
+  # The database goes out before extraction, which drops the router's patches.
+  write_db $results/5_4_eco.odb
   batken_extract 5_4_eco_after
   batken_slack "ECO after"
-} else {
-  puts "ECO: nothing to repair"
 }
-write_db $results/5_4_eco.odb
+if {![file exists $results/5_4_eco.odb]} {
+  # Nothing repaired: the routed database passes on as it was read, since extraction has dropped the router's patches
+  # from the one in this session.
+  file copy -force $results/5_3_fillcell.odb $results/5_4_eco.odb
+  puts "ECO: database passed on unchanged"
+}

@@ -121,3 +121,48 @@ snapshot macro's column was reported, and that macro had the same M4 offset.
 ``flow/floorplan.py`` now moves every macro by less than one track pitch, inwards, so that its pin centres lie on M4 tracks and
 the nearest M5 track passes 2 nm beyond the stubs' outer ends: the snapshot macros go to y = 171.168 um and x = 60.936 and
 116.078 um, the banks move up by 6 to 42 nm. The next run (route-2) starts again from the floorplan.
+
+grt-4 and route-2 on cts-8
+==========================
+
+grt-4 routed cts-8 globally without overflow (24.9% of the resources, M2 38.1% and M3 39.6% the busiest); with global-route
+parasitics the flow's repair took setup at SS from 16 failing endpoints to +0.3 ps and added 350 hold buffers, in 10.6 minutes.
+
+route-2, the detailed routing on commit 02c46c3, passed the first pass's 70% mark where route-1 had stopped, and converged in
+six passes and 77 minutes on 8 threads (30 GB at its peak):
+
+::
+
+  [INFO DRT-0199]   Number of violations = 23314.
+  [INFO DRT-0199]   Number of violations = 3035.
+  [INFO DRT-0199]   Number of violations = 2017.
+  [INFO DRT-0199]   Number of violations = 42.
+  [INFO DRT-0199]   Number of violations = 1.
+  [INFO DRT-0199]   Number of violations = 0.
+  Total wire length = 644063 um.
+  Total number of vias = 842910.
+  [INFO ANT-0002] Found 0 net violations.
+
+Wire by layer: M2 125,123 um, M3 219,595, M4 133,078, M5 76,481, M6 74,724, M7 15,059; nothing above M7. The first pass had a
+fifth as many violations as route-1's at the same point, which had been piling up around the snapshot macros' pins.
+
+eco-1 on route-2
+================
+
+The ECO stage extracted route-2 with the platform's rules and read the SPEF for both corners:
+
+::
+
+  ECO before slow: worst setup 21.6 ps, worst hold -0.0 ps
+  ECO before fast: worst setup 160.2 ps, worst hold -7.9 ps
+  [INFO RSZ-0046] Found 214 endpoints with hold violations.
+  ECO: 210 new or resized cells, 420 nets routed again
+
+Hold repair to its 5 ps margin legalized 210 new or resized cells with every other cell locked. The incremental detailed routing
+that followed read 774,043 guides, against 749,437 in route-2, and its first pass counted 1,709,076 violations at 70% of the
+workers, so it was stopped. The session had not given the global router the flow's layers (M2 to M7, the clock from M4, the
+0.25 adjustment), which the flow's global-route stage sets before routing, so the incremental global route most likely left
+guides outside them. The stage now sets those layers before repair, which is untried, and repair is off by default
+(``BATKEN_ECO_REPAIR=1`` turns it on). Extraction also drops the router's patches from the session's database, so with repair
+off the stage passes the routed database on as it was read. eco-2 ran so: the final database is route-2's, with the hold miss
+of -7.9 ps at FF by the flow's extraction left open.

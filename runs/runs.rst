@@ -205,3 +205,12 @@ with ideal clocks and placement parasitics. Area is standard-cell area without t
      -
      -
      - cts.rst
+   * - grt-4, route-2
+     - global and detailed routing of cts-8, no violation left
+     - +0.3 (global route)
+     - 0
+     - 350 hold buffers at global route
+     - 0
+     - 0 router violations
+     -
+     - route.rst
