@@ -118,7 +118,7 @@ place_report: place
 	echo "source $(CURDIR)/flow/report_place.tcl" | $(ORFS) GUI_TIMING=1 open_3_place.odb \
 	  | tee $(WORK_HOME)/reports/asap7/batken_rdo/$(FLOW_VARIANT)/place_report.txt
 
-# Routed layout picture, signal layers M2 to M7 of the final GDS
+# Routed layout picture, M2 to M4 of the final GDS
 layout_picture: final
 	klayout -zz -r flow/layout_picture.py -rd gds=$(RESULTS)/6_final.gds -rd png=$(CURDIR)/build/layout.png
 

@@ -63,7 +63,8 @@ that covers the case.
      - Fence sized from its content (13.1% of the core at 45% density once global routing showed that 55% could not be
        routed), cost and decision placed east of the keep-out.
      - runs place-2 to place-5 (runs/placement.rst): fence area and share of the core, density by region; grt-1
-       (runs/route.rst): congestion of the denser fence
+       (runs/route.rst): congestion of the denser fence; grt-4 and route-2 (runs/route.rst): the fence, legalized with the
+       fence lifted, routes with no overflow and no violation left
    * - DR-8
      - The lanes' column beside the bank column is 63% dense (82% with a 10 um halo) while the rest of the core averages 23%.
      - medium
@@ -75,4 +76,5 @@ that covers the case.
      - medium
      - Estimate raised to about 50,000 cells and 7,200 um².
      - run synth-1 (runs/synthesis.rst): cell count by unit; runs cts-3 and cts-4 (runs/cts.rst): hold buffers after the
-       tree, most of them on scan hops between gated branches rather than on the macro inputs
+       tree, most of them on scan hops between gated branches rather than on the macro inputs; cts-8: 5,767 hold buffers,
+       82,392 placed cells in signoff-1 (runs/signoff.rst)

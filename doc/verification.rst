@@ -210,7 +210,9 @@ lockup latch. Icarus then shifts a random pattern and a 0011 flush through all e
 and inverted by its parity (SDFH has only QN). Cells are the kit's models renamed to the LVT and SLVT cells, without delays. By
 default only the cells that reach a chain through SI, SE, the clock or a clock gate's test enable are simulated, with the functional
 inputs left unknown, which is stricter than the chip. A copy of the netlist with one SI pin moved to another flop fails
-(``--damage``). The run is zero-delay, so shift hold is left to timing in the ``shift`` mode.
+(``--damage``). The run is zero-delay, so shift hold is left to timing in the ``shift`` mode. On the final netlist of signoff-1
+(82,398 cells) all eight chains passed both patterns in 2,572 shift cycles (73 s), the last one changing from ``core_clk`` to
+``apb_pclk`` after flop 664 through the lockup latch (runs/signoff.rst).
 
 What is not checked
 -------------------

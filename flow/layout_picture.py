@@ -3,7 +3,7 @@
 
     klayout -zz -r flow/layout_picture.py -rd gds=6_final.gds -rd png=layout.png [-rd layers=M2,M3,...] [-rd width=800]
 
-Shows the signal layers M2 to M7 by default; the M8 and M9 straps would hide everything under them.
+Shows M2 to M4 by default, the layers that the keep-out bars; above them the M5 and M6 straps cover the picture.
 """
 
 import os
@@ -16,8 +16,8 @@ PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 def main():
     gds = globals()["gds"]
     png = globals()["png"]
-    shown = globals().get("layers", "M2,M3,M4,M5,M6,M7").split(",")
-    width = int(globals().get("width", "800"))
+    shown = globals().get("layers", "M2,M3,M4").split(",")
+    width = int(globals().get("width", "700"))
 
     view = pya.LayoutView()
     view.load_layout(gds, True)

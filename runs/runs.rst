@@ -214,3 +214,30 @@ with ideal clocks and placement parasitics. Area is standard-cell area without t
      - 0 router violations
      -
      - route.rst
+   * - eco-1
+     - ECO on route-2: hold repair of 210 cells, incremental detailed routing stopped at 1.7 million violations
+     - +21.6 (extracted, before)
+     -
+     - -7.9 at FF (extracted, before)
+     -
+     -
+     -
+     - route.rst
+   * - eco-2, final
+     - ECO stage measuring only, route-2's database passed on; fill and GDS
+     - +21.6 (extracted)
+     -
+     - -7.9 at FF (extracted)
+     -
+     -
+     -
+     - route.rst
+   * - signoff-1
+     - whole sign-off run on the final database: SIGNOFF FAIL on rtl, ir, slack and electrical
+     - +26.8 (func SS)
+     - 0
+     - func -12.3 at FF, shift -102.9
+     - 0 (grt-4)
+     - 0 (deck and router)
+     - 11,425
+     - signoff.rst

@@ -1,0 +1,116 @@
+Sign-off runs
+=============
+
+signoff-1
+---------
+
+The first whole run of ``signoff run signoff/batken_rdo.toml`` (signoff 1.6d, ``-j 8 --record``, started by ``make signoff``)
+on route-2's final database, commit 27aa8bd. The database was built by ``make final`` from the committed files on the stage keys
+of that commit, in one build folder (place-8, cts-8, grt-4, route-2, eco-2 with repair off), not from an empty one. It took 24
+minutes. Verdict line, with the pending list of that commit:
+
+::
+
+  SIGNOFF FAIL batken_rdo (not signed off): 10 passed; failed: gatesim, equiv, structure, crossings, placement, macros, grid,
+  routing, antenna, power, drc, lvs, corners, parasitics, clocks, record; open: rtl, ir, slack
+
+Every check under "failed" failed only on its pending row: the row was written before the first routed run, and nothing fails
+under it now (``nothing fails under the pending row ...: remove the row``). Those rows are removed, so those checks pass on this
+database. What fails on its own items, and stays in signoff/pending:
+
+::
+
+  rtl       outputs    1 of 618 outputs differ from the RTL: desc_ready
+  rtl       registers  1342 of 10292 registers' next states differ from the RTL: u_ctx_file.base[1][0], ... and 1337 more
+  ir        drop/VDD   5.4604 % (at most 3), 38.2 mV at clkbuf_0_core_clk_regs (97.632, 111.78)
+  slack     hold/func/SS  -0.006137 ns, desc_data[91] to u_desc/beat[91]$_DFFE_PP_/D; 6 of 21906 endpoints miss
+  slack     hold/func/TT  -0.010646 ns, same path; 33 of 21906 endpoints miss
+  slack     hold/func/FF  -0.0123 ns, same path; 158 of 21906 endpoints miss, by 0.409 ns in all
+  slack     hold/shift/SS -0.1029 ns, u_apb/init_word[8][22]$_DFFE_PP_/QN to u_snap_hi/u_macro/wd_in[22]; 457 endpoints miss
+  slack     hold/shift/FF -0.10231 ns, same path; 621 of 21932 endpoints miss
+  electrical slew/func/SS and slew/shift/SS  6 pins over; worst u_status/u_error_rst_sync/_9_/A2 0.3702 ns (at most 0.32)
+
+Passing figures of note: setup at SS +26.8 ps in func (``desc_valid`` into the descriptor register), +4.62 ns in shift; routing
+0 violations, no open, no short, nothing above M7; DRC deck 258 rules, 0 violations; LVS clean (0 opens, 0 shorts of 84,530
+nets); antenna clean; every loaded net extracted at SS, TT and FF; port-register skew of ``core_clk`` 45.3 ps at SS against
+45.45 ps (the closest margin of the run), 34.1 ps at TT, 28.0 ps at FF; clock-pin slew 39.6 ps at TT against 60; power 63.4 mW
+at TT on ``test=workload`` (42.6 mW of it in the six macros), leakage 1.0 mW; 82,392 placed cells, 11,425 um2 of cells,
+utilization 55.5% counted the command's way; bench, gatesim on the synthesised and final netlists from three random starts and
+all ones, coverage (99.2% lines, 98.4% branches), mutants (28 of 30, 19 of 20), equivalence of the final netlist with the
+synthesised one (10,153 registers), crossings, structure, sdc, constrained, exceptions, goals (88 and 87 cycles against 96). The
+SRAMs have only a typical Liberty view, derated by 10% at SS and FF, so every figure that involves them is an estimate.
+
+Worst paths
+~~~~~~~~~~~
+
+Hold in func at FF: the input's 0 ns minimum budget counts from a reference register whose clock arrives at 184 ps, while the
+descriptor register's clock arrives at 222 ps, so the register's own hold is left uncovered. The flow repaired hold at FF to +9.4 ps with estimated
+parasitics (cts-8); the ECO stage's extraction found -7.9 ps (eco-2), and its repair is off.
+
+::
+
+  Startpoint: desc_data[91] (input port clocked by core_clk)
+  Endpoint: u_desc/beat[91]$_DFFE_PP_
+                    0.0132    0.0015    0.1840 ^ u_intake/g_holding[2].block[186]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                              0.0000    0.1840 v input external delay
+       1    8.2643    0.0243    0.0155    0.2007 v input262/Y (BUFx2_ASAP7_75t_L)
+       1    0.7631    0.0064    0.0218    0.2225 v u_desc/_3459_/Y (AO21x1_ASAP7_75t_L)
+                                          0.2225   data arrival time
+                      0.0124    0.0010    0.2217 ^ u_desc/beat[91]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                                          0.2348   data required time
+                                         -0.0123   slack (VIOLATED)
+
+Hold in shift at FF: both clocks come from the tester in phase, so the APB staging that the functional SDC leaves without a hold
+check (an asynchronous crossing) is timed into the snapshot macros, whose inputs need 50 ps of hold, and the macro's clock is
+98 ps later than the APB flop's. The flow repairs hold with the functional SDC only, so it never saw these paths.
+
+::
+
+  Startpoint: u_apb/init_word[8][22]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by apb_pclk)
+  Endpoint: u_snap_hi/u_macro (rising edge-triggered flip-flop clocked by core_clk)
+                      0.0108    0.0007    0.0988 ^ u_apb/init_word[8][22]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+       1    6.2698    0.0193    0.0160    0.1519 ^ u_snapshot/_1041_/Y (AO21x2_ASAP7_75t_SL)
+                                          0.1532   data arrival time
+       1   36.6107    0.0072    0.0125    0.1592 ^ sram_clkbuf_4/Y (BUFx12f_ASAP7_75t_L)
+                      0.0874    0.0384    0.1976 ^ u_snap_hi/u_macro/clk (fakeram7_64x256)
+                                0.0500    0.2556   library hold time
+                                         -0.1023   slack (VIOLATED)
+
+Setup in func at SS: ``desc_valid`` to ``u_desc/beat[27]``, 1,135.9 ps of arrival against 1,162.7 ps required, +26.8 ps.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+VDD drop in percent of 0.7 V, the largest in each tile of a 6 x 8 grid over the die (x to the right, y upwards), from the run's
+``ir/VDD.voltage.csv`` (M1 pins):
+
+::
+
+  0.2  0.5  0.6  0.1  0.6  0.1
+  1.3  0.7  0.7  0.2  0.2  0.3
+  0.0  0.4  0.4  0.3  0.2  0.3
+  0.6  0.4  2.5  5.5  3.0  0.3
+  0.0  0.3  0.3  0.0  0.3  0.2
+  0.6  0.2  2.3  5.1  3.2  0.2
+  0.0  0.2  0.4  0.3  0.3  0.2
+  0.6  0.3  0.4  0.2  0.2  0.0
+
+The drop sits on the rails along the keep-out's north edge (y = 111.78 um) and south edge (y = 64.26 um): all 118 pins over 3%
+stand on those two rails, between x = 89.2 and 117.7 um. The keep-out bars M1 to M4, so the rail segments along its edges keep no via to the M5 and M6
+straps over its 47.5 um width and are fed from their ends, and the core clock's root buffer stands on one of them. VSS drops
+0.73%. The fix belongs to the floorplan and grid (vias for the edge rails outside the blockage, or the blockage held off the edge
+rows), which needs a new placement.
+
+Congestion
+~~~~~~~~~~
+
+Global routing (grt-4) used 24.9% of the resources, M2 38.1% and M3 39.6% the busiest, with no overflow (runs/route.rst).
+
+Own scripts
+~~~~~~~~~~~
+
+``make signoff`` then ran the project's own scripts: ``make xprop`` (XPROP PASS), ``make probe`` (decision to first bin in 4
+cycles over 135 groups, PROBE PASS), ``make scan_sim`` on the final netlist, ``make check_floorplan`` and ``make check_layout``
+with the run's SPEF files; their results are in the README's table.
+
+The file runs/signoff.csv is written by ``signoff run ... --record`` from this run's figures, for the check ``record``.
