@@ -89,9 +89,11 @@ $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
 
 # The ECO reads the routed and filled database and leaves its result as the routed database that the final stage reads.
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
-	rm -f $(RESULTS)/5_4_eco.odb
-	echo 'if {[catch {source $(CURDIR)/flow/eco.tcl} message]} {puts "ECO failed: $$message"; exit 1}; exit 0' \
-	  | $(ORFS) GUI_TIMING=1 open_5_3_fillcell.odb
+	rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_before.spef
+	for step in measure repair; do \
+	  echo "set ::batken_eco_step $$step; "'if {[catch {source $(CURDIR)/flow/eco.tcl} message]} {puts "ECO failed: $$message"; exit 1}; exit 0' \
+	    | $(ORFS) GUI_TIMING=1 open_5_3_fillcell.odb || exit 1; \
+	done
 	test -s $(RESULTS)/5_4_eco.odb
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	touch $@

@@ -1,10 +1,12 @@
 # Timing ECO on the routed database
 #
-# Sourced in an OpenROAD session on the routed and filled database (make eco, after make route). It extracts the
-# routed wires, reads the SPEF for each corner, and repairs what is left of setup at SS and hold at FF. Only new and
-# resized cells are legalized, the nets whose pins changed or moved lose their wires and are routed again, and the
-# fillers are put back. The result is 5_4_eco.odb; with nothing to repair, or repair off (below), the database is
-# written unchanged.
+# Sourced twice by make eco, each time in a fresh OpenROAD session on the routed and filled database, with
+# ::batken_eco_step set first. The measure step extracts the routed wires and writes the SPEF. The repair step reads that
+# SPEF for each corner and repairs what is left of setup at SS and hold at FF: only new and resized cells are legalized,
+# the nets whose pins changed or moved lose their wires and are routed again, and the fillers are put back. Extraction
+# drops the router's patches from its session's database, which in eco-1 left the incremental routing with 1.7 million
+# violations (runs/route.rst), so the two steps never share a session. The result is 5_4_eco.odb; with nothing to
+# repair, or repair off (below), it is the routed database as it was read.
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 set ::clock_tree_built 1
@@ -17,10 +19,7 @@ set_propagated_clock [all_clocks]
 set setup_margin 5
 set hold_margin 5
 
-# Repair is off. In eco-1 the incremental detailed routing of the 420 repaired nets began with 1.7 million violations
-# in its first pass and was stopped (runs/route.rst); the global router in this session had not been given the flow's
-# layers, which are now set below, but that is untried. With repair off the stage measures and passes the database on.
-# Set BATKEN_ECO_REPAIR=1 in the environment to try it.
+# Repair is off unless BATKEN_ECO_REPAIR=1: the two-session form is untried.
 set repair [expr {[info exists ::env(BATKEN_ECO_REPAIR)] && $::env(BATKEN_ECO_REPAIR)}]
 
 proc batken_extract {name} {
@@ -44,9 +43,18 @@ proc batken_slack {label} {
   }
 }
 
-define_process_corner -ext_model_index 0 X
-batken_extract 5_4_eco_before
-batken_slack "ECO before"
+if {$::batken_eco_step eq "measure"} {
+  define_process_corner -ext_model_index 0 X
+  batken_extract 5_4_eco_before
+  batken_slack "ECO before"
+  return
+}
+
+# Repair step
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $results/5_4_eco_before.spef
+}
+batken_slack "ECO read"
 set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
 set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
 
@@ -57,8 +65,6 @@ if {!$repair} {
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
   set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  # Extraction above dropped the router's patches from this session's database; the incremental routing below does
-  # not put them back on unchanged nets, which is one more reason this path is untried.
   remove_fillers
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -107,12 +113,12 @@ if {!$repair} {
   check_placement -verbose
   # The database goes out before extraction, which drops the router's patches.
   write_db $results/5_4_eco.odb
+  define_process_corner -ext_model_index 0 X
   batken_extract 5_4_eco_after
   batken_slack "ECO after"
 }
 if {![file exists $results/5_4_eco.odb]} {
-  # Nothing repaired: the routed database passes on as it was read, since extraction has dropped the router's patches
-  # from the one in this session.
+  # Nothing repaired: the routed database passes on as it was read.
   file copy -force $results/5_3_fillcell.odb $results/5_4_eco.odb
   puts "ECO: database passed on unchanged"
 }
