@@ -299,7 +299,9 @@ Macro pins are short M4 stubs inside the macros' M4 obstruction, so every macro 
 and no M5 track crosses a stub; the router could not reach the snapshot pins when their track ran along the stubs' edge
 (runs/route.rst). After detailed routing and fill, the ECO stage (``flow/eco.tcl``, ``make eco``) extracts the routed wires with
 the platform's rules, reads the SPEF for each corner, and repairs what is left of setup and hold with 5 ps margins; only new and
-resized cells move, their nets are routed again, and the fillers are put back. The final stage reads its result.
+resized cells move, their nets are routed again, and the fillers are put back. Extraction drops the router's patches from its
+session's database, so measuring and repair run in separate sessions, the second reading the first one's SPEF. The final stage
+reads the stage's result. Repair is off by default until an ECO run converges (runs/route.rst).
 
 Size
 ----

@@ -166,3 +166,27 @@ guides outside them. The stage now sets those layers before repair, which is unt
 (``BATKEN_ECO_REPAIR=1`` turns it on). Extraction also drops the router's patches from the session's database, so with repair
 off the stage passes the routed database on as it was read. eco-2 ran so: the final database is route-2's, with the hold miss
 of -7.9 ps at FF by the flow's extraction left open.
+
+eco-3 on route-2
+================
+
+eco-1's violations came from the extraction in the same session: extraction drops the router's patches from the database it
+reads (the sign-off command's layout help says so), so every patch of the routed design was missing when the incremental
+routing started. The ECO stage now runs in two sessions, a measuring one that extracts and writes the SPEF, and a repairing
+one that reads the routed database afresh and the SPEF for each corner (commit c7802a5). eco-3 ran this form in a scratch
+variant with repair on:
+
+::
+
+  ECO before fast: worst setup 160.2 ps, worst hold -7.9 ps
+  ECO read fast: worst setup 160.2 ps, worst hold -7.9 ps
+  ECO: 210 new or resized cells, 420 nets routed again
+  [INFO DRT-0157] Number of guides:     774043
+      Completing 30% with 298 violations.
+  [INFO DRT-0199]   Number of violations = 845.
+  [INFO DRT-0199]   Number of violations = 431.
+
+The SPEF read in the second session gives the measuring session's slack to the tenth of a picosecond, and the incremental
+routing starts from a few hundred violations instead of 1.7 million. Each pass still visits every worker, about 12 minutes on 8
+threads, and the run was in its third pass when this record was written, so its end, its slack after repair and a sign-off run
+on its database are open. Repair stays off by default (``BATKEN_ECO_REPAIR=1`` turns it on) until a run converges.

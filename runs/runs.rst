@@ -241,3 +241,12 @@ with ideal clocks and placement parasitics. Area is standard-cell area without t
      - 0 (deck and router)
      - 11,425
      - signoff.rst
+   * - eco-3
+     - ECO on route-2 in two sessions, repair on, scratch variant; 845 then 431 routing violations, unfinished at landing
+     - +21.6 (extracted, before)
+     -
+     - -7.9 at FF (extracted, before)
+     -
+     - 431 after two passes
+     -
+     - route.rst

@@ -22,8 +22,8 @@ on commit 27aa8bd) gave `SIGNOFF FAIL`: every check but four passes on its own i
 - `ir`: VDD drops 5.46% against 3%, on the two rails along the keep-out's north and south edges, which the M1 to M4 blockage cuts
   off from the straps over the keep-out. The fix is in the floorplan and grid and needs a new placement.
 - `slack`: setup passes in both modes at SS, TT and FF (SS +26.8 ps in func). Hold misses in func by 6 to 12 ps at up to 158
-  descriptor-input endpoints, which the ECO stage would repair but whose incremental routing does not work yet (its repair is
-  off), and in shift by 103 ps on the APB staging into the snapshot macros, which the flow's hold repair (functional SDC only)
+  descriptor-input endpoints, which the ECO stage is to repair once its incremental routing converges (its repair is off),
+  and in shift by 103 ps on the APB staging into the snapshot macros, which the flow's hold repair (functional SDC only)
   does not see.
 - `electrical`: six pins behind one reset synchronizer's output have 370 ps of slew at SS against 320 ps.
 
@@ -61,9 +61,11 @@ reads the same die_area_um2 from the final database.
 
 Figures that involve the SRAMs rest on their typical-only Liberty view and are estimates.
 
-Open: the four sign-off misses above; the ECO stage's repair (its incremental routing began with 1.7 million violations in eco-1
-and is off, runs/route.rst); the fence item of `make check_layout`; and the run from an empty build folder, since signoff-1's
-database was built stage by stage in one folder on the same committed files.
+Open: the four sign-off misses above; the ECO stage's repair, which is off by default: eco-1's incremental routing began with
+1.7 million violations because extraction in the same session had dropped the router's patches, and eco-3, with measuring and
+repair in separate sessions, went from 845 to 431 violations in its first two passes but had not finished (runs/route.rst); the
+fence item of `make check_layout`; and the run from an empty build folder, since signoff-1's database was built stage by stage
+in one folder on the same committed files.
 
 ## Layout of the repository
 
