@@ -301,7 +301,7 @@ and no M5 track crosses a stub; the router could not reach the snapshot pins whe
 the platform's rules, reads the SPEF for each corner, and repairs what is left of setup and hold with 5 ps margins; only new and
 resized cells move, their nets are routed again, and the fillers are put back. Extraction drops the router's patches from its
 session's database, so measuring and repair run in separate sessions, the second reading the first one's SPEF. The final stage
-reads the stage's result. Repair is off by default until an ECO run converges (runs/route.rst).
+reads the stage's result. eco-3 routed a repair of 210 cells to no violation this way (runs/route.rst).
 
 Size
 ----

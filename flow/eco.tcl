@@ -19,8 +19,10 @@ set_propagated_clock [all_clocks]
 set setup_margin 5
 set hold_margin 5
 
-# Repair is off unless BATKEN_ECO_REPAIR=1: the two-session form is untried.
-set repair [expr {[info exists ::env(BATKEN_ECO_REPAIR)] && $::env(BATKEN_ECO_REPAIR)}]
+# Repair is on unless BATKEN_ECO_REPAIR=0. eco-3 routed its repair to 0 violations in this form and then stopped on a
+# missing report folder, so the steps after detailed routing have not yet run to their end (runs/route.rst).
+set repair [expr {![info exists ::env(BATKEN_ECO_REPAIR)] || $::env(BATKEN_ECO_REPAIR)}]
+file mkdir $::env(REPORTS_DIR)
 
 proc batken_extract {name} {
   # Extraction with the platform's rules, then the SPEF read for each corner: read once, the fast corner would keep

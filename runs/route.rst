@@ -162,7 +162,7 @@ Hold repair to its 5 ps margin legalized 210 new or resized cells with every oth
 that followed read 774,043 guides, against 749,437 in route-2, and its first pass counted 1,709,076 violations at 70% of the
 workers, so it was stopped. The session had not given the global router the flow's layers (M2 to M7, the clock from M4, the
 0.25 adjustment), which the flow's global-route stage sets before routing, so the incremental global route most likely left
-guides outside them. The stage now sets those layers before repair, which is untried, and repair is off by default
+guides outside them. The stage then set those layers before repair, and repair was turned off by default
 (``BATKEN_ECO_REPAIR=1`` turns it on). Extraction also drops the router's patches from the session's database, so with repair
 off the stage passes the routed database on as it was read. eco-2 ran so: the final database is route-2's, with the hold miss
 of -7.9 ps at FF by the flow's extraction left open.
@@ -187,6 +187,21 @@ variant with repair on:
   [INFO DRT-0199]   Number of violations = 431.
 
 The SPEF read in the second session gives the measuring session's slack to the tenth of a picosecond, and the incremental
-routing starts from a few hundred violations instead of 1.7 million. Each pass still visits every worker, about 12 minutes on 8
-threads, and the run was in its third pass when this record was written, so its end, its slack after repair and a sign-off run
-on its database are open. Repair stays off by default (``BATKEN_ECO_REPAIR=1`` turns it on) until a run converges.
+routing starts from a few hundred violations instead of 1.7 million. It converged:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 845.
+  [INFO DRT-0199]   Number of violations = 431.
+  [INFO DRT-0199]   Number of violations = 427.
+  [INFO DRT-0199]   Number of violations = 3.
+  [INFO DRT-0199]   Number of violations = 2.
+  [INFO DRT-0199]   Number of violations = 2.
+  [INFO DRT-0199]   Number of violations = 0.
+  [ERROR ODB-0269] Unable to open .../reports/asap7/batken_rdo/eco3/5_4_eco_drc.rpt to write markers
+  ECO failed: ODB-0269
+
+The routing took about 50 minutes on 8 threads, most of it in the first three passes, each of which visits every worker. The
+router then could not write its marker report, because the scratch variant had no report folder, and the stage stopped before
+the fillers, the database and the slack after repair. The stage now creates the folder, and repair is on by default from the commit
+of this record, so the next ``make final`` runs it on route-2; its slack after repair and a sign-off run on its database are open.

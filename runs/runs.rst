@@ -242,11 +242,11 @@ with ideal clocks and placement parasitics. Area is standard-cell area without t
      - 11,425
      - signoff.rst
    * - eco-3
-     - ECO on route-2 in two sessions, repair on, scratch variant; 845 then 431 routing violations, unfinished at landing
+     - ECO on route-2 in two sessions, repair on, scratch variant; routed to 0 violations, stopped on a missing report folder
      - +21.6 (extracted, before)
      -
      - -7.9 at FF (extracted, before)
      -
-     - 431 after two passes
+     - 0 router violations
      -
      - route.rst

@@ -22,7 +22,7 @@ on commit 27aa8bd) gave `SIGNOFF FAIL`: every check but four passes on its own i
 - `ir`: VDD drops 5.46% against 3%, on the two rails along the keep-out's north and south edges, which the M1 to M4 blockage cuts
   off from the straps over the keep-out. The fix is in the floorplan and grid and needs a new placement.
 - `slack`: setup passes in both modes at SS, TT and FF (SS +26.8 ps in func). Hold misses in func by 6 to 12 ps at up to 158
-  descriptor-input endpoints, which the ECO stage is to repair once its incremental routing converges (its repair is off),
+  descriptor-input endpoints, which the ECO stage repairs from the next `make final` on (signoff-1 ran with its repair off),
   and in shift by 103 ps on the APB staging into the snapshot macros, which the flow's hold repair (functional SDC only)
   does not see.
 - `electrical`: six pins behind one reset synchronizer's output have 370 ps of slew at SS against 320 ps.
@@ -61,11 +61,12 @@ reads the same die_area_um2 from the final database.
 
 Figures that involve the SRAMs rest on their typical-only Liberty view and are estimates.
 
-Open: the four sign-off misses above; the ECO stage's repair, which is off by default: eco-1's incremental routing began with
-1.7 million violations because extraction in the same session had dropped the router's patches, and eco-3, with measuring and
-repair in separate sessions, went from 845 to 431 violations in its first two passes but had not finished (runs/route.rst); the
-fence item of `make check_layout`; and the run from an empty build folder, since signoff-1's database was built stage by stage
-in one folder on the same committed files.
+Open: the four sign-off misses above; the ECO stage's repair: eco-1's incremental routing began with 1.7 million violations
+because extraction in the same session had dropped the router's patches, and eco-3, with measuring and repair in separate
+sessions, routed its 210 repaired cells to 0 violations but stopped on a missing report folder before writing its database
+(runs/route.rst). Repair is now on by default, so the next `make final` gives a database that no sign-off run has read yet.
+Also open: the fence item of `make check_layout`, and the run from an empty build folder, since signoff-1's database was built
+stage by stage in one folder on the same committed files.
 
 ## Layout of the repository
 
@@ -95,7 +96,7 @@ as signed off.
 | `make test` | the CI test: sign-off function checks (lock, design, bench, mutants, coverage), the model check, own reset and probe checks, the flow through placement, early sign-off on the placed database, floorplan check |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make place` | synthesis, floorplan and placement under `build/flow` |
-| `make final` | clock tree, routing, fill, the ECO stage (measurement only while its repair is off) and GDS |
+| `make final` | clock tree, routing, fill, the ECO stage (extraction, then hold and setup repair on the routed database) and GDS |
 | `make layout_picture` | the routed picture of M2 to M4 from the final GDS |
 | `make views` | hand-off views under `build/views`: LEF, Liberty for SS, TT and FF, netlist, SPEF, GDS and SDC |
 | `make signoff` | every stage from a clean checkout to GDS, the full sign-off run, then the own scripts (xprop, probe, scan_sim, check_floorplan, check_layout) |
