@@ -27,9 +27,9 @@ FLOORPLAN_INPUTS = flow/floorplan.tcl flow/floorplan.py flow/post_floorplan.tcl 
 PLACE_INPUTS = flow/pins.tcl flow/lift_blockages.tcl flow/restore_blockages.tcl flow/post_skip_io.tcl flow/scan_stitch.tcl \
                flow/scan_enable_tree.tcl flow/fence_members.tcl flow/pre_detail_place.tcl flow/lift_fence.tcl \
                flow/restore_fence.tcl flow/fence_settle.tcl flow/post_detail_place.tcl
-CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/fence_members.tcl flow/lift_fence.tcl flow/restore_fence.tcl flow/fence_settle.tcl flow/fence_strays.tcl constraints/batken_rdo_func.sdc constraints/batken_rdo_shift.sdc
-ROUTE_INPUTS =
-ECO_INPUTS = flow/eco.tcl constraints/batken_rdo_func.sdc
+CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/fence_members.tcl flow/lift_fence.tcl flow/restore_fence.tcl flow/fence_settle.tcl flow/fence_strays.tcl flow/cross_hold.tcl constraints/batken_rdo_func.sdc constraints/batken_rdo_shift.sdc
+ROUTE_INPUTS = flow/pre_global_route.tcl flow/fence_members.tcl
+ECO_INPUTS = flow/eco.tcl flow/cross_hold.tcl flow/fence_members.tcl constraints/batken_rdo_func.sdc
 FINAL_INPUTS = flow/pre_final_report.tcl
 
 .PHONY: synth floorplan place cts route eco final views clean check_floorplan check_layout place_report layout_picture FORCE

@@ -29,6 +29,11 @@ export ADDER_MAP_FILE          =
 export SYNTH_ARGS              = -noabc
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+# The register arrays (the context file's 64 base entries, the lanes' partial products and others) stay registers
+# under their own names. Inferred as memories, Yosys merged the base plane's 64 words of 7 bits into 4 of 112, and
+# sign-off's RTL comparison, matching registers by name, then read 1,342 registers as different (signoff-1,
+# runs/signoff.rst).
+export SYNTH_SLANG_ARGS        = --no-implicit-memories
 export ABC_CLOCK_PERIOD_IN_PS  = 909
 
 # Floorplan targets
@@ -79,6 +84,8 @@ export SETUP_SLACK_MARGIN     = 0
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+# Repair buffers in the context file's hierarchy join the fence before each legalization of the global-route step.
+export PRE_GLOBAL_ROUTE_TCL  = $(BATKEN_ROOT)/flow/pre_global_route.tcl
 
 # Final
 export PRE_FINAL_REPORT_TCL = $(BATKEN_ROOT)/flow/pre_final_report.tcl

@@ -11,7 +11,8 @@ set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
-# Repair sees the scan hops too, as after the tree (flow/post_cts.tcl).
+# Repair sees the scan hops and the crossings at the common edge too, as after the tree (flow/post_cts.tcl).
+source $::env(BATKEN_ROOT)/flow/cross_hold.tcl
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
@@ -88,6 +89,8 @@ if {!$repair} {
       lappend locked $inst
     }
   }
+  # New cells in the context file's hierarchy join the fence first, so legalization keeps them inside it.
+  source $::env(BATKEN_ROOT)/flow/fence_members.tcl
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

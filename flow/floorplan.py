@@ -110,8 +110,12 @@ def main():
     # Keep-out
     side = math.sqrt(keepout_share * width * height)
     centre_x, centre_y = at(keepout_x, keepout_y)
-    keepout = (snap(centre_x - side / 2, site_w), snap(centre_y - side / 2, row_h),
-               snap(centre_x + side / 2, site_w), snap(centre_y + side / 2, row_h))
+    # Its north and south edges lie half a row outside the rails nearest them. With the edges on the rails, as in
+    # signoff-1, the M1 to M4 blockage held pdngen's via stacks off those two rails over the keep-out's width, so
+    # each was fed from its ends only and dropped 5.5% at the slow corner (runs/signoff.rst). The half row inside
+    # each edge is cut with the rows under the keep-out, and the rails keep their vias.
+    keepout = (snap(centre_x - side / 2, site_w), snap(centre_y - side / 2, row_h) - row_h / 2,
+               snap(centre_x + side / 2, site_w), snap(centre_y + side / 2, row_h) + row_h / 2)
 
     # Residual banks
     # Each bank faces east towards the lanes and sits beside its own port's pins.

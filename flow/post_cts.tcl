@@ -251,11 +251,57 @@ foreach entry $::batken_sram_clocks {
     $name [$net getName] $level $arrival [dict get $::batken_branches $name mean]]
 }
 
+# APB clock delay
+# In shift the tester drives apb_pclk and core_clk in phase, and the APB staging writes the snapshot SRAMs through
+# their write-data muxes. In signoff-1 the APB tree reached its registers at about 150 ps at SS and the SRAMs' clocks
+# stood at about 300 ps, so 438 SRAM data pins and 13 flops missed hold from apb_pclk by up to 103 ps in shift, while
+# the worst hold the other way had 180 ps to spare (runs/signoff.rst). Hold buffers on every such pin would crowd the
+# SRAMs' pin edges; we delay the whole APB tree at its root instead, one buffer at a time, while the worst hold from
+# apb_pclk to core_clk at the common edge is under 15 ps. The paths the other way, a few dozen into the APB side's
+# synchronizers, lose that much hold; the repair below mends them with the rest (at cts-8's placement parasitics the
+# window between the two directions' worst hold was only 198 ps, against 283 ps routed in signoff-1). The functional mode does not see this delay: the APB ports' budgets count from the
+# APB registers' mean arrival, and the paths between the clocks are bounded without clock latency.
+# The hold between the clocks is judged under the shift SDC, with both clocks at the tester's period, and without the
+# functional SDC's hold exceptions between them (flow/cross_hold.tcl); the functional SDC is read again for the repair
+# below and overrides each of the shift SDC's settings.
+source $::env(SHIFT_SDC_FILE)
+source $::env(BATKEN_ROOT)/flow/cross_hold.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc batken_cross_hold {from to} {
+  # Worst hold slack in ps from one clock's registers to the other's, over both corners
+  set paths [find_timing_paths -path_delay min -from [get_clocks $from] -to [get_clocks $to]]
+  if {![llength $paths]} { return 1000.0 }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set apb_root [[$block findBTerm apb_pclk] getNet]
+set apb_delays 0
+while {1} {
+  set into [batken_cross_hold apb_pclk core_clk]
+  set back [batken_cross_hold core_clk apb_pclk]
+  puts [format "APB clock delay of %d buffers: worst hold %.1f ps from apb_pclk to core_clk, %.1f ps back" \
+    $apb_delays $into $back]
+  if {$into >= 15.0 || $back < -100.0 || $apb_delays >= 16} break
+  # Each buffer stands at the port net's load, so the chain adds no wire.
+  set apb_place [[[lindex [$apb_root getITerms] 0] getInst] getLocation]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [$apb_root getName] -location [lmap v $apb_place {expr {double($v) / [$block getDbUnitsPerMicron]}}] \
+    -buffer_name apb_clkdelay_$apb_delays -net_name apb_clkdelay_net_$apb_delays
+  # insert_buffer appends a number to the names it is given; the new buffer is the port net's only load.
+  set delay_buffer [[lindex [$apb_root getITerms] 0] getInst]
+  [[$delay_buffer findITerm Y] getNet] setSigType CLOCK
+  incr apb_delays
+  estimate_parasitics -placement
+}
+puts "APB clock delay: $apb_delays buffers at the tree's root"
+
 # Timing repair
 # The port budgets count from the mean arrival at the registers, which exists only now, so the SDC is read again
 # before the repair. Repair sees the scan paths too: with scan_en free, each flop-to-SI hop of the chains is timed
 # for hold at the core clock, as it runs in shift. scan_en itself has no input delay here, so it adds no setup path.
 source $::env(FUNC_SDC_FILE)
+source $::env(BATKEN_ROOT)/flow/cross_hold.tcl
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
