@@ -30,8 +30,9 @@ PIN_REACH_NM = 2
 HOLD_BUFFERS_PER_INPUT = 1
 
 # The channel between the snapshot macros holds the snapshot port and the APB staging that writes through it,
-# at a density that leaves room for the macro pins' wiring.
-CHANNEL_CELLS = r"^(u_snapshot/|u_apb/init_(word|slot))"
+# at a density that leaves room for the macro pins' wiring. The staging's registers take the name of the APB unit's
+# output port (init_data) since synthesis keeps register arrays as registers.
+CHANNEL_CELLS = r"^(u_snapshot/|u_apb/init_(word|slot|data))"
 CHANNEL_DENSITY = 0.4
 
 # Rows left between the fence and the snapshot macros, so that cells in the channel can spill sideways

@@ -37,13 +37,13 @@ reason = "level signals and toggles, each bit into a two-flop synchronizer; the 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.init_slot", "u_apb.init_word"]
+from = ["u_apb.init_slot", "u_apb.init_data"]
 to = ["u_snap_hi.u_macro.addr_in", "u_snap_lo.u_macro.addr_in", "u_snap_hi.u_macro.wd_in", "u_snap_lo.u_macro.wd_in"]
-reason = "initialization slot and data, held stable by the four-phase handshake; the snapshot writes them only after the synchronized request"
+reason = "initialization slot and data (the RTL's init_word registers, named after the APB unit's init_data output in the netlist), held stable by the four-phase handshake; the snapshot writes them only after the synchronized request"
 
 [[crossing]]
 scheme = "other"
-from = ["u_apb.init_word"]
+from = ["u_apb.init_data"]
 to = ["scan_out"]
 reason = "the last scan chain ends on the APB flops, so its scan output leaves from apb_pclk; it carries nothing outside shift"
 
