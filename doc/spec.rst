@@ -230,6 +230,16 @@ gets its own BUFx12f, fed from the branch that clocks the registers writing it, 
 (slow corner) before those registers. The write side then meets the SRAMs' 50 ps hold with few buffers, and the read data and
 write inputs keep several hundred ps of setup slack (runs/cts.rst).
 
+In shift both clocks come in phase, so every path between them is timed for hold at the common edge. The APB tree is short
+(about 150 ps at SS) and the snapshot SRAMs' clocks late (about 300 ps), so the APB staging missed the SRAMs' hold by up to 103 ps
+at 438 data pins in signoff-1. After the tree the flow delays the whole APB tree at its root with BUFx12f, one at a time, until
+the worst hold from ``apb_pclk`` to ``core_clk`` at the common edge reaches 15 ps with placement parasitics (about 9 ps a buffer,
+``flow/post_cts.tcl``). The two dozen paths the other way, into the APB side's synchronizers, then lose that margin, and every
+repair of the flow holds them: the flow's repairs read the functional SDC without its two hold exceptions between the clocks
+(``flow/cross_hold.tcl``), so they hold each crossing at the common edge as shift needs. In functional mode the delay changes
+nothing that is checked: the APB ports' budgets count from the APB registers' mean arrival, and the paths between the clocks are
+bounded by ``set_max_delay -ignore_clock_latency`` only.
+
 Both resets are synchronous inside the block, because ASAP7's scan flops have no asynchronous reset and so that the macros' control
 pins change only at clock edges. The block is flat, so the sign-off timing of the block is already flat timing and no script
 joins levels.
@@ -301,7 +311,13 @@ and no M5 track crosses a stub; the router could not reach the snapshot pins whe
 the platform's rules, reads the SPEF for each corner, and repairs what is left of setup and hold with 5 ps margins; only new and
 resized cells move, their nets are routed again, and the fillers are put back. Extraction drops the router's patches from its
 session's database, so measuring and repair run in separate sessions, the second reading the first one's SPEF. The final stage
-reads the stage's result. eco-3 routed a repair of 210 cells to no violation this way (runs/route.rst).
+reads the stage's result. eco-3 routed a repair of 210 cells to no violation this way (runs/route.rst). Cells that a repair
+adds in the context file's hierarchy join the fence before each legalization, in the global-route step
+(``flow/pre_global_route.tcl``) and in the ECO stage, so that they stand inside it.
+
+``scan_en`` and ``scan_mode`` are constant under the functional case analysis, and repair leaves a constant net alone, so both
+are freed for the placement step's electrical repair (``flow/scan_enable_tree.tcl``) and get their buffer trees there. In
+signoff-1 ``scan_mode``, unbuffered from its port to the three reset synchronizers' bypass muxes, had 370 ps of slew at SS.
 
 Size
 ----
