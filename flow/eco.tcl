@@ -74,6 +74,67 @@ if {!$repair} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
+  set rerouted {}
+
+  # APB clock delay trim
+  # The APB tree's delay chain (flow/post_cts.tcl) holds the crossings into the core at the common edge of shift, but it
+  # also moves the APB registers' mean arrival, from which the reset pin apb_presetn's input budget counts, and that pin's
+  # path to its synchronizer is bounded by one core period. At global route that path missed setup by 39 ps in grt-9
+  # (runs/route.rst). While it misses with the routed parasitics, one buffer at a time leaves the chain (about 17 ps at
+  # SS), as long as the worst hold into the core stays above the margin less 25 ps after it (each buffer costs about 9 ps
+  # at FF). The hold repair below then mends the crossings that fall under the margin: at grt-9's parasitics about 140
+  # SRAM data pins for three buffers out, each short by at most about 15 ps.
+  proc batken_worst {args} {
+    set paths [find_timing_paths {*}$args]
+    if {![llength $paths]} { return 1000.0 }
+    return [get_property [lindex $paths 0] slack]
+  }
+  set trimmed 0
+  while {1} {
+    set reset_setup [batken_worst -path_delay max -from [get_ports apb_presetn]]
+    set into_hold [batken_worst -path_delay min -from [get_clocks apb_pclk] -to [get_clocks core_clk]]
+    puts [format "ECO: APB delay chain less %d buffers: reset pin setup %.1f ps, hold into the core %.1f ps" \
+      $trimmed $reset_setup $into_hold]
+    if {$reset_setup >= $setup_margin || $into_hold - 9.0 < $hold_margin - 25.0} break
+    # The chain's last buffer, the one that feeds the tree: its input and output nets are both short, local wires,
+    # while the port's long wire keeps its extracted parasitics.
+    set last {}
+    foreach inst [$block getInsts] {
+      if {![string match apb_clkdelay_* [$inst getName]]} continue
+      set feeds_chain 0
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm getInst] ne $inst && [string match apb_clkdelay_* [[$iterm getInst] getName]]} { set feeds_chain 1 }
+      }
+      if {!$feeds_chain} { set last $inst }
+    }
+    if {$last eq ""} break
+    set input [[$last findITerm A] getNet]
+    set output [[$last findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $last} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $output
+    incr trimmed
+  }
+  if {$trimmed} {
+    # The net that now feeds the tree: the remaining chain's last output, or the port's own net
+    set feed [[$block findBTerm apb_pclk] getNet]
+    foreach inst [$block getInsts] {
+      if {![string match apb_clkdelay_* [$inst getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      set feeds_chain 0
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst && [string match apb_clkdelay_* [[$iterm getInst] getName]]} { set feeds_chain 1 }
+      }
+      if {!$feeds_chain} { set feed $output }
+    }
+    lappend rerouted $feed
+  }
+
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
 
@@ -103,6 +164,9 @@ if {!$repair} {
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} continue
       dict set nets [$net getName] $net
     }
+  }
+  foreach net $rerouted {
+    dict set nets [$net getName] $net
   }
   dict for {name net} $nets {
     set wire [$net getWire]
