@@ -247,10 +247,11 @@ joins levels.
 Floorplan
 ---------
 
-The RTL is frozen at commit 3a7da81, and the outline follows from its synthesized netlist at 53% starting utilization. The
-10,471 um² of standard cells (scan flops included), an allowance for the taps, and 9,337 um² of macros need 37,605 um² of core,
-which at a height of 1.25 times the width is 173.45 x 216.81 um. With the 1.08 um and 1.35 um margins to the rows, the die is
-175.61 x 219.51 um (die_area_um2 38,548).
+The RTL is frozen at commit 3a7da81, and the outline follows from its synthesized netlist at 53% starting utilization. Since
+commit 66558b4 synthesis keeps register arrays as registers (runs/synthesis.rst, synth-2), which took the netlist from 10,471
+to 10,319 um² of standard cells (scan flops included). Those, an allowance for the taps, and 9,337 um² of macros need 37,325 um²
+of core, which at a height of 1.25 times the width is 172.80 x 216.00 um. With the 1.08 um and 1.35 um margins to the rows, the
+die is 174.96 x 218.70 um (die_area_um2 38,264). The outline before synth-2 was 175.61 x 219.51 um (38,548 um²).
 
 .. list-table::
    :header-rows: 1
@@ -259,16 +260,18 @@ which at a height of 1.25 times the width is 173.45 x 216.81 um. With the 1.08 u
      - Size and place
      - Reason
    * - keep-out
-     - 47.5 um square (6.00% of the core) at x 81.4 to 128.9 um and y 64.3 to 111.8 um, centred at (0.6 W, 0.4 H)
-     - the SoC's monitor; hard placement blockage and routing blockages on M1 to M4
+     - 47.30 x 47.79 um (6.06% of the core) at x 81.1 to 128.4 um and y 63.855 to 111.645 um, centred at (0.6 W, 0.4 H); its
+       north and south edges lie half a row beyond the rails nearest them, and the half rows inside are cut with the rest
+     - the SoC's monitor; hard placement blockage and routing blockages on M1 to M4. With its edges on the rails (signoff-1),
+       the blockage kept pdngen's via stacks off those two rails over its width, and they dropped 5.5% (runs/signoff.rst)
    * - residual banks
      - one column on the west edge, mirrored so the pins face east, bank N beside port N's pins
      - 4 x 46.8 = 187.2 um fits the 214.9 um core, so no second column is needed
    * - snapshot pair
-     - north edge, pins facing each other across a 21.8 um channel
+     - north edge, pins facing each other across a 20.6 um channel
      - the 448-bit store and reload paths stay short
    * - context file and bit estimator
-     - fence of 90.0 x 54.6 um (13.1% of the core) between the keep-out and the snapshot pair, sized for 45% density, exclusive
+     - fence of 91.0 x 53.9 um (13.2% of the core) between the keep-out and the snapshot pair, sized for 45% density, exclusive
        through placement and inclusive from the clock tree on
      - the update loop stays compact and its read muxes can be routed (runs/route.rst); the limit is 16%
    * - lanes, intake and first read-out stage

@@ -2,7 +2,7 @@
 #
 # Sourced twice by make eco, each time in a fresh OpenROAD session on the routed and filled database, with
 # ::batken_eco_step set first. The measure step extracts the routed wires and writes the SPEF. The repair step reads that
-# SPEF for each corner and repairs what is left of setup at SS and hold at FF: only new and resized cells are legalized,
+# SPEF for each corner and repairs what is left of slew and capacitance, setup at SS and hold at FF: only new and resized cells are legalized,
 # the nets whose pins changed or moved lose their wires and are routed again, and the fillers are put back. Extraction
 # drops the router's patches from its session's database, which in eco-1 left the incremental routing with 1.7 million
 # violations (runs/route.rst), so the two steps never share a session. The result is 5_4_eco.odb; with nothing to
@@ -60,10 +60,12 @@ foreach corner $::env(CORNERS) {
 batken_slack "ECO read"
 set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
 set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
+set slews [sta::max_slew_violation_count]
+puts "ECO read: $slews pins over their slew limit"
 
 if {!$repair} {
   puts [format "ECO: repair off; worst setup %.1f ps, worst hold %.1f ps over both corners" $setup $hold]
-} elseif {$setup < $setup_margin || $hold < $hold_margin} {
+} elseif {$setup < $setup_margin || $hold < $hold_margin || $slews > 0} {
   # The global router's layers as the flow's global route stage sets them
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
   set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -135,6 +137,10 @@ if {!$repair} {
     lappend rerouted $feed
   }
 
+  # Slew and capacitance first, on the extracted parasitics: the route-3 database read 24 pins over the 320 ps slew limit at
+  # SS with the flow's extraction (most on high-fanout nets of the context file), which the global-route step's repair
+  # had left with its estimates. A 10% margin covers the difference between the flow's extraction and sign-off's.
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
 

@@ -164,3 +164,47 @@ cts-8 ran the hooks of cts-7 on place-8, unchanged, and passed:
 
 Setup at SS +2.8 ps and hold at FF +9.4 ps (10 ps margin) with estimated parasitics, with 5,767 hold buffers against 7,036 in
 cts-7. The SRAMs are clocked 37 to 69 ps ahead of their writers.
+
+cts-9 on place-9
+================
+
+cts-9 added the APB clock delay (``flow/post_cts.tcl``): the flow reads the shift SDC without the functional SDC's hold
+exceptions between the clocks and puts BUFx12f at the APB tree's root, one at a time, until the worst hold from ``apb_pclk`` to
+``core_clk`` at the common edge reaches 15 ps with placement parasitics. Repair then ran on the functional SDC without those
+exceptions (``flow/cross_hold.tcl``):
+
+::
+
+  APB clock delay of 0 buffers: worst hold -92.0 ps from apb_pclk to core_clk, 75.8 ps back
+  APB clock delay of 6 buffers: worst hold -36.1 ps from apb_pclk to core_clk, 12.4 ps back
+  APB clock delay of 12 buffers: worst hold 17.9 ps from apb_pclk to core_clk, -48.8 ps back
+  worst slack max -105.69
+  worst slack min -63.34
+  [WARNING RSZ-0062] Unable to repair all setup violations.
+  [INFO RSZ-0032] Inserted 8092 hold buffers.
+  Context fence: 641 cells added, 17522 in all
+  Context fence: inclusive from here on
+  worst slack max -20.94
+  worst slack min 8.86
+
+Each delay buffer adds about 17 ps at SS and 9 ps at FF. Hold after repair is +8.9 ps against the 10 ps margin, with 8,092 hold
+buffers (cts-8: 5,767). Setup misses on one path only, from the reset pin ``apb_presetn`` to the APB reset synchronizer:
+
+::
+
+  Startpoint: apb_presetn (input port clocked by apb_pclk)
+  Endpoint: u_apb_rst_sync/meta$_DFF_P_
+       1   17.5   17.9   18.2  293.7 ^ wire8654/Y (BUFx12f_ASAP7_75t_SL)
+      21   13.9   21.6   39.3  416.4 ^ clkbuf_leaf_18_apb_pclk/Y (BUFx12f_ASAP7_75t_L)
+                  21.6    0.4  416.8 ^ u_apb/init_data[316]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                        320.0  736.8 v input external delay
+       4   25.7   20.2   59.3  841.7 v rebuffer8667/Y (BUFx16f_ASAP7_75t_SL)
+       1    0.7   34.4   59.2  900.9 ^ u_apb_rst_sync/_6_/Y (INVx3_ASAP7_75t_SL)
+                        909.0  909.0   max_delay
+                        -29.0  880.0   library setup time
+                               -20.9   slack (VIOLATED)
+
+The pin's input delay counts from the APB register nearest the APB registers' mean clock arrival, which the delay chain moved
+later by about 200 ps at SS, while the path is bounded by ``set_max_delay 909 -ignore_clock_latency``. The synchronizer stands
+with the APB unit in the north-east (155, 173 um), the pin on the south edge (91, 0 um), so the path holds about 255 um of wire.
+The trade between this path and the hold into the core is made again on the routed parasitics in the ECO stage (runs/route.rst).

@@ -318,3 +318,32 @@ Slack at SS with ideal clocks is +36.5 ps, on a lane's SATD stage (``u_lane3/row
 794.9 ps of arrival); the context update loop has 377.9 ps. 74,639 cells hold 10,633 um2, 12.8% SLVT. Region densities: bank
 column and lanes 49.7%, south band 35.4%, east of the keep-out 38.4%, fence 44.1%, north band 33.9%, whole core 42.7%
 (runs/place8.png).
+
+place-9: synthesis with register arrays, keep-out edges off the rails
+=====================================================================
+
+The whole flow ran again from an empty build folder in a fresh clone of commit 4a5fbf3, under ``make signoff``, for the fixes
+that signoff-1 called for (runs/signoff.rst): register arrays kept as registers in synthesis (synth-2, runs/synthesis.rst),
+the keep-out's north and south edges half a row outside the rails nearest them, and ``scan_mode`` freed for the placement
+step's electrical repair. The outline follows synth-2's netlist at 53%: core 172.80 x 216.00 um, die 174.96 x 218.70 um.
+
+The floorplan's grid now has its vias on the rails along the keep-out's edges (``2_floorplan.odb``, VDD and VSS via stacks
+between x = 81 and 129.5 um): 28 on the VDD rail at y = 63.72 um and 28 on the VDD rail at y = 111.78 um, as on every rail
+away from the keep-out; the keep-out's blockage runs from y = 63.855 to 111.645 um, 0.135 um clear of both rails.
+
+The placement step's repair buffered both scan nets (``[INFO RSZ-0038] Inserted 791 buffers in 3 nets``). ``make
+place_report`` on ``3_place.odb``:
+
+::
+
+  Fence context_fence: 4911 um2, 13.2% of the core, 16881 cells, density 43.0%
+  bank column and lanes           48.5% of    9533 um2
+  whole core                      42.6% of   24906 um2
+  L      63397 cells  86.8%
+  SL      9625 cells  13.2%
+  worst slack max -28.8
+  u_ctx_file/g_entry[36].value[6]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  853.21  882.03  -28.81 (VIOLATED)
+  total                  73022 cells   10491.5 um2
+
+Setup with ideal clocks is -28.8 ps at SS, on one context-update path (place-8: +36.5 ps); the next endpoint is at -3.4 ps.
+The tree and its repair absorb it (cts-9).
