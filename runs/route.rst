@@ -205,3 +205,59 @@ The routing took about 50 minutes on 8 threads, most of it in the first three pa
 router then could not write its marker report, because the scratch variant had no report folder, and the stage stopped before
 the fillers, the database and the slack after repair. The stage now creates the folder, and repair is on by default from the commit
 of this record, so the next ``make final`` runs it on route-2; its slack after repair and a sign-off run on its database are open.
+
+grt-9 and route-3 on cts-9
+==========================
+
+grt-9 routed cts-9 globally without overflow (25.3% of the resources, M2 39.3% and M3 39.5% the busiest, 777,584 um of
+guides). With global-route parasitics the flow's repair added 619 hold buffers (hold +10.0 ps at FF against its margin) and
+left setup at SS at -38.8 ps on three endpoints, all on the reset pin ``apb_presetn``'s path to the APB reset synchronizer
+(cts-9, runs/cts.rst):
+
+::
+
+  final |       0 |       7 |        2 |      0 |     0 |    +0.0% |  -38.785 |   -28417.9 |     -101.0 |      3 | u_apb_rst_sync/meta$_DFF_P_/D
+  [INFO RSZ-0032] Inserted 619 hold buffers.
+  Context fence: 5 cells added, 19331 in all
+  Context fence: 43 cells added, 19374 in all
+
+The two legalizations of the step now join new cells of the context file's hierarchy to the fence first
+(``flow/pre_global_route.tcl``): 48 cells joined.
+
+route-3 converged in eight passes and 79 minutes on 8 threads (30.7 GB at its peak):
+
+::
+
+  [INFO DRT-0199]   Number of violations = 24142.
+  [INFO DRT-0199]   Number of violations = 3044.
+  [INFO DRT-0199]   Number of violations = 2072.
+  [INFO DRT-0199]   Number of violations = 45.
+  [INFO DRT-0199]   Number of violations = 3.
+  [INFO DRT-0199]   Number of violations = 2.
+  [INFO DRT-0199]   Number of violations = 2.
+  [INFO DRT-0199]   Number of violations = 0.
+  Total wire length = 646855 um.
+  Total number of vias = 841220.
+  [INFO ANT-0002] Found 0 net violations.
+
+Wire by layer: M2 126,659 um, M3 216,914, M4 136,320, M5 74,927, M6 74,558, M7 17,475; nothing above M7.
+
+eco-4 and eco-5 on route-3
+==========================
+
+eco-4's measuring session, with the flow's extraction, read setup much better than at global route, as the reset pin's path
+now meets with 16 ps to spare, so the ECO stage's trim of the APB clock delay chain (flow/eco.tcl) took no buffer out:
+
+::
+
+  ECO before slow: worst setup 16.2 ps, worst hold 3.6 ps
+  ECO before fast: worst setup 184.3 ps, worst hold -7.1 ps
+  ECO: APB delay chain less 0 buffers: reset pin setup 16.2 ps, hold into the core 34.9 ps
+  ECO: 280 new or resized cells, 560 nets routed again
+
+While its incremental routing ran, a timing session on route-3's database with the measuring session's SPEF (the functional
+SDC, both corners) found 24 pins over the 320 ps slew limit at SS, worst ``place7331/A`` at 376.6 ps and most of the rest on
+B inputs of the context file's gates at 323 to 354 ps; the three reset synchronizers' scan-mode inputs, 370 ps in signoff-1,
+read 54 to 68 ps. The global-route step had repaired slew with its estimates only, and the ECO stage repaired timing only, so
+eco-4 was stopped and the stage now runs ``repair_design`` with 10% slew and capacitance margins on the extracted parasitics
+before the timing repair, and enters its repair when any pin is over its slew limit (commit c6b56a0). eco-5 is that stage.

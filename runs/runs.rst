@@ -250,3 +250,39 @@ with ideal clocks and placement parasitics. Area is standard-cell area without t
      - 0 router violations
      -
      - route.rst
+   * - place-9
+     - whole flow from an empty build folder on commit 4a5fbf3 (synth-2, keep-out edges off the rails): placement
+     - -28.8
+     - -0.03
+     - not checked
+     -
+     -
+     - 10,492
+     - placement.rst
+   * - cts-9
+     - clock tree with the APB clock delay (12 buffers), repair with the crossings held at the common edge
+     - -20.9 (reset pin path only)
+     - -0.02
+     - +8.9 at FF (10 ps margin), 8,092 hold buffers
+     -
+     -
+     -
+     - cts.rst
+   * - grt-9, route-3
+     - global and detailed routing of cts-9, no violation left
+     - -38.8 (global route, reset pin path)
+     - -0.10
+     - +10.0 at FF, 619 hold buffers at global route
+     - 0
+     - 0 router violations
+     -
+     - route.rst
+   * - eco-4
+     - ECO on route-3, timing repair only; stopped during incremental routing for the slew repair
+     - +16.2 (extracted, before)
+     -
+     - -7.1 at FF (extracted, before)
+     -
+     -
+     -
+     - route.rst
