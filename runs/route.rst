@@ -261,3 +261,28 @@ B inputs of the context file's gates at 323 to 354 ps; the three reset synchroni
 read 54 to 68 ps. The global-route step had repaired slew with its estimates only, and the ECO stage repaired timing only, so
 eco-4 was stopped and the stage now runs ``repair_design`` with 10% slew and capacitance margins on the extracted parasitics
 before the timing repair, and enters its repair when any pin is over its slew limit (commit c6b56a0). eco-5 is that stage.
+
+eco-5, the ECO stage with slew repair:
+
+::
+
+  ECO read: 24 pins over their slew limit
+  ECO: APB delay chain less 0 buffers: reset pin setup 16.2 ps, hold into the core 34.9 ps
+  [INFO RSZ-0034] Found 7 slew violations.
+  [INFO RSZ-0038] Inserted 8 buffers in 7 nets.
+  [INFO RSZ-0098] No setup violations found
+  [INFO RSZ-0046] Found 291 endpoints with hold violations.
+  ECO: 289 new or resized cells, 576 nets routed again
+  [INFO DRT-0199]   Number of violations = 1427.
+  [INFO DRT-0199]   Number of violations = 453.
+  [INFO DRT-0199]   Number of violations = 454.
+  [INFO DRT-0199]   Number of violations = 13.
+  [INFO DRT-0199]   Number of violations = 3.
+  [INFO DRT-0199]   Number of violations = 3.
+  [INFO DRT-0199]   Number of violations = 0.
+  ECO after slow: worst setup 16.1 ps, worst hold 5.0 ps
+  ECO after fast: worst setup 184.1 ps, worst hold 0.4 ps
+
+The 24 pins sat on 7 nets, each mended with a buffer or a larger driver. The incremental routing took about 70 minutes on 8
+threads, slower per pass than eco-3's (its first pass met 1,427 violations against 845). After repair the flow's extraction
+reads setup +16.1 ps at SS and hold +0.4 ps at FF: positive, but the rerouting ate 4.6 ps of the 5 ps hold margin at FF.

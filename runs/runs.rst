@@ -286,3 +286,12 @@ with ideal clocks and placement parasitics. Area is standard-cell area without t
      -
      -
      - route.rst
+   * - eco-5, final
+     - ECO on route-3: slew repair (8 buffers on 7 nets), hold repair, incremental routing to 0 violations; fill and GDS
+     - +16.1 (extracted, after)
+     -
+     - +0.4 at FF (extracted, after)
+     -
+     - 0 router violations
+     -
+     - route.rst
