@@ -64,7 +64,8 @@ that covers the case.
        routed), cost and decision placed east of the keep-out.
      - runs place-2 to place-5 (runs/placement.rst): fence area and share of the core, density by region; grt-1
        (runs/route.rst): congestion of the denser fence; grt-4 and route-2 (runs/route.rst): the fence, legalized with the
-       fence lifted, routes with no overflow and no violation left
+       fence lifted, routes with no overflow and no violation left; signoff-2 (runs/signoff.rst): fence 13.16% of the core
+       with all 19,380 of its cells inside, routed clean
    * - DR-8
      - The lanes' column beside the bank column is 63% dense (82% with a 10 um halo) while the rest of the core averages 23%.
      - medium
@@ -77,4 +78,5 @@ that covers the case.
      - Estimate raised to about 50,000 cells and 7,200 um².
      - run synth-1 (runs/synthesis.rst): cell count by unit; runs cts-3 and cts-4 (runs/cts.rst): hold buffers after the
        tree, most of them on scan hops between gated branches rather than on the macro inputs; cts-8: 5,767 hold buffers,
-       82,392 placed cells in signoff-1 (runs/signoff.rst)
+       82,392 placed cells in signoff-1 (runs/signoff.rst); cts-9: 8,092 hold buffers with the crossings held at the common
+       edge for shift, 83,639 placed cells in signoff-2

@@ -212,7 +212,8 @@ default only the cells that reach a chain through SI, SE, the clock or a clock g
 inputs left unknown, which is stricter than the chip. A copy of the netlist with one SI pin moved to another flop fails
 (``--damage``). The run is zero-delay, so shift hold is left to timing in the ``shift`` mode. On the final netlist of signoff-1
 (82,398 cells) all eight chains passed both patterns in 2,572 shift cycles (73 s), the last one changing from ``core_clk`` to
-``apb_pclk`` after flop 664 through the lockup latch (runs/signoff.rst).
+``apb_pclk`` after flop 664 through the lockup latch (runs/signoff.rst). On the final netlist of signoff-2 (83,639 placed cells,
+chains of 1,261 and 1,262 flops) all eight passed again, the last one changing clock after flop 718.
 
 What is not checked
 -------------------

@@ -295,3 +295,22 @@ with ideal clocks and placement parasitics. Area is standard-cell area without t
      - 0 router violations
      -
      - route.rst
+   * - signoff-2
+     - ``make signoff`` in a fresh clone from an empty build folder: every stage, the whole sign-off run and the own scripts;
+       SIGNOFF FAIL on ``record`` only (figures moved since signoff-1)
+     - +15.4 (func SS)
+     - 0
+     - +4.4 at FF, func and shift
+     - 0 (grt-9)
+     - 0 (deck and router)
+     - 11,501
+     - signoff.rst
+   * - signoff-3
+     - the same sign-off run with ``--record`` on signoff-2's database: SIGNOFF PASS, runs/signoff.csv written
+     - +15.4 (func SS)
+     - 0
+     - +4.4 at FF
+     - 0 (grt-9)
+     - 0
+     - 11,501
+     - signoff.rst

@@ -114,3 +114,93 @@ cycles over 135 groups, PROBE PASS), ``make scan_sim`` on the final netlist, ``m
 with the run's SPEF files; their results are in the README's table.
 
 The file runs/signoff.csv is written by ``signoff run ... --record`` from this run's figures, for the check ``record``.
+
+signoff-2 and signoff-3
+-----------------------
+
+signoff-2 is ``make signoff`` in a fresh clone of the project with an empty build folder (clone at commit fb9143d; its flow
+files are those of commit c6b56a0). The make rebuilt every stage (synth-2, place-9, cts-9, grt-9, route-3, eco-5, final; the
+make was stopped once, during the ECO stage, for the stage's slew repair, and started again on the same build folder; the stages
+before it kept their results by their content keys, runs/route.rst), ran ``signoff run signoff/batken_rdo.toml -j 8`` and then the own scripts. The pending list
+had no sign-off row left. Verdict:
+
+::
+
+  FAIL  record       17 of 19 items passed, 0 s
+          fail hold_slack_ns: 0.004395, recorded as -0.1029 (within 0.0182)
+          fail synth_cells: 72795, recorded as 74587 (within 1.49e+03)
+  SIGNOFF FAIL batken_rdo (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every check but ``record`` passes on its own items; ``record`` failed because runs/signoff.csv held signoff-1's figures. ``lock``
+has nothing to compare in a clone outside the project's folder. signoff-3, the same command with ``--record`` on the same
+database (started with signoff-2, ``-j 6``), gave ``SIGNOFF PASS batken_rdo: 27 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults, record`` and wrote runs/signoff.csv. The own scripts of signoff-2's make: XPROP PASS, PROBE PASS (4 cycles
+from decision to first bin over 135 groups), SCAN SHIFT PASS (flush and pattern through 8 chains of 1,261 or 1,262 flops on the
+final netlist), FLOORPLAN PASS, LAYOUT PASS.
+
+Figures of note: setup +15.4 ps at SS (func), +4.84 ns in shift; hold +5.0 ps at SS, +6.0 at TT, +4.4 at FF in both modes;
+slew 276.8 ps at worst against 320 ps; port-register skew of ``core_clk`` 30.1 ps at SS against 45.45 ps; IR drop VDD 1.45%
+(10.2 mV), VSS 0.58%; power 63.5 mW at TT (42.6 mW in the macros, an estimate); 83,639 placed cells, 11,501 um² of cells; 648,444
+um of wire, 0 router violations, 0 DRC violations in the 258 rules of the deck; LVS with no open or short; ``rtl``: 618 of 618
+outputs and 10,266 of 10,266 registers proved equal to the RTL; ``equiv``: 10,089 of 10,089 registers equal to the synthesised
+netlist; coverage 99.2% of lines and 98.4% of branches; mutants 28 of 30 and 19 of 20; goals 88 and 87 cycles against 96.
+
+Worst paths
+~~~~~~~~~~~
+
+Setup in func at SS, the reset pin's path to the APB reset synchronizer. Its input delay counts from the APB register nearest
+the APB registers' mean arrival, behind the 12 buffers of the APB clock delay (runs/cts.rst):
+
+::
+
+  Startpoint: apb_presetn (input port clocked by apb_pclk)
+  Endpoint: u_apb_rst_sync/meta$_DFF_P_
+       1    2.3427    0.0121    0.0302    0.0695 ^ apb_clkdelay_08655/Y (BUFx12f_ASAP7_75t_L)
+       1    2.6573    0.0085    0.0169    0.2571 ^ apb_clkdelay_118666/Y (BUFx12f_ASAP7_75t_L)
+                      0.0235    0.0026    0.3925 ^ u_apb/init_data[5]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                                0.3200    0.7125 v input external delay
+       4   21.8322    0.0175    0.0559    0.8066 v rebuffer8667/Y (BUFx16f_ASAP7_75t_SL)
+       1    0.6829    0.0336    0.0581    0.8647 ^ u_apb_rst_sync/_6_/Y (INVx3_ASAP7_75t_SL)
+                                0.9090    0.9090   max_delay
+                               -0.0288    0.8802   library setup time
+                                          0.0154   slack (MET)
+
+Hold at FF, in both modes the same path, from the bit estimator's header rate into a decision header register behind its clock
+gate:
+
+::
+
+  Startpoint: u_bit_est/hr_rate[9]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by core_clk)
+  Endpoint: u_decide/g_header[7].rate[9]$_DFF_P_ (rising edge-triggered flip-flop clocked by core_clk)
+                      0.0109    0.0012    0.1690 ^ u_bit_est/hr_rate[9]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+      17   22.2872    0.0611    0.0202    0.2286 v place7260/Y (BUFx2_ASAP7_75t_L)
+                      0.0903    0.0223    0.2509 v u_decide/g_header[7].rate[9]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                          0.0044   slack (MET)
+
+Setup in shift at SS: +4.84 ns, ``scan_lockup/Q`` to ``u_apb/init_data[197]$_DFFE_PP_/SI``. Every hold path in shift, the crossings
+between the clocks included (-103 ps in signoff-1), has at least the +4.4 ps of the path above.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+VDD drop in percent of 0.7 V, the largest in each tile of a 6 x 8 grid over the die (x to the right, y upwards), from the run's
+``ir/VDD.voltage.csv`` (M1 pins):
+
+::
+
+  0.3  0.4  0.6  0.1  0.6  0.1
+  1.5  0.8  0.5  0.1  0.1  0.5
+  0.0  0.4  0.3  0.2  0.2  0.4
+  0.6  0.4  0.3  0.3  0.3  0.2
+  0.0  0.3  0.3  0.0  0.5  0.3
+  0.6  0.2  0.3  0.3  0.4  0.2
+  0.0  0.3  0.4  0.4  0.2  0.2
+  0.6  0.3  0.4  0.4  0.2  0.0
+
+The rails along the keep-out's edges, 5.5% in signoff-1, are under 0.5% now; the worst pin (1.45%) is a hold buffer in the
+north-west corner (1.4, 190.1 um).
+
+Congestion
+~~~~~~~~~~
+
+Global routing (grt-9) used 25.3% of the resources, M2 39.3% and M3 39.5% the busiest, with no overflow (runs/route.rst).
