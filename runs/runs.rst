@@ -314,3 +314,13 @@ with ideal clocks and placement parasitics. Area is standard-cell area without t
      - 0
      - 11,501
      - signoff.rst
+   * - signoff-4
+     - the whole sign-off run from the project's folder on commit 4a1d50d and signoff-2's database, lock and record judged:
+       SIGNOFF PASS
+     - +15.4 (func SS)
+     - 0
+     - +4.4 at FF
+     - 0 (grt-9)
+     - 0
+     - 11,501
+     - signoff.rst

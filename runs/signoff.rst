@@ -183,7 +183,7 @@ between the clocks included (-103 ps in signoff-1), has at least the +4.4 ps of 
 Static IR drop
 ~~~~~~~~~~~~~~
 
-VDD drop in percent of 0.7 V, the largest in each tile of a 6 x 8 grid over the die (x to the right, y upwards), from the run's
+VDD drop in percent of 0.7 V, the largest in each tile of a 6 x 8 grid over the die (x to the right, y upwards), from signoff-2's
 ``ir/VDD.voltage.csv`` (M1 pins):
 
 ::
@@ -204,3 +204,20 @@ Congestion
 ~~~~~~~~~~
 
 Global routing (grt-9) used 25.3% of the resources, M2 39.3% and M3 39.5% the busiest, with no overflow (runs/route.rst).
+
+signoff-4
+---------
+
+The whole command again, ``signoff run signoff/batken_rdo.toml -j 8 --out build/signoff/signoff4``, from the project's own
+folder on commit 4a1d50d, whose runs/signoff.csv is signoff-3's record, on signoff-2's database. Here the lock is compared and
+the record judged. 27 minutes:
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  slack        36 of 36 items passed, 228 s
+  PASS  ir           2 of 2 items passed, 806 s
+  PASS  drc          3 of 3 items passed, 1361 s
+  PASS  rtl          6 of 6 items passed, 1493 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS batken_rdo: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -13,12 +13,16 @@ Placement pictures with each unit in its own colour are in runs/ (runs/place8.pn
 
 ## Status
 
-The design passes sign-off on its own items. `make signoff`, run in a fresh clone with an empty build folder (signoff-2,
+The design is **signed off**: `SIGNOFF PASS` (signoff-4, below). `make signoff`, run in a fresh clone with an empty build folder (signoff-2,
 runs/signoff.rst; flow files of commit c6b56a0, clone at fb9143d), rebuilt every stage from synthesis to GDS and ran the whole
 sign-off command and the own scripts: 27 checks pass, `lock`, `frozen`, `antenna`, `rebuilt`, `levels` and `faults` have
 nothing to judge there (N/A, each with its reason; `lock` because a clone outside the project's folder has no lock to compare),
 and `record` failed only because runs/signoff.csv still held signoff-1's figures (hold and cell count moved). A second run with
-`--record` on the same database (signoff-3) gave `SIGNOFF PASS`, and runs/signoff.csv is its record. SIGNOFF4_PLACEHOLDER
+`--record` on the same database (signoff-3) gave `SIGNOFF PASS`, and runs/signoff.csv is its record.
+
+signoff-4, the whole sign-off command run from the project's own folder on commit 4a1d50d and signoff-2's database, judged the
+lock and the record too: `SIGNOFF PASS batken_rdo: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`
+(`frozen`: nothing is frozen; `antenna`: the kit has no antenna rules; `rebuilt`, `levels`, `faults`: no such entry or block).
 
 Closed since signoff-1 (each fix and its figures in runs/):
 
