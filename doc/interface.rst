@@ -115,6 +115,11 @@ The descriptor and residual streams of a group are independent. The block accept
 the group's header (see `Sequencing`_), so a sender may present them at any time. Upstream units must send whole groups, and after
 a core reset they restart at a group boundary.
 
+The residual ports carry no group marker, so the block frames them by the header's count. It takes the beats of ``COUNT_M1`` + 1
+candidates for every header it takes, the clamped ones included (see below), and the beats beyond the fourth candidate of a clamped
+group are accepted and discarded. A header that arrives early still opens its own group (see below), so a malformed descriptor
+stream upsets only its own group as long as the sender supplies the residual beats that each header announces.
+
 Residual beat
 ~~~~~~~~~~~~~
 
@@ -202,11 +207,16 @@ The block checks every descriptor as it arrives:
 
 - Beats are dropped until a header arrives, so a candidate beat outside a group is discarded and sets ``ERROR.FORMAT``.
 - A 32x32 header with ``COUNT_M1`` above 3 is clamped to 4 candidates, and sets ``COUNT_CLAMPED`` in ERROR and in the group's result.
+  Candidate beats past the fourth are dropped as beats outside a group. The residual ports still take all ``COUNT_M1`` + 1
+  candidates' beats (16 on each port per candidate) and discard those past the fourth candidate, so the next group's residual is
+  framed correctly.
 - If ``STORE_BASE`` + count - 1 exceeds 63 (count after clamping), the slot range is refused. The group is scored normally, but
   none of its candidates' end states is stored, and the next group starts from this group's own starting state unless its header
   sets ``LOAD_EN``. ``SLOT_REFUSED`` is set in ERROR and in the result.
-- A candidate beat with ``NBINS`` above 12 is costed with 12 bins. A header beat where a candidate beat is expected is taken as a
-  candidate with no bins. Either sets ``FORMAT`` in ERROR and in the result.
+- A candidate beat with ``NBINS`` above 12 is costed with 12 bins, and sets ``FORMAT`` in ERROR and in the result.
+- A header beat where a candidate beat is expected ends the group: every candidate still due is taken as a candidate with no
+  bins, ``FORMAT`` is set in ERROR and in the group's result, and the header then opens its own group as usual. The descriptor
+  port takes no beat while the empty candidates are added, one a cycle.
 
 Result beat
 ~~~~~~~~~~~
@@ -285,7 +295,9 @@ same subclause: ``COST_LPS[s]`` = round(-256 log2 p(s)) and ``COST_MPS[s]`` = ro
 model/cabac.py computes both tables, and the RTL's copy is generated from it.
 
 Each candidate starts from the group's starting state, not from the previous candidate's end. Its end state (the contexts after its
-last bin) is stored to snapshot slot ``STORE_BASE`` + k unless the range was refused.
+last bin) is stored to snapshot slot ``STORE_BASE`` + k unless the range was refused. A candidate with no bins is one empty batch:
+it takes one cycle, its header rate is 0, and its end state, which it stores like any other, is the group's starting state. A
+chain from such a winner therefore starts the next group from the same state as this one.
 
 Snapshot slots
 ~~~~~~~~~~~~~~
@@ -309,9 +321,11 @@ The block works on one group at a time, with the next group's header work overla
 2. Header bins run at up to four bins a cycle, in batches of bins with distinct contexts (bypass bins never conflict). A batch
    closes before a bin whose context is already in it and never crosses a candidate. A candidate takes as many cycles as it has
    batches, and at least one. Twelve bins take three cycles when each run of four has distinct contexts.
-3. The residual ports open for the group once its header has been taken and the previous winner's last bank read is done. The four
-   ports advance in lock step: a port takes a new beat when its holding register is empty or when all four are full. The ports
-   close after the group's last beat.
+3. The residual ports open for the group once its header has been taken and the previous winner's last bank word has been taken
+   from the bank outputs into the read-out, because a macro's output is not defined during a write and the next group's beats
+   are written to the banks in every cycle. The four ports advance in lock step: a port takes a new beat when its holding register
+   is empty or when all four are full. The ports close after the group's last beat, or for a clamped group after its last
+   discarded beat.
 4. When every candidate is costed, the winner is decided, the result beat is queued, the winner's residual is read out, and the next
    group's header is taken.
 
@@ -412,7 +426,8 @@ run. No port accepts a transfer while the logic behind it is in reset.
      - Clears
      - Keeps
    * - ``core_rst_n`` alone
-     - every core-side queue and pipeline, the group in flight (its result is never sent), both context planes, the GROUPS count
+     - every core-side queue and pipeline, the group in flight (its result is never sent), both context planes (every entry to
+       state 0, MPS 0, whether or not it was written since the last restore), the GROUPS count
        and an initialization that has not yet been written. Every ready output and ``result_valid`` and ``winres_valid`` are low
        while it is asserted.
      - the APB registers, CTRL.ENABLE included, the staging and the snapshot slots. An initialization that was pending is written

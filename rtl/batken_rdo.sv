@@ -80,6 +80,7 @@ module batken_rdo (
   logic         head_header;
   logic         head_size;
   logic [4:0]   head_count;
+  logic [4:0]   head_resid_count;
   logic [7:0]   head_tag;
   logic [15:0]  head_lambda;
   logic [15:0]  head_kappa;
@@ -110,6 +111,7 @@ module batken_rdo (
     .head_header       (head_header),
     .head_size         (head_size),
     .head_count        (head_count),
+    .head_resid_count  (head_resid_count),
     .head_tag          (head_tag),
     .head_lambda       (head_lambda),
     .head_kappa        (head_kappa),
@@ -137,6 +139,7 @@ module batken_rdo (
   logic         grp_valid;
   logic         grp_size;
   logic [4:0]   grp_count;
+  logic [4:0]   grp_resid_count;
   logic [7:0]   grp_tag;
   logic [15:0]  grp_lambda;
   logic [15:0]  grp_kappa;
@@ -160,6 +163,7 @@ module batken_rdo (
     .head_header       (head_header),
     .head_size         (head_size),
     .head_count        (head_count),
+    .head_resid_count  (head_resid_count),
     .head_tag          (head_tag),
     .head_lambda       (head_lambda),
     .head_kappa        (head_kappa),
@@ -175,6 +179,7 @@ module batken_rdo (
     .grp_valid         (grp_valid),
     .grp_size          (grp_size),
     .grp_count         (grp_count),
+    .grp_resid_count   (grp_resid_count),
     .grp_tag           (grp_tag),
     .grp_lambda        (grp_lambda),
     .grp_kappa         (grp_kappa),
@@ -342,7 +347,7 @@ module batken_rdo (
     .resid3_ready  (resid3_ready),
     .grp_valid     (grp_valid),
     .grp_size      (grp_size),
-    .grp_count     (grp_count),
+    .grp_resid_count(grp_resid_count),
     .grp_threshold (grp_threshold),
     .grp_kappa     (grp_kappa),
     .grp_cbf       (grp_cbf),

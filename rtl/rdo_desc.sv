@@ -1,6 +1,7 @@
 // Descriptor parser and four-entry descriptor buffer.
 // A beat is first taken into an input register, where it is framed and checked. Framing counts candidate beats from the
-// last header, so beats outside a group are dropped and a header where a candidate is due becomes an empty candidate.
+// last header, so beats outside a group are dropped. A header where a candidate is due stays in the input register while
+// an empty candidate is pushed for each candidate still due, and then opens its own group.
 // Checked beats go into a four-entry circular buffer whose head is seen by the sequencer and the bin batcher.
 module rdo_desc (
   input  logic         clk,
@@ -17,6 +18,7 @@ module rdo_desc (
   output logic         head_header,
   output logic         head_size,
   output logic [4:0]   head_count,
+  output logic [4:0]   head_resid_count,
   output logic [7:0]   head_tag,
   output logic [15:0]  head_lambda,
   output logic [15:0]  head_kappa,
@@ -40,6 +42,7 @@ module rdo_desc (
 
   // An entry keeps the beat's own bit positions up to bit 103, with the count or bin count clamped in place.
   // Bit 104 holds COUNT_CLAMPED for a header and FORMAT for a candidate, bit 105 holds SLOT_REFUSED.
+  // A header's reserved bits 93:90 take its unclamped COUNT_M1, which frames the residual ports.
   localparam int BeatWidth = 104;
   localparam int EntryWidth = 106;
   localparam int Depth = 4;
@@ -71,7 +74,7 @@ module rdo_desc (
 
   // Input register
   // The reset gates ready directly, because a ready flop would still be high in the first cycle of a reset.
-  assign desc_ready = ~rst & (~beat_valid | ~full);
+  assign desc_ready = ~rst & (~beat_valid | (~full & ~header_as_candidate));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -108,6 +111,7 @@ module rdo_desc (
     new_entry = {2'b00, beat};
     if (expect_header) begin
       new_entry[5:2] = count_m1;
+      new_entry[93:90] = beat[5:2];
       new_entry[104] = count_clamp;
       new_entry[105] = slot_refuse;
     end else if (header_as_candidate) begin
@@ -123,7 +127,7 @@ module rdo_desc (
   always_ff @(posedge clk) begin
     if (rst) begin
       remaining <= 5'd0;
-    end else if (beat_drain && !drop) begin
+    end else if (push) begin
       if (expect_header) begin
         remaining <= {1'b0, count_m1} + 5'd1;
       end else begin
@@ -141,7 +145,7 @@ module rdo_desc (
     end else begin
       err_count_clamped <= beat_drain & expect_header & beat_header & count_clamp;
       err_slot_refused <= beat_drain & expect_header & beat_header & slot_refuse;
-      err_format <= beat_drain & (drop | header_as_candidate | (~beat_header & bins_over));
+      err_format <= (beat_drain & (drop | (~beat_header & bins_over))) | (push & header_as_candidate);
     end
   end
 
@@ -150,7 +154,7 @@ module rdo_desc (
   // full, even in a cycle that pops, to keep the pop off the entries' write enables.
   assign pop = header_pop | candidate_pop;
   assign full = fill[2];
-  assign beat_drain = beat_valid & (drop | ~full);
+  assign beat_drain = beat_valid & (drop | (~full & ~header_as_candidate));
   assign push = beat_valid & ~drop & ~full;
 
   always_ff @(posedge clk) begin
@@ -184,6 +188,7 @@ module rdo_desc (
   assign head_header = head[0];
   assign head_size = head[1];
   assign head_count = {1'b0, head[5:2]} + 5'd1;
+  assign head_resid_count = {1'b0, head[93:90]} + 5'd1;
   assign head_tag = head[13:6];
   assign head_lambda = head[29:14];
   assign head_kappa = head[45:30];

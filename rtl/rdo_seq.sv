@@ -16,6 +16,7 @@ module rdo_seq (
   input  logic        head_header,
   input  logic        head_size,
   input  logic [4:0]  head_count,
+  input  logic [4:0]  head_resid_count,
   input  logic [7:0]  head_tag,
   input  logic [15:0] head_lambda,
   input  logic [15:0] head_kappa,
@@ -32,6 +33,7 @@ module rdo_seq (
   output logic        grp_valid,
   output logic        grp_size,
   output logic [4:0]  grp_count,
+  output logic [4:0]  grp_resid_count,
   output logic [7:0]  grp_tag,
   output logic [15:0] grp_lambda,
   output logic [15:0] grp_kappa,
@@ -99,6 +101,7 @@ module rdo_seq (
     if (take) begin
       grp_size <= head_size;
       grp_count <= head_count;
+      grp_resid_count <= head_resid_count;
       grp_tag <= head_tag;
       grp_lambda <= head_lambda;
       grp_kappa <= head_kappa;
