@@ -69,5 +69,5 @@ names = ["apb_paddr[0]", "apb_paddr[1]", "desc_data[104]", "desc_data[105]", "de
 reason = "APB addresses are of 32-bit words, and descriptor bits 127 to 104 are reserved in both beat types"
 
 [[retimed]]
-registers = ["u_intake.pending_last_beat[1]", "u_intake.pending_last_beat[0]", "u_intake.last_beat[1]", "u_intake.last_beat[0]", "u_lane0.product_partial[0][0]", "u_lane0.product_partial[0][1]", "u_lane0.product_partial[0][2]", "u_lane0.product_partial[0][3]", "u_lane0.product_partial[0][4]", "u_lane0.product_partial[0][5]", "u_lane0.product_partial[0][6]", "u_lane1.product_partial[0][0]", "u_lane1.product_partial[0][1]", "u_lane1.product_partial[0][2]", "u_lane1.product_partial[0][3]", "u_lane1.product_partial[0][4]", "u_lane1.product_partial[0][5]", "u_lane1.product_partial[0][6]", "u_lane2.product_partial[0][0]", "u_lane2.product_partial[0][1]", "u_lane2.product_partial[0][2]", "u_lane2.product_partial[0][3]", "u_lane2.product_partial[0][4]", "u_lane2.product_partial[0][5]", "u_lane2.product_partial[0][6]", "u_lane3.product_partial[0][0]", "u_lane3.product_partial[0][1]", "u_lane3.product_partial[0][2]", "u_lane3.product_partial[0][3]", "u_lane3.product_partial[0][4]", "u_lane3.product_partial[0][5]", "u_lane3.product_partial[0][6]", "u_decide.cost_partial[0][0]", "u_decide.cost_partial[0][1]", "u_decide.cost_partial[0][2]", "u_decide.cost_partial[0][3]", "u_decide.cost_partial[0][4]", "u_decide.cost_partial[0][5]", "u_decide.cost_partial[0][6]"]
-reason = "synthesis removes these register bits, so they have no partner in the netlist: the last-beat index is always loaded with 3 in its two low bits, and the low seven bits of the first partial sum of each lane product and of the decision cost have no load, since only the sum from bit 8 (lanes) or 16 (cost) up is read; the rtl check on place-9 found every other register paired"
+registers = ["u_intake.pending_last_beat[1]", "u_intake.pending_last_beat[0]", "u_intake.last_beat[1]", "u_intake.last_beat[0]", "u_intake.pending_stored_last[1]", "u_intake.pending_stored_last[0]", "u_intake.stored_last[1]", "u_intake.stored_last[0]", "u_lane0.product_partial[0][0]", "u_lane0.product_partial[0][1]", "u_lane0.product_partial[0][2]", "u_lane0.product_partial[0][3]", "u_lane0.product_partial[0][4]", "u_lane0.product_partial[0][5]", "u_lane0.product_partial[0][6]", "u_lane1.product_partial[0][0]", "u_lane1.product_partial[0][1]", "u_lane1.product_partial[0][2]", "u_lane1.product_partial[0][3]", "u_lane1.product_partial[0][4]", "u_lane1.product_partial[0][5]", "u_lane1.product_partial[0][6]", "u_lane2.product_partial[0][0]", "u_lane2.product_partial[0][1]", "u_lane2.product_partial[0][2]", "u_lane2.product_partial[0][3]", "u_lane2.product_partial[0][4]", "u_lane2.product_partial[0][5]", "u_lane2.product_partial[0][6]", "u_lane3.product_partial[0][0]", "u_lane3.product_partial[0][1]", "u_lane3.product_partial[0][2]", "u_lane3.product_partial[0][3]", "u_lane3.product_partial[0][4]", "u_lane3.product_partial[0][5]", "u_lane3.product_partial[0][6]", "u_decide.cost_partial[0][0]", "u_decide.cost_partial[0][1]", "u_decide.cost_partial[0][2]", "u_decide.cost_partial[0][3]", "u_decide.cost_partial[0][4]", "u_decide.cost_partial[0][5]", "u_decide.cost_partial[0][6]"]
+reason = "synthesis removes these register bits, so they have no partner in the netlist: the last-beat and last-stored-beat indices are always loaded with 3 in their two low bits, and the low seven bits of the first partial sum of each lane product and of the decision cost have no load, since only the sum from bit 8 (lanes) or 16 (cost) up is read; the rtl check on place-9 found every other register paired"
