@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each
 finding below is a failing case that they worked through. The plan now carries the fix, and the last column names the test or run
-that covers the case.
+that covers the case. DR-10 to DR-13 come from a second reading of the plan, done after the design was signed off. DR-10 was a
+fault of the design as well and is fixed in the RTL. The other three were faults of the plan that the RTL had already avoided,
+and each now has a test that was seen to fail on a copy of the RTL with the fault put back (doc/verification.rst, Broken copies).
 
 .. list-table::
    :header-rows: 1
@@ -80,3 +82,39 @@ that covers the case.
        tree, most of them on scan hops between gated branches rather than on the macro inputs; cts-8: 5,767 hold buffers,
        82,392 placed cells in signoff-1 (runs/signoff.rst); cts-9: 8,092 hold buffers with the crossings held at the common
        edge for shift, 83,639 placed cells in signoff-2
+   * - DR-10
+     - A 32x32 header with count 5 is clamped to 4 and the ports closed after 64 beats, but the sender still supplies five
+       candidates. The fifth candidate's 16 beats on each port were taken as the next group's candidate 0, so every later group
+       was scored on shifted residual, without an error, until a core reset. A header beat in a candidate position did the
+       same to its own group's residual, since it was taken as an empty candidate and opened no group.
+     - high
+     - The residual ports take the beats of the unclamped count and discard those past the fourth candidate. A header in a
+       candidate position ends its group with empty candidates and then opens its own group. A refused slot range was never
+       dropped, so it needed no change.
+     - bench runs ``test=malformed`` and ``test=registers`` (clamps of 5, 8, 10 and 16 with all their residual sent, each
+       followed by ordinary groups of both sizes; header beats in candidate positions opening their own groups)
+   * - DR-11
+     - With ``winres_ready`` low from the last bank read and the next group's residual waiting, the banks could be written while
+       the last word's second pair still sat on the macro outputs, which are not defined during a write. A bench model that
+       holds its output would not show it.
+     - high
+     - Already in the RTL: the banks go free only when the second pair of the last word is in the read-out's select register,
+       which is inside the 87-cycle period. The bench's SRAM model now drives the written word onto its output in a write
+       cycle.
+     - bench runs ``test=backpressure`` (fourteen winner stalls from every winner beat of a 16x16 group and from beats 0 and
+       27 to 31 of a 32x32 group, with the next group waiting at all four ports)
+   * - DR-12
+     - The context entries are clocked only on a write hit or a restore, so a synchronous core reset would leave a context
+       that had adapted in mid-candidate, and the next group without a load slot would start from it.
+     - high
+     - Already in the RTL: the synchronized core reset is in the clock-gate enable of every working entry and of the base
+       plane, and each group restores the working plane from the base plane before its first batch.
+     - bench run ``test=core_reset`` (reset while a candidate's bins are costed in a group that started from a firmware
+       plane, then a group with no LOAD_EN that must start from the all-zero state)
+   * - DR-13
+     - A winning candidate with no bins had no batch, so its slot kept an end state from an earlier group, and the next group
+       without a load slot started from it.
+     - medium
+     - Already in the RTL, and now in the specification: a candidate with no bins is one empty batch of one cycle with header
+       rate 0, and it stores the group's starting state like any other end state.
+     - bench run ``test=contexts`` (empty winners as candidate 0, 3 and the last, each followed by a group without LOAD_EN)

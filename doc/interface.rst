@@ -406,7 +406,8 @@ Several requests can meet on one slot or bank. The outcome in each case:
    * - A header's ``LOAD_SLOT`` is a slot that the previous group stored
      - That group's stores all precede the load, so the group starts from that candidate's end state.
    * - A residual beat arrives while the previous winner is still being read
-     - It is not accepted until the last bank read of the winner (ready stays low), so no bank word is overwritten before it is read.
+     - It is not accepted (ready stays low) until the winner's last bank word has been taken from the bank outputs into the
+       read-out, so no bank word is overwritten before it is read and no write meets an output that is still needed.
    * - An ERROR event and a W1C write of the same bit in one APB cycle
      - The bit stays set.
    * - A write to INIT_DATA during an initialization

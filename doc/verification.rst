@@ -18,7 +18,8 @@ The bench is one module with these parts:
 - A descriptor driver and four residual drivers, one per port. Each walks the case's beats group by group and keeps valid and data
   stable until the transfer. With ``+gap_pct`` each driver leaves a random number of idle cycles before a beat.
 - Ready generators for the result and winner ports, high in every cycle unless ``+ready_pct`` makes them random. A group that
-  is to be reset with its result waiting holds both low once every earlier beat has arrived.
+  is to be reset with its result waiting holds both low once every earlier beat has arrived, and a winner stall (below) holds
+  ``winres_ready`` low.
 - A result monitor and a winner monitor. They compare every beat in order with result.hex (or result_alt.hex for groups whose
   initialization may or may not have landed) and winres.hex, and report the group, the field, the expected value and the value
   seen. ``winres_last`` must be high on exactly the group's last winner beat.
@@ -36,6 +37,11 @@ The bench is one module with these parts:
   nonblocking write from a suspended process reach flops on the same edge, so driving on the edge would race the design.
 - A watchdog that fails a run after 20,000 core cycles plus 4,000 for each group.
 
+The residual banks and the snapshot macros are simulated with tb/models/fakeram7_64x256.sv, which sign-off also uses for
+RTL and netlist simulation. The kit has no behavioural model of the macro, and its output is not defined in a write cycle, so
+the model drives the written word onto ``rd_out`` in that cycle. A design that expects a read word to stay on the output
+through a write then fails.
+
 At the start both resets are applied together, and the core leaves reset only after the APB side, since CTRL.ENABLE has no
 defined value before the APB reset has acted. The result and winner readies stay low until the core reset has acted, so that
 a random gate-level start cannot produce a beat.
@@ -51,7 +57,9 @@ Groups follow each other without a pause, so the descriptor and residual drivers
 wait at the ports. A group with slot initializations is held back until they are written. For each one the bench writes
 INIT_DATA0 to INIT_DATA13 and INIT_CMD, polls STATUS.INIT_BUSY until it clears, and checks that INIT_CMD reads back the slot.
 
-The flags of groups.hex, and two more in more_flags.hex, ask for the resets:
+Each group has one 64-bit word in groups.hex with its numbers of descriptor, residual and winner beats, flags for the resets
+and stalls below, and the winner beat at which a stall starts. The descriptor beats of a group end where the next group's
+header is sent, so a header that cuts a group short is sent with the group it cuts. The flags ask for:
 
 - A core reset mid-group comes once the group's descriptor beats and half of its residual beats are in, all earlier results
   have arrived and 20 more cycles have passed. The pin is held low for eight core cycles. From the third edge on, the next
@@ -63,14 +71,21 @@ The flags of groups.hex, and two more in more_flags.hex, ask for the resets:
   be either of two values, since the write may or may not have started.
 - A core reset during an initialization also follows the INIT_CMD write at once, after all earlier groups have finished. The
   write must land, which the group that loads the slot shows.
-- A core reset with a result waiting (more_flags.hex bit 0) comes once the group's result beat is held at a low
+- A core reset with a result waiting comes once the group's result beat is held at a low
   ``result_ready`` and four more cycles have passed. The winner port is held too, so the group sends neither. The reset is
   judged like the one mid-group, and ``result_valid`` must fall with the internal reset although a beat was waiting.
-- A repeated initialization around a core reset (more_flags.hex bit 1) takes the group's last two initializations, which carry
+- A repeated initialization around a core reset takes the group's last two initializations, which carry
   the same data to two slots. The bench writes the first INIT_CMD without polling and the second one a single idle APB cycle
   later, which can fall in the cycles where the request has dropped but the core's acknowledge has not yet been seen to fall.
   The core pin goes low after the second write's setup cycle for 24 core cycles. Each write refused with ``apb_pslverr`` is
   repeated, and the accepted one must land, which the group that loads the second slot shows. All earlier groups finish first.
+- A winner stall holds ``winres_ready`` low from a chosen winner beat of the group on, for 100 cycles counted from the first
+  cycle in which ``winres_valid`` is high. Meanwhile every driver presents a beat in every cycle, so the next group's header
+  is taken and its residual waits at all four ports. The run fails if the stall ends before that header was taken, if a port
+  that still has beats of the next group was idle in more than one cycle of it, or if a stall did not take place. Each stall
+  prints how many residual beats went in during it. The bench does not judge that number, because it depends on how many
+  winner words the read-out holds, but a bank word that the next group overwrites before it is read shows up as a wrong
+  winner beat.
 
 At the end of every run the bench reads STATUS (all clear), GROUPS (the number of result beats since the last core reset), CTRL
 and ERROR. Unless the run had an APB reset, ERROR must hold exactly the faults that the descriptor stream contains. The bench
@@ -97,7 +112,9 @@ design_review.rst.
        context pairs, every input valid and every output ready, firmware slot loads; prints both throughput figures
      - DR-1, DR-4, DR-5
    * - ``+test=backpressure +ready_pct=60 +gap_pct=30 +seed=1``
-     - mixed group sizes with random ready on the outputs and random gaps on the inputs
+     - mixed group sizes with random ready on the outputs and random gaps on the inputs. Then fourteen winner stalls, from each
+       of the eight winner beats of a 16x16 group and from beats 0 and 27 to 31 of a 32x32 group, each while the next group
+       waits at the ports
      - DR-1
    * - ``+test=backpressure +ready_pct=30 +gap_pct=10 +seed=2``
      - the same case with heavier output stalls
@@ -109,7 +126,9 @@ design_review.rst.
      - repeated contexts, bypass runs, empty candidates, loads of slots that the previous group stored, and a group of twelve
        regular bins on one context in every candidate; prints that group's cycles. Then 128 one-candidate groups, each
        starting from the previous one's end state, write every context through every write port with states 62, 1 and 0, and
-       read each write back
+       read each write back. Before those, three groups in which an empty candidate wins (candidate 3 of six, with empty
+       candidates 0 and 5 beside it, candidate 0 of four and the last of five), each followed by a group without LOAD_EN that
+       must start from the winning group's own starting state. Each winner's slot held another plane before
      - DR-4
    * - ``+test=states``
      - 86 one-candidate groups from two firmware planes that cost every state 0 to 63 on every batch position with an MPS
@@ -121,13 +140,19 @@ design_review.rst.
        then full-range random samples), and a threshold equal to one odd coefficient of each block
      -
    * - ``+test=malformed``
-     - stray candidate beats, clamped counts, refused slot ranges, bins above twelve and header beats in candidate positions,
-       with ERROR checked and cleared. Two refused ranges would wrap onto firmware slots 8 and 0, which later groups load
+     - stray candidate beats, 32x32 counts of 5, 8, 10 and 16 (twice) clamped to 4 with the residual of every announced
+       candidate sent, refused slot ranges (one of them clamped as well), bins above twelve, and header beats in the third
+       and the last candidate position and in the third of a clamped group, each opening its own group with its own
+       candidates and residual. Candidate beats past a clamped count come as strays, and ordinary groups of both sizes
+       follow the clamps of 5 and 16. Two refused ranges would wrap onto firmware slots 8 and 0, which later groups load.
+       ERROR is checked and cleared
      - DR-3
    * - ``+test=core_reset``
-     - two core resets in mid-traffic, one while candidate end states are being stored, and one while a result beat waits at a
-       low ``result_ready``, each followed by groups that restart at the group boundary and load firmware slots, with ready
-       checks in reset and an access in the first cycle after it
+     - two core resets in mid-traffic and one while a result beat waits at a low ``result_ready``, each followed by groups
+       that restart at the group boundary, with ready checks in reset and an access in the first cycle after it. The first
+       reset lands while a candidate's bins are being costed and its end states stored, in a group that started from a
+       firmware plane. The group after it has no LOAD_EN, so it must start from the all-zero state. Later groups load
+       firmware slots
      - DR-1, DR-3, DR-6
    * - ``+test=apb_reset``
      - an APB reset in mid-group, the first APB read after it, and the enable that holds the next header back
@@ -199,6 +224,54 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in contr
    * - The scan-mode path of ``u_status.u_error_rst_sync`` is stuck
      - The path is taken only with ``scan_mode`` high, which functional mode holds low.
 
+Broken copies
+-------------
+
+Each check added for clamped and cut groups, winner stalls, the core reset in mid-candidate and empty winners was seen to fail
+once. For each fault below we put the edit into a copy of the repository, with this revision's bench and cases, and ran
+``signoff run signoff/batken_rdo.toml --only design,bench`` there. The run folder carries the copy's name. Every run not listed
+as failing passed. Two outcomes come from the copy's bench run by hand on one case, as noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edit
+     - Runs that must fail
+     - Outcome
+     - Run folder
+   * - ``rdo_intake``: ``pending_last_beat`` from the clamped count, so a clamped group's ports close after its fourth
+       candidate
+     - ``malformed``, ``registers``
+     - both fail at group 2, the group after the clamp of 8 (``group 2 result WINNER expected c got e``). By hand, on the
+       malformed case cut to its groups from the clamp of 5 on, the bench fails at the ordinary group right after that
+       clamp (``group 1 result WINNER expected 0 got 1``)
+     - broken-intake-framing
+   * - ``rdo_readout``: ``read_done = read_request && reads_left == 5'd1``, which frees the banks when the last read is
+       issued
+     - both ``backpressure`` runs
+     - both fail on winner beats (``group 1 winner beat 7 bits 255:0 expected 0000fffe... got 0000...``). By hand with
+       ``+test=backpressure`` alone (ready and gaps off), only the groups stalled from winner beats 3, 4 and 27 fail
+     - broken-readout-release
+   * - the same, with the earlier SRAM model whose output holds through a write
+     - both ``backpressure`` runs
+     - pass, and so does ``+test=backpressure`` alone
+     - broken-readout-release-holding
+   * - ``rdo_ctx_file``: ``rst`` removed from the enable of the base plane's clock gate
+     - ``core_reset``
+     - fails at group 3, the group after the mid-candidate reset (``group 3 result J expected 378 got 394``), and at
+       group 7 after the second reset
+     - broken-base-reset
+   * - ``rdo_ctx_file``: ``rst`` removed from the enable of the working entries' clock gates
+     - ``core_reset``
+     - passes (see `What is not checked`_)
+     - broken-working-reset
+   * - ``rdo_bit_est`` and ``rdo_ctx_file``: an empty candidate does not store (``store_valid`` only when the last batch
+       held a bin)
+     - ``contexts``
+     - fails at groups 9, 11 and 13, which chain from empty winners (``group 9 result J expected 88a got 897``).
+       ``malformed`` and ``registers`` fail at group 5, which chains from a cut group's empty winner
+     - broken-empty-store
+
 Scan shift
 ----------
 
@@ -221,6 +294,11 @@ What is not checked
 An ERROR event and a W1C write of the same bit in one APB cycle cannot be lined up from the ports, so the bench leaves that case
 out. Slot contents cannot be read over APB, so a slot write that is lost, repeated or misplaced shows only when a later group loads
 that slot. The scan ports are held at 0 and their outputs are not checked.
+
+A core reset must also clear the working plane, but every group restores the working plane from the base plane before its first
+batch is costed, so an entry that the reset leaves behind cannot reach the ports. The bench checks the clearing of the base plane
+only (see `Broken copies`_). That the descriptor port takes no beat while the empty candidates of a cut group are added is not
+checked either, because the port may stall for other reasons in those cycles.
 
 Verilator simulates two states, so the unknown-value checks only act in a four-state simulator. The bench also builds and passes
 under Icarus (``iverilog -g2012``).

@@ -134,8 +134,12 @@ class Header:
 
     def count(self):
         """Candidate count after clamping, and whether it was clamped."""
-        requested = self.count_m1 + 1
+        requested = self.requested()
         return min(requested, self.limit()), requested > self.limit()
+
+    def requested(self):
+        """Candidates whose residual beats the ports take, the clamped ones included."""
+        return self.count_m1 + 1
 
     def beats_per_candidate(self):
         return 16 if self.size else 4
@@ -172,8 +176,7 @@ class Candidate:
 
 def decode_candidate(beat):
     """Bins that are costed for a candidate beat, and whether the beat is malformed."""
-    if beat & 1:
-        return [], True
+    assert not beat & 1
     nbins = field_get(beat, 1, 4)
     bins = [Bin(field_get(beat, 8 * i + 8, 6), field_get(beat, 8 * i + 14, 1), field_get(beat, 8 * i + 15, 1))
             for i in range(min(nbins, MAX_BINS))]
@@ -289,11 +292,16 @@ class ParsedGroup:
     candidates: list = field(default_factory=list)
     format_error: bool = False
     stray_beats: int = 0
+    cut: bool = False
 
     def store_slots(self):
         if self.slot_refused:
             return []
         return [self.header.store_base + k for k in range(self.count)]
+
+    def resid_beats(self):
+        """Residual beats per port that the group takes, those of clamped candidates included."""
+        return self.header.requested() * self.header.beats_per_candidate()
 
 
 class DescriptorParser:
@@ -302,17 +310,25 @@ class DescriptorParser:
         self.stray_beats = 0
 
     def feed(self, beat):
-        """Returns the group once its last candidate beat is in, else None."""
+        """Returns the group that the beat completes, else None. A header where a candidate is due completes the
+        open group with empty candidates and then opens its own group."""
+        done = None
+        if self.group is not None and beat & 1:
+            done, self.group = self.group, None
+            done.cut = True
+            done.format_error = True
+            done.candidates += [[] for _ in range(done.count - len(done.candidates))]
+
         if self.group is None:
             if not beat & 1:
                 self.stray_beats += 1
-                return None
+                return done
             header = Header.decode(beat)
             count, clamped = header.count()
             refused = header.store_base + count - 1 > SLOT_COUNT - 1
             self.group = ParsedGroup(header, count, clamped, refused, stray_beats=self.stray_beats)
             self.stray_beats = 0
-            return None
+            return done
 
         bins, malformed = decode_candidate(beat)
         self.group.candidates.append(bins)
@@ -392,9 +408,12 @@ class Engine:
         return None, list(self.base)
 
     def score(self, group, resid_sets):
+        """Scores a group from its residual sets, one per beat index, of all COUNT_M1 + 1 candidates. The sets of
+        candidates past a clamped count are taken and discarded."""
         header = group.header
         per_candidate = header.beats_per_candidate()
-        assert len(resid_sets) == group.count * per_candidate
+        assert len(resid_sets) == group.resid_beats()
+        resid_sets = resid_sets[:group.count * per_candidate]
         load_slot, start = self.starting_state(header)
 
         scores = []

@@ -62,7 +62,6 @@ expect("header load", Header(load_en=1, load_slot=63).encode(), (63 << 84) | (1 
 last_bin = Candidate([Bin()] * 11 + [Bin(63, 1, 1)]).encode()
 expect("candidate bin 11", last_bin, (0xFF << 96) | (12 << 1))
 expect("candidate decode", model.decode_candidate(last_bin | (15 << 1))[1], True)
-expect("header as candidate", model.decode_candidate(Header().encode()), ([], True))
 slot_plane = model.zero_plane()
 slot_plane[1] = model.context_value(62, 1)
 slot_plane[63] = model.context_value(1, 0)
@@ -98,6 +97,28 @@ for beat in (Header().encode(), Candidate([]).encode()):
     group = engine.feed(beat)
 expect("start after refused", engine.score(group, [0] * 4).start_state, after_refused.start_state)
 expect("start from winner", after_refused.start_state, start)
+
+# A header in the third candidate position ends the group with two empty candidates and opens its own
+parser = model.DescriptorParser()
+early = Header(count_m1=1, size=1)
+done = [parser.feed(beat) for beat in (Header(count_m1=3).encode(), Candidate([Bin(5, 0, 1)]).encode(),
+                                       Candidate([]).encode(), early.encode())]
+expect("cut group", [item is not None for item in done], [False, False, False, True])
+expect("cut candidates", done[3].candidates, [[Bin(5, 0, 1)], [], [], []])
+expect("cut format", (done[3].cut, done[3].format_error), (True, True))
+expect("early header opens", parser.group.header, early)
+
+# Five 32x32 candidates clamped to four, whose fifth beat is a stray and whose fifth residual is discarded
+parser = model.DescriptorParser()
+clamped = Header(size=1, count_m1=4, store_base=60)
+done = [parser.feed(beat) for beat in [clamped.encode()] + [Candidate([]).encode()] * 5]
+group = done[4]
+expect("clamped count", (group.count, group.count_clamped, group.slot_refused), (4, True, False))
+expect("clamped stray", (done[5], parser.stray_beats), (None, 1))
+expect("clamped residual beats", group.resid_beats(), 80)
+kept = model.Engine().score(group, [1 << (256 * (index % 4)) for index in range(64)] + [0] * 16)
+expect("clamped scores", [item.distortion for item in kept.scores], [16 * 8] * 4)
+expect("clamped winner", (kept.winner, len(kept.winres)), (0, 32))
 
 if failures:
     for line in failures:

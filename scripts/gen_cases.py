@@ -42,15 +42,21 @@ INIT_VALUES = (107, 110, 122, 125, 137, 139, 140, 141, 143, 149, 152, 153, 154, 
 APB_RATIO = 11
 INIT_APB_CYCLES = 50
 
-FLAG_CORE_RESET_MID = 1 << 25
-FLAG_APB_RESET_MID = 1 << 26
-FLAG_ALT = 1 << 27
-FLAG_APB_RESET_DURING_INIT = 1 << 28
-FLAG_CORE_RESET_DURING_INIT = 1 << 29
+# groups.hex holds one 64-bit word a group: descriptor beats in bits 7:0, residual beats per port in 19:8, winner beats
+# in 27:20, the flags from bit 32 on, and in bits 55:48 the winner beat at which a directed stall starts
+FLAG_EXPECT_RESULT = 1 << 32
+FLAG_CORE_RESET_MID = 1 << 33
+FLAG_APB_RESET_MID = 1 << 34
+FLAG_ALT = 1 << 35
+FLAG_APB_RESET_DURING_INIT = 1 << 36
+FLAG_CORE_RESET_DURING_INIT = 1 << 37
+FLAG_CORE_RESET_RESULT_HELD = 1 << 38
+FLAG_INIT_RETRY_IN_CORE_RESET = 1 << 39
+FLAG_WINRES_STALL = 1 << 40
+STALL_BEAT_LOW = 48
 
-# Flags from bit 32 on go to more_flags.hex, bit 0 up
-FLAG_CORE_RESET_RESULT_HELD = 1 << 32
-FLAG_INIT_RETRY_IN_CORE_RESET = 1 << 33
+# Cycles that the bench holds winres_ready low in a directed stall
+STALL_CYCLES = 100
 
 
 # Context planes
@@ -220,6 +226,8 @@ class GroupSpec:
     resid: list
     inits: list
     flags: int = 0
+    stall_beat: int = None
+    cut: bool = False
 
 
 @dataclass
@@ -237,20 +245,32 @@ class Case:
     def init(self, slot, plane):
         self.pending_inits.append((slot, list(plane)))
 
-    def group(self, header, candidates, blocks, strays=(), flags=0):
+    def group(self, header, candidates, blocks, strays=(), flags=0, stall_beat=None):
+        """Adds a group whose blocks cover all COUNT_M1 + 1 candidates. With fewer candidates than the count the group
+        is cut, and the next group's header goes out in the place of its next candidate. Candidates past a clamped
+        count go out after the group and are dropped as strays."""
         header.tag = self.next_tag
         self.next_tag = (self.next_tag + 1) & 0xFF
-        count, _ = header.count()
+        count, clamped = header.count()
         per_candidate = header.beats_per_candidate()
-        assert len(candidates) == count and len(blocks) == count
-        desc = list(strays) + [header.encode()]
-        desc += [item.encode() if isinstance(item, Candidate) else item for item in candidates]
+        assert len(blocks) == header.requested()
+        assert len(candidates) <= count or clamped
+        beats = [item.encode() for item in candidates]
+        if self.groups and self.groups[-1].cut:
+            # The header is part of the cut group's stream, so the group must not wait for anything of its own
+            assert not strays and not self.pending_inits
+            self.groups[-1].desc.append(header.encode())
+            desc = beats
+        else:
+            desc = list(strays) + [header.encode()] + beats
         resid = []
         for candidate_blocks in blocks:
             assert len(candidate_blocks) == 4 * per_candidate
             for beat in range(per_candidate):
                 resid.append(sum(candidate_blocks[4 * beat + port] << (256 * port) for port in range(4)))
-        self.groups.append(GroupSpec(desc, resid, self.pending_inits, flags))
+        cut = len(candidates) < count
+        assert not (cut and flags)
+        self.groups.append(GroupSpec(desc, resid, self.pending_inits, flags, stall_beat, cut))
         self.pending_inits = []
 
 
@@ -271,13 +291,11 @@ def simulate(case, skipped_init=None):
             assert len(spec.inits) >= 2 and spec.inits[-1][1] == spec.inits[-2][1]
             engine.reset_core()
 
-        parsed = None
-        for number, beat in enumerate(spec.desc):
-            done = engine.feed(beat)
-            if done is not None:
-                assert number == len(spec.desc) - 1, (case.name, index)
-                parsed = done
-        assert parsed is not None and engine.parser.idle(), (case.name, index)
+        # A cut group ends at the next group's header, which leaves that group open
+        completed = [done for done in map(engine.feed, spec.desc) if done is not None]
+        assert len(completed) == 1 and completed[0].cut == spec.cut, (case.name, index)
+        assert engine.parser.idle() != spec.cut, (case.name, index)
+        parsed = completed[0]
 
         if spec.flags & FLAG_CORE_RESET_MID:
             load_slot, _ = engine.starting_state(parsed.header)
@@ -310,6 +328,13 @@ def simulate(case, skipped_init=None):
     return outcomes
 
 
+def rescore(parsed, resid, start):
+    """Result of a group without LOAD_EN, had it started from another plane."""
+    engine = model.Engine()
+    engine.base = list(start)
+    return engine.score(parsed, resid).result
+
+
 def expects_result(spec):
     return not spec.flags & (FLAG_CORE_RESET_MID | FLAG_CORE_RESET_RESULT_HELD)
 
@@ -340,6 +365,8 @@ def estimate_cycles(case, outcomes):
             continue
         reads = parsed.header.beats_per_candidate()
         last_read = decision + 1 + 2 * (reads - 1)
+        if spec.stall_beat is not None:
+            last_read += STALL_CYCLES
         banks_free = last_read + 1
         end = last_read + 4
         decided = decision
@@ -379,15 +406,17 @@ def write_case(case):
 
     inits = [(slot, plane) for spec in case.groups for slot, plane in spec.inits]
     groups = []
-    more_flags = []
     results = []
     winres = []
+    assert not case.groups[-1].cut
     for spec, outcome in zip(case.groups, outcomes):
-        word = len(spec.desc) | len(spec.resid) << 8 | spec.flags & 0xFFFFFFFF
-        more_flags.append(spec.flags >> 32)
-        assert len(spec.desc) < 256 and len(spec.resid) <= 64
+        assert len(spec.desc) < 1 << 8 and len(spec.resid) < 1 << 12
+        word = len(spec.desc) | len(spec.resid) << 8 | spec.flags
+        if spec.stall_beat is not None:
+            word |= FLAG_WINRES_STALL | spec.stall_beat << STALL_BEAT_LOW
         if expects_result(spec):
-            word |= len(outcome.winres) << 16 | 1 << 24
+            assert len(outcome.winres) < 1 << 8
+            word |= len(outcome.winres) << 20 | FLAG_EXPECT_RESULT
             results.append(outcome.result.encode())
             winres += [last << 512 | data for last, data in outcome.winres]
         else:
@@ -396,8 +425,7 @@ def write_case(case):
 
     path = os.path.join(directory, "{}.hex").format
     write_hex(path("count"), [len(case.groups), len(inits)], 8)
-    write_hex(path("groups"), groups, 8)
-    write_hex(path("more_flags"), more_flags, 8)
+    write_hex(path("groups"), groups, 16)
     write_hex(path("init_counts"), [len(spec.inits) for spec in case.groups], 8)
     write_hex(path("desc"), [beat for spec in case.groups for beat in spec.desc], 32)
     write_hex(path("resid"), [word for spec in case.groups for word in spec.resid], 256)
@@ -471,6 +499,14 @@ def case_backpressure():
             header.load_slot = 24
         candidates, blocks = realistic_group(case, mix, header)
         case.group(header, candidates, blocks)
+
+    # Winner stalls from every winner beat of a 16x16 group and from the first and last beats of a 32x32 group, each
+    # while the next group waits at the ports
+    stalls = [(0, beat) for beat in range(8)] + [(1, beat) for beat in (0, 27, 28, 29, 30, 31)]
+    for size, beat in stalls + [(0, None)]:
+        header = qp_header(case.rng, case.rng.randint(22, 37), size, case.rng.randint(1, 4 if size else 16))
+        candidates, blocks = realistic_group(case, mix, header)
+        case.group(header, candidates, blocks, stall_beat=beat)
     return case
 
 
@@ -613,6 +649,38 @@ def case_contexts():
         case.group(header(count), [rng.choice(choices)() for _ in range(count)], small_blocks(case, count))
     case.group(header(7, store_base=40, load_slot=35), [rng.choice(choices)() for _ in range(7)],
                small_blocks(case, 7))
+
+    # Empty candidates that win, each followed by a group that chains from the winner's slot and so must start from the
+    # winning group's own starting state. Every chain slot held another plane before.
+    def spread():
+        return Candidate([regular(c, rng.randrange(2)) for c in rng.sample(range(64), 12)])
+
+    def zero_bin_group(count, empty, winner, store_base, load_slot):
+        candidates = [patterns.empty() if k in empty else spread() for k in range(count)]
+        blocks = [residual_blocks(rng, 16, 0.5 if k == winner else rng.uniform(4.0, 10.0)) for k in range(count)]
+        case.group(header(count, store_base=store_base, load_slot=load_slot), candidates, blocks)
+        case.group(header(4), [spread() for _ in range(4)], small_blocks(case, 4))
+
+    # The planes go out with the first group's initializations, so that no later group waits for APB
+    planes = {slot: random_plane(rng, range(63)) for slot in (54, 55, 56, 60)}
+    case.groups[0].inits += list(planes.items())
+    first_zero_bin = len(case.groups)
+    zero_bin_group(6, (0, 3, 5), 3, 57, 56)
+    zero_bin_group(4, (0,), 0, 58, 55)
+    zero_bin_group(5, (4,), 4, 40, 54)
+
+    def zero_bin_winners(outcomes):
+        chained = outcomes[first_zero_bin:first_zero_bin + 6]
+        stale = [planes[60], chained[0].scores[1].end_state, outcomes[first_zero_bin - 1].scores[4].end_state]
+        sensitive = True
+        for pair in range(3):
+            winning, following = chained[2 * pair], chained[2 * pair + 1]
+            spec = case.groups[first_zero_bin + 2 * pair + 1]
+            sensitive &= (winning.group.candidates[winning.winner] == []
+                          and following.start_state == winning.start_state != stale[pair]
+                          and rescore(following.group, spec.resid, stale[pair]) != following.result)
+        return sensitive and [outcome.winner for outcome in chained[::2]] == [3, 0, 4]
+    case.checks.append(zero_bin_winners)
 
     write_port_sweep(case, 52, near_top, True)
     write_port_sweep(case, 51, model.zero_plane(), False)
@@ -824,23 +892,26 @@ def case_malformed():
     def junk_candidate():
         return Candidate(mix.candidate().bins, reserved_low=rng.randrange(8), reserved_high=rng.getrandbits(24))
 
-    def header(size, count_m1, store_base=0, load_slot=None):
+    def header(size, count_m1, store_base=0, load_slot=None, reserved=None):
         result = Header(size=size, count_m1=count_m1, lam=rng.randint(800, 2500), kappa=rng.randint(2000, 9000),
                         threshold=rng.randint(30, 120), cbf_cost=rng.randint(100, 300), store_base=store_base,
-                        reserved=rng.getrandbits(38))
+                        reserved=rng.getrandbits(38) if reserved is None else reserved)
         if load_slot is not None:
             result.load_en = 1
             result.load_slot = load_slot
         return result
 
     def group(head, candidates, strays=()):
-        count, _ = head.count()
-        case.group(head, candidates, small_blocks(case, count, 4 * head.beats_per_candidate()), strays)
+        case.group(head, candidates, small_blocks(case, head.requested(), 4 * head.beats_per_candidate()), strays)
+
+    def ordinary(size, count):
+        group(header(size, count - 1, store_base=rng.randrange(64 - count), reserved=0),
+              [mix.candidate() for _ in range(count)])
 
     strays = [junk_candidate().encode(), patterns.empty().encode()]
     group(header(0, 3), [junk_candidate() for _ in range(4)], strays)
 
-    # Clamped to 4, which makes 60 + 3 a legal range
+    # Clamped to 4, which makes 60 + 3 a legal range. The residual of all eight candidates comes in.
     group(header(1, 7, store_base=60), [junk_candidate() for _ in range(4)])
 
     # Two beats past the clamped count arrive as strays, then a refused range. Slot 8, which the range would reach
@@ -857,10 +928,9 @@ def case_malformed():
         long_bins.append(item)
     group(header(0, 4, store_base=20), long_bins)
 
-    # Header beat in a candidate position
-    impostor = header(1, 2, store_base=9).encode()
-    group(header(0, 4, store_base=26, load_slot=8),
-          [junk_candidate(), junk_candidate(), impostor, junk_candidate(), junk_candidate()])
+    # Header beat in the third candidate position, which then opens a 32x32 group with its own candidates
+    group(header(0, 4, store_base=26, load_slot=8), [junk_candidate(), junk_candidate()])
+    group(header(1, 2, store_base=9), [junk_candidate() for _ in range(3)])
 
     # Clamped and refused, with slot 0 at the wrapped end of the range
     case.init(0, firmware_plane(rng, 34))
@@ -870,9 +940,32 @@ def case_malformed():
     group(header(0, 15, store_base=48, load_slot=0), [junk_candidate() for _ in range(16)])
 
     # Load of a slot that the previous group stored, header beat as the last candidate
-    last = header(0, 5, load_slot=53)
-    tail = Header(tag=0, count_m1=0).encode()
-    group(last, [junk_candidate() for _ in range(5)] + [tail])
+    group(header(0, 5, load_slot=53), [junk_candidate() for _ in range(5)])
+    group(header(0, 0, store_base=40), [junk_candidate()])
+
+    # Five and sixteen 32x32 candidates clamped to four, each followed by ordinary groups that must be framed right.
+    # The fifth candidate beat comes in and is dropped as a stray.
+    group(header(1, 4, store_base=4), [junk_candidate() for _ in range(5)])
+    ordinary(1, 2)
+    ordinary(0, 8)
+    group(header(1, 15, store_base=32), [junk_candidate() for _ in range(4)])
+    ordinary(0, 16)
+    ordinary(1, 4)
+
+    # Clamped group cut after two candidates, which still takes the residual of all ten
+    group(header(1, 9, store_base=12), [junk_candidate() for _ in range(2)])
+    group(header(0, 5, store_base=36), [junk_candidate() for _ in range(6)])
+    ordinary(0, 3)
+
+    def framing(outcomes):
+        flags = [(item.result.count_clamped, item.result.slot_refused, item.result.format_error) for item in outcomes]
+        return (flags[1] == (1, 0, 0) and flags[2] == (0, 1, 0) and flags[3] == (0, 0, 1)
+                and flags[4] == (0, 0, 1) and flags[6] == (1, 1, 0) and flags[8] == (0, 0, 1)
+                and flags[10] == (1, 0, 0) and flags[13] == (1, 0, 0) and flags[16] == (1, 0, 1)
+                and all(flags[i] == (0, 0, 0) for i in (11, 12, 14, 15, 17, 18))
+                and outcomes[4].group.candidates[2:] == [[], [], []]
+                and outcomes[16].group.candidates[2:] == [[], []])
+    case.checks.append(framing)
     return case
 
 
@@ -895,11 +988,16 @@ def case_core_reset():
     normal()
     normal()
 
-    # Slow candidates keep the stores going when the reset arrives
+    # Slow candidates are still being costed, and their stores going on, when the reset arrives. The group starts from
+    # a firmware plane, so the base plane holds a state in every context, and the next group must start from zero.
     slow = [patterns.one_context(k, patterns.values(12)) for k in range(12)]
     slow += [patterns.cycle([k, k + 1]) for k in range(40, 44)]
     header = qp_header(rng, 30)
+    header.load_en = 1
+    header.load_slot = 31
     case.group(header, slow, small_blocks(case, 16), flags=FLAG_CORE_RESET_MID)
+    after_reset = len(case.groups)
+    normal()
 
     normal(load_slot=30)
     normal()
@@ -909,6 +1007,13 @@ def case_core_reset():
     # Reset while the result beat waits at a low result_ready
     normal(count=5, flags=FLAG_CORE_RESET_RESULT_HELD)
     normal(count=11, load_slot=31)
+
+    def zero_start(outcomes):
+        following = outcomes[after_reset]
+        stale = case.groups[0].inits[1][1]
+        return (following.start_state == model.zero_plane()
+                and rescore(following.group, case.groups[after_reset].resid, stale) != following.result)
+    case.checks.append(zero_start)
     return case
 
 

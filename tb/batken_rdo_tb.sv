@@ -16,20 +16,21 @@ module batken_rdo_tb;
   localparam logic [11:0] ADDR_INIT_CMD = 12'h010;
   localparam logic [11:0] ADDR_INIT_DATA = 12'h040;
 
-  localparam int FLAG_EXPECT_RESULT = 24;
-  localparam int FLAG_CORE_RESET_MID = 25;
-  localparam int FLAG_APB_RESET_MID = 26;
-  localparam int FLAG_ALT = 27;
-  localparam int FLAG_APB_RESET_DURING_INIT = 28;
-  localparam int FLAG_CORE_RESET_DURING_INIT = 29;
-
-  // more_flags.hex
-  localparam int MORE_CORE_RESET_RESULT_HELD = 0;
-  localparam int MORE_INIT_RETRY_IN_CORE_RESET = 1;
+  // Flags of groups.hex
+  localparam int FLAG_EXPECT_RESULT = 32;
+  localparam int FLAG_CORE_RESET_MID = 33;
+  localparam int FLAG_APB_RESET_MID = 34;
+  localparam int FLAG_ALT = 35;
+  localparam int FLAG_APB_RESET_DURING_INIT = 36;
+  localparam int FLAG_CORE_RESET_DURING_INIT = 37;
+  localparam int FLAG_CORE_RESET_RESULT_HELD = 38;
+  localparam int FLAG_INIT_RETRY_IN_CORE_RESET = 39;
+  localparam int FLAG_WINRES_STALL = 40;
 
   localparam int CORE_RESET_CYCLES = 8;
   localparam int RETRY_RESET_CYCLES = 24;
   localparam int APB_RESET_CYCLES = 4;
+  localparam int STALL_CYCLES = 100;
 
   // Ports
 
@@ -123,8 +124,7 @@ module batken_rdo_tb;
   // Case contents
 
   logic [31:0] count_mem [0:1];
-  logic [31:0] groups_mem [0:MAX_GROUPS-1];
-  logic [31:0] more_flags_mem [0:MAX_GROUPS-1];
+  logic [63:0] groups_mem [0:MAX_GROUPS-1];
   logic [31:0] init_counts_mem [0:MAX_GROUPS-1];
   logic [127:0] desc_mem [0:MAX_DESC-1];
   logic [1023:0] resid_mem [0:MAX_RESID-1];
@@ -164,8 +164,19 @@ module batken_rdo_tb;
   int winres_in_group = 0;
   int results_since_core_reset = 0;
   int resid_accepted = 0;
+  int headers_accepted = 0;
   int apb_resets = 0;
   int error_count = 0;
+
+  // A directed winner stall holds winres_ready low from the group's chosen winner beat on, for STALL_CYCLES cycles
+  // counted from the first one in which winres_valid is high. Meanwhile every driver presents without gaps.
+  int stall_group = -1;
+  int stall_last = -1;
+  int stall_cycles = 0;
+  int stall_full_cycles = 0;
+  int stall_resid_start = 0;
+  int stalls_expected = 0;
+  int stalls_done = 0;
 
   logic core_reset_window = 1'b0;
   logic core_reset_quiet = 1'b1;
@@ -192,19 +203,19 @@ module batken_rdo_tb;
   endfunction
 
   function automatic int resid_beats(int g);
-    return int'(groups_mem[g][15:8]);
+    return int'(groups_mem[g][19:8]);
   endfunction
 
   function automatic int winres_beats(int g);
-    return int'(groups_mem[g][21:16]);
+    return int'(groups_mem[g][27:20]);
+  endfunction
+
+  function automatic int stall_beat(int g);
+    return int'(groups_mem[g][55:48]);
   endfunction
 
   function automatic bit flag(int g, int position);
     return groups_mem[g][position];
-  endfunction
-
-  function automatic bit more_flag(int g, int position);
-    return more_flags_mem[g][position];
   endfunction
 
   // A group cut by a core reset sends only the first half of its residual beats.
@@ -274,16 +285,12 @@ module batken_rdo_tb;
 
     foreach (result_alt_mem[i]) begin
       result_alt_mem[i] = '0;
-      more_flags_mem[i] = '0;
     end
     $readmemh({directory, "/groups.hex"}, groups_mem, 0, num_groups - 1);
     $readmemh({directory, "/init_counts.hex"}, init_counts_mem, 0, num_groups - 1);
     $readmemh({directory, "/result.hex"}, result_mem, 0, num_groups - 1);
     if (file_exists({directory, "/result_alt.hex"})) begin
       $readmemh({directory, "/result_alt.hex"}, result_alt_mem, 0, num_groups - 1);
-    end
-    if (file_exists({directory, "/more_flags.hex"})) begin
-      $readmemh({directory, "/more_flags.hex"}, more_flags_mem, 0, num_groups - 1);
     end
 
     // Line offsets of each group
@@ -314,6 +321,13 @@ module batken_rdo_tb;
         fail($sformatf("case %s group %0d expects a result but no winner beats", directory, g));
         return 1'b0;
       end
+      if (flag(g, FLAG_WINRES_STALL)) begin
+        if (!expects || stall_beat(g) >= winres_beats(g) || g + 1 >= num_groups) begin
+          fail($sformatf("case %s group %0d asks for a stall that cannot happen", directory, g));
+          return 1'b0;
+        end
+        stalls_expected++;
+      end
     end
     results_expected = expected_before[num_groups];
     winres_expected = winres_before[num_groups];
@@ -342,28 +356,38 @@ module batken_rdo_tb;
   endfunction
 
   // Descriptor walk: the ERROR bits that the stream must raise, each group's size and the worst-context groups.
-  // The parser restarts at every core reset, which the bench applies only at group boundaries.
+  // Group g's header is the stream's header number g, although a header that cuts a group is sent with the group
+  // it cuts. The parser restarts at every core reset, which the bench applies only at group boundaries.
   function automatic void parse_descriptors();
     int remaining;
-    bit saw_header;
+    int headers;
     bit saw_candidate;
     bit one_context;
 
     remaining = 0;
+    headers = 0;
     for (int g = 0; g < num_groups; g++) begin
-      if (flag(g, FLAG_CORE_RESET_DURING_INIT) || more_flag(g, MORE_INIT_RETRY_IN_CORE_RESET)) begin
+      group_is_32x32[g] = 1'b0;
+    end
+    for (int g = 0; g < num_groups; g++) begin
+      if (flag(g, FLAG_CORE_RESET_DURING_INIT) || flag(g, FLAG_INIT_RETRY_IN_CORE_RESET)) begin
         remaining = 0;
       end
-      saw_header = 1'b0;
       saw_candidate = 1'b0;
       one_context = 1'b1;
-      group_is_32x32[g] = 1'b0;
       group_error[g] = '0;
 
       for (int b = 0; b < desc_beats(g); b++) begin
         logic [127:0] beat;
         int count;
         beat = desc_mem[desc_base[g] + b];
+
+        // A header where a candidate is due ends that group with empty candidates and opens its own
+        if (remaining != 0 && beat[0]) begin
+          group_error[g][2] = 1'b1;
+          remaining = 0;
+        end
+
         if (remaining == 0) begin
           if (!beat[0]) begin
             group_error[g][2] = 1'b1;
@@ -385,16 +409,16 @@ module batken_rdo_tb;
           if (beat[83]) begin
             slots_named[beat[89:84]] = 1'b1;
           end
-          if (!saw_header) begin
-            group_is_32x32[g] = beat[1];
+          if (headers < num_groups) begin
+            group_is_32x32[headers] = beat[1];
           end
-          saw_header = 1'b1;
+          headers++;
           remaining = count;
         end else begin
-          if (beat[0] || beat[4:1] > 12) begin
+          if (beat[4:1] > 12) begin
             group_error[g][2] = 1'b1;
           end
-          if (beat[0] || beat[4:1] != 12) begin
+          if (beat[4:1] != 12) begin
             one_context = 1'b0;
           end else begin
             for (int i = 0; i < 12; i++) begin
@@ -415,6 +439,9 @@ module batken_rdo_tb;
       end
     end
 
+    if (headers != num_groups) begin
+      fail($sformatf("the case's descriptor stream has %0d headers for %0d groups", headers, num_groups));
+    end
     for (int i = 0; i < num_inits; i++) begin
       slots_named[inits_mem[i][453:448]] = 1'b1;
     end
@@ -429,6 +456,7 @@ module batken_rdo_tb;
     bit presented;
     presented = desc_valid;
     if (desc_valid && desc_ready) begin
+      headers_accepted += int'(desc_data[0]);
       desc_beat++;
       desc_valid <= 1'b0;
       presented = 1'b0;
@@ -440,7 +468,8 @@ module batken_rdo_tb;
       desc_groups_done = desc_group;
     end
 
-    if (!presented && case_loaded && desc_group < num_groups && gate[desc_group] && !draw(gap_pct)) begin
+    if (!presented && case_loaded && desc_group < num_groups && gate[desc_group]
+        && (stall_group >= 0 || !draw(gap_pct))) begin
       desc_valid <= 1'b1;
       desc_data <= desc_mem[desc_base[desc_group] + desc_beat];
     end
@@ -471,7 +500,8 @@ module batken_rdo_tb;
         resid_groups_done[p] = resid_group[p];
       end
 
-      if (!presented && case_loaded && resid_group[p] < num_groups && gate[resid_group[p]] && !draw(gap_pct)) begin
+      if (!presented && case_loaded && resid_group[p] < num_groups && gate[resid_group[p]]
+          && (stall_group >= 0 || !draw(gap_pct))) begin
         resid_valid[p] <= 1'b1;
         resid_data[p] <= resid_mem[resid_base[resid_group[p]] + resid_beat[p]][256*p +: 256];
       end
@@ -544,6 +574,23 @@ module batken_rdo_tb;
     end
   endfunction
 
+  // The stall must have overlapped the next group's header and its residual at all four ports, or it proves nothing.
+  function automatic void end_stall();
+    int g;
+    g = stall_group;
+    if (headers_accepted < g + 2) begin
+      fail($sformatf("group %0d winner stall ended before group %0d's header was taken", g, g + 1));
+    end
+    if (stall_full_cycles < STALL_CYCLES - 1) begin
+      fail($sformatf("group %0d winner stall: group %0d's residual presented on all four ports in %0d of %0d cycles", g,
+                     g + 1, stall_full_cycles, STALL_CYCLES));
+    end
+    $display("group %0d winner stall from beat %0d for %0d cycles, %0d residual beats accepted during it", g,
+             stall_beat(g), STALL_CYCLES, resid_accepted - stall_resid_start);
+    stalls_done++;
+    stall_group = -1;
+  endfunction
+
   // A group whose result is to wait at the port holds both readies low once every earlier beat has arrived.
   int held_group = -1;
 
@@ -576,10 +623,39 @@ module batken_rdo_tb;
       check_winres(winres_last, winres_data);
     end
 
+    // Directed winner stall
+    if (stall_group >= 0) begin
+      if (stall_cycles == 0 && winres_valid) begin
+        stall_resid_start = resid_accepted;
+      end
+      if (stall_cycles > 0 || winres_valid) begin
+        bit presented;
+        presented = 1'b1;
+        for (int p = 0; p < 4; p++) begin
+          presented &= resid_valid[p] || resid_groups_done[p] > stall_group + 1;
+        end
+        stall_cycles++;
+        stall_full_cycles += int'(presented);
+      end
+      if (stall_cycles == STALL_CYCLES) begin
+        end_stall();
+      end
+    end else if (winres_received < winres_expected) begin
+      int g;
+      g = winres_group[winres_received];
+      if (core_judged && flag(g, FLAG_WINRES_STALL) && g > stall_last
+          && winres_received - winres_before[g] == stall_beat(g)) begin
+        stall_group = g;
+        stall_last = g;
+        stall_cycles = 0;
+        stall_full_cycles = 0;
+      end
+    end
+
     // Output readies, after the counts of this edge
     // Outputs are not taken before the first reset has acted, since a gate-level start leaves them random.
     result_ready <= core_judged && !holding_result() && draw(ready_pct);
-    winres_ready <= core_judged && !holding_winres() && draw(ready_pct);
+    winres_ready <= core_judged && !holding_winres() && stall_group < 0 && draw(ready_pct);
 
     // Stable while stalled
     if (!core_reset_quiet && result_held && (!result_valid || result_data != result_held_data)) begin
@@ -885,20 +961,20 @@ module batken_rdo_tb;
     int inits;
     inits = int'(init_counts_mem[g]);
     if (inits > 0) begin
-      if (flag(g, FLAG_CORE_RESET_DURING_INIT) || more_flag(g, MORE_INIT_RETRY_IN_CORE_RESET)) begin
+      if (flag(g, FLAG_CORE_RESET_DURING_INIT) || flag(g, FLAG_INIT_RETRY_IN_CORE_RESET)) begin
         wait_drained(g);
       end
       apb_wait(1);
       for (int k = 0; k < inits; k++) begin
-        if (more_flag(g, MORE_INIT_RETRY_IN_CORE_RESET) && k == inits - 1) begin
+        if (flag(g, FLAG_INIT_RETRY_IN_CORE_RESET) && k == inits - 1) begin
           retry_init(init_line, g);
         end else begin
-          apply_init(init_line, g, k == inits - 1, more_flag(g, MORE_INIT_RETRY_IN_CORE_RESET) && k == inits - 2);
+          apply_init(init_line, g, k == inits - 1, flag(g, FLAG_INIT_RETRY_IN_CORE_RESET) && k == inits - 2);
         end
         init_line++;
       end
     end
-    if (more_flag(g, MORE_CORE_RESET_RESULT_HELD)) begin
+    if (flag(g, FLAG_CORE_RESET_RESULT_HELD)) begin
       held_group = g;
     end
     gate[g] = 1'b1;
@@ -937,7 +1013,7 @@ module batken_rdo_tb;
       core_reset_pulse(g + 1 < num_groups && free_running(g + 1) ? g + 1 : -1);
     end
 
-    if (more_flag(g, MORE_CORE_RESET_RESULT_HELD)) begin
+    if (flag(g, FLAG_CORE_RESET_RESULT_HELD)) begin
       wait_sent(g);
       while (result_valid !== 1'b1 || results_received != expected_before[g]) begin
         @(posedge core_clk);
@@ -1249,6 +1325,9 @@ module batken_rdo_tb;
     repeat (200) @(posedge core_clk);
     apb_wait(1);
     final_register_checks();
+    if (stalls_done != stalls_expected) begin
+      fail($sformatf("%0d of %0d winner stalls took place", stalls_done, stalls_expected));
+    end
 
     report_figures();
 

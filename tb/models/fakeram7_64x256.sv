@@ -1,4 +1,4 @@
-// Behavioural model of fakeram7_64x256: write or read on the rising edge, output held between reads
+// Behavioural model of fakeram7_64x256: write-through, output held between accesses
 module fakeram7_64x256 (
   input  logic         clk,
   input  logic         ce_in,
@@ -16,9 +16,11 @@ module fakeram7_64x256 (
     end
   end
 
+  // The macro's output is not defined in a write cycle, and the kit has no model of it. We drive the written word
+  // there, so that a design which expects the last read word to survive a write fails in simulation.
   always_ff @(posedge clk) begin
-    if (ce_in && !we_in) begin
-      rd_out <= mem[addr_in];
+    if (ce_in) begin
+      rd_out <= we_in ? wd_in : mem[addr_in];
     end
   end
 
