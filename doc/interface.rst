@@ -216,7 +216,7 @@ The block checks every descriptor as it arrives:
 - A candidate beat with ``NBINS`` above 12 is costed with 12 bins, and sets ``FORMAT`` in ERROR and in the result.
 - A header beat where a candidate beat is expected ends the group: every candidate still due is taken as a candidate with no
   bins, ``FORMAT`` is set in ERROR and in the group's result, and the header then opens its own group as usual. The descriptor
-  port takes no beat while the empty candidates are added, one a cycle.
+  port takes no beat while the empty candidates are added, one a cycle while the descriptor buffer has room.
 
 Result beat
 ~~~~~~~~~~~
@@ -408,6 +408,9 @@ Several requests can meet on one slot or bank. The outcome in each case:
    * - A residual beat arrives while the previous winner is still being read
      - It is not accepted (ready stays low) until the winner's last bank word has been taken from the bank outputs into the
        read-out, so no bank word is overwritten before it is read and no write meets an output that is still needed.
+   * - A clamped group's beats past its fourth candidate arrive while its winner is read
+     - They are accepted and discarded. They reach no lane and no bank, so the bank port serves the read-out alone, and the next
+       group's beats are taken only after the last discarded beat and the winner's last bank word.
    * - An ERROR event and a W1C write of the same bit in one APB cycle
      - The bit stays set.
    * - A write to INIT_DATA during an initialization
