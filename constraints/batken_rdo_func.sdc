@@ -75,13 +75,15 @@ set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 set_output_delay {*}$core_clock -max 320 [get_ports scan_out*]
 
 # Resets
-set_input_delay {*}$core_clock -min 0 [get_ports core_rst_n]
-set_input_delay {*}$core_clock -max 320 [get_ports core_rst_n]
-set_input_delay {*}$apb_clock -min 0 [get_ports apb_presetn]
-set_input_delay {*}$apb_clock -max 320 [get_ports apb_presetn]
-
-# Both reset pins are asynchronous and feed only a two-flop synchronizer each. We keep the pin-to-synchronizer wire
-# within one core period and check no hold against an edge that the pin does not follow.
+# Both reset pins are asynchronous and feed only a two-flop synchronizer each. We keep the path from the pin's
+# driver to the synchronizer, 320 ps outside included, within one core period and check no hold against an edge
+# that the pin does not follow. The bound ignores the synchronizer's clock latency, so the input delays count from
+# the clock's edge, not from the registers' mean arrival. Otherwise the APB tree's insertion delay, about 500 ps
+# with the delay at its root, would be taken out of the wire's budget while the capture side gets no credit for it.
+set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
+set_input_delay -clock core_clk -max 320 [get_ports core_rst_n]
+set_input_delay -clock apb_pclk -min 0 [get_ports apb_presetn]
+set_input_delay -clock apb_pclk -max 320 [get_ports apb_presetn]
 set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n apb_presetn}]
 set_false_path -hold -from [get_ports {core_rst_n apb_presetn}]
 

@@ -6,6 +6,9 @@ finding below is a failing case that they worked through. The plan now carries t
 that covers the case. DR-10 to DR-13 come from a second reading of the plan, done after the design was signed off. DR-10 was a
 fault of the design as well and is fixed in the RTL. The other three were faults of the plan that the RTL had already avoided,
 and each now has a test that was seen to fail on a copy of the RTL with the fault put back (doc/verification.rst, Broken copies).
+The fix of DR-10 changes how the residual ports are framed, so it was read in the same way by a reviewer who had no part in it,
+with directed simulations of clamped groups against the winner read-out, early headers in a full descriptor buffer and a core
+reset among discarded beats. No fault was found in the RTL. Two sentences of the specification were out of date and are fixed.
 
 .. list-table::
    :header-rows: 1
