@@ -208,3 +208,42 @@ The pin's input delay counts from the APB register nearest the APB registers' me
 later by about 200 ps at SS, while the path is bounded by ``set_max_delay 909 -ignore_clock_latency``. The synchronizer stands
 with the APB unit in the north-east (155, 173 um), the pin on the south edge (91, 0 um), so the path holds about 255 um of wire.
 The trade between this path and the hold into the core is made again on the routed parasitics in the ECO stage (runs/route.rst).
+
+cts-10 on place-10: the reset pin's budget
+==========================================
+
+place-10 and cts-10 are the first stages of a ``make signoff`` in a fresh clone of commit 4529747, whose RTL frames the
+residual ports by the unclamped count (doc/design_review.rst, DR-10). Synthesis gave 73,165 cells and 10,522 um² at placement
+against 73,022 and 10,492 in place-9, so the outline derived at 53% grew to a core of 172.96 x 216.27 um (die 175.122 x 218.970
+um). place-10 met setup at SS with ideal clocks (+52.3 ps, against -28.8 ps in place-9). cts-10 put 11 buffers into the APB
+clock delay and ended with the flow's worst setup at -40.8 ps, on the two paths from ``apb_presetn`` to its synchronizers.
+
+Timed the way sign-off times it (the SDC read afresh with propagated clocks on 4_cts.odb), the miss is 130 ps:
+
+::
+
+  Startpoint: apb_presetn (input port clocked by apb_pclk)
+  Endpoint: u_apb_rst_sync/meta$_DFF_P_
+    92.52  305.39 ^ wire8679/Y (BUFx12f_ASAP7_75t_SL)
+    85.21  390.60 ^ clkbuf_0_apb_pclk/Y (BUFx12f_ASAP7_75t_L)
+    87.04  505.21 ^ clkbuf_leaf_6_apb_pclk/Y (BUFx12f_ASAP7_75t_L)
+   320.00  826.28 v input external delay
+    70.35 1008.14 ^ u_apb_rst_sync/_6_/Y (INVx2_ASAP7_75t_SL)
+   909.00  909.00   max_delay
+  -30.63  878.37   library setup time
+          -129.80   slack (VIOLATED)
+
+cts-9's database, timed the same way, gave -70.7 ps here, and the ECO stage brought that to +15.4 ps. The cause is in the
+constraint, not in the placement. The pin's input delay counted from the APB register nearest the registers' mean clock
+arrival, 505 ps at SS, while ``set_max_delay 909 -ignore_clock_latency`` drops the synchronizer's own clock latency. The launch
+side thus carried the whole APB insertion delay (the 11-buffer delay, the wire from the south-edge pin to the tree's root in
+the north-east and the tree) and the capture side none of it, which left about 50 ps for the pin's wire. Even a synchronizer
+next to the pin would not have met that bound with margin. We stopped the run during detailed routing.
+
+The functional SDC now gives the reset pins their 320 ps from the clock's edge, with no reference pin, so the bound is what its
+comment says: the path from the pin's driver to the synchronizer, 320 ps outside included, within one core period. Sign-off's
+``slack`` check on signoff-2's database with this SDC (run sdc-1, 36 of 36 items passed) put the path from ``apb_presetn`` to
+``u_apb_rst_sync`` at +408 ps, and the worst bounded path at +293 ps (``u_core_rst_sync`` to the APB side's copy of the core
+reset). The worst setup slack of that database became +22.9 ps, on a path of the core clock, against +15.4 ps on the reset
+pin before. The same run's ``sdc``, ``constrained``, ``exceptions`` and ``clocks`` checks passed. The input budgets of every
+other port still count from the mean arrival.

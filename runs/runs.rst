@@ -324,3 +324,33 @@ with ideal clocks and placement parasitics. Area is standard-cell area without t
      - 0
      - 11,501
      - signoff.rst
+   * - place-10
+     - ``make signoff`` in a fresh clone of commit 4529747 (residual framing by the unclamped count): synthesis and placement
+     - +52.3
+     - 0
+     - not checked
+     -
+     -
+     - 10,522
+     - cts.rst
+   * - cts-10
+     - clock tree (11 APB delay buffers) and repair; stopped in detailed routing because the reset pin's bound missed by
+       130 ps as sign-off times it, a fault of the constraint
+     - -40.8 (flow), -129.8 (reset pin, sign-off's way)
+     -
+     - +7.9 at FF (flow)
+     -
+     -
+     -
+     - cts.rst
+   * - sdc-1
+     - sign-off's timing checks (``slack``, ``sdc``, ``constrained``, ``exceptions``, ``clocks``) on signoff-2's database with
+       the reset pins' input delays counted from the clock's edge: all pass
+     - +22.9 (func SS)
+     -
+     - +4.4 at FF
+     -
+     -
+     - 11,501
+     - cts.rst
+

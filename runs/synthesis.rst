@@ -101,3 +101,33 @@ other values, which is why the two intake registers' next states differed. They 
 signoff/batken_rdo.toml, so what they feed rests on the check's random runs. With that list the same run passed: 18 of 32,969
 compare points rest on 20,000 random cycles (the two intake registers and the lanes' ``negative_count``), every other point is
 proved (476 s).
+
+synth-3: residual framing by the unclamped count
+------------------------------------------------
+
+Commit 4529747 carries a 32x32 header's unclamped count to the intake, which then passes the beats of candidates past the
+fourth through its holding registers without a bank write, and lets the descriptor parser end a group at an early header
+(doc/design_review.rst, DR-10). Synthesis of that RTL (the first stage of place-10) grew by 35 um² in all:
+
+.. list-table:: Area before scan swap from synth_stat.txt (um²)
+   :header-rows: 1
+
+   * - Unit
+     - synth-2
+     - synth-3
+   * - ``u_intake``
+     - 464.2
+     - 472.2
+   * - ``u_desc``
+     - 362.8
+     - 364.2
+   * - ``u_seq``
+     - 60.6
+     - 64.2
+   * - whole block with macros
+     - 18,687.6
+     - 18,722.7
+
+The beat index of the intake went from 6 to 8 bits, and the two low bits of the new last-stored-beat index are constant like
+those of the last-beat index, so they join ``[[retimed]]``. The outline derived at 53% grew from a core of 172.80 x 216.00 um to
+172.96 x 216.27 um (doc/spec.rst).
