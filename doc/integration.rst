@@ -13,7 +13,9 @@ inside the block, so the SoC needs no timing relation between them.
 
 Both resets are asynchronous at the pin and synchronized inside. The core-domain neighbours (prediction engine, CTU controller and
 transform stage) must share ``core_rst_n`` and restart at a group boundary after it, because the block drops the group in flight
-and expects a header as the next descriptor beat and the first beat of a group on each residual port. A core reset alone keeps
+and expects a header as the next descriptor beat and the first beat of a group on each residual port. The residual ports carry
+no group marker, so the prediction engine must send the beats of every candidate that a header announces, even when the block
+clamps the count (doc/interface.rst, Groups). A core reset alone keeps
 the snapshot slots and the APB registers, so firmware need not reprogram them. An APB reset alone clears CTRL.ENABLE, and
 firmware must set it again before new groups are taken.
 
@@ -64,6 +66,10 @@ SoC must meet them at every corner.
 
 Every ready output comes from a register through at most a few gates and never from an input, so handshakes do not chain
 combinationally across the block's edge.
+
+The reset pins ``core_rst_n`` and ``apb_presetn`` feed only the block's synchronizers, so the SoC needs no timing relation between
+them and a clock. The block holds the path from each pin to its synchronizer within one core period, with 320 ps allowed outside
+the pin, counted from the clock's edge at the pin.
 
 Power
 -----
