@@ -286,3 +286,47 @@ eco-5, the ECO stage with slew repair:
 The 24 pins sat on 7 nets, each mended with a buffer or a larger driver. The incremental routing took about 70 minutes on 8
 threads, slower per pass than eco-3's (its first pass met 1,427 violations against 845). After repair the flow's extraction
 reads setup +16.1 ps at SS and hold +0.4 ps at FF: positive, but the rerouting ate 4.6 ps of the 5 ps hold margin at FF.
+
+grt-11, route-4 and eco-6 on cts-11
+===================================
+
+These are the later stages of the ``make signoff`` in a fresh clone of commit 8ba7537 (framing RTL, reset pins' budgets from
+their clock's edge). place-11 came out as place-10 cell for cell (73,165 cells, setup +52.3 ps with ideal clocks), and cts-11
+put the same 11 buffers into the APB clock delay. With the reset pins' bound now far from critical, the repair after the tree
+closed setup at +8.5 ps and hold at +7.9 ps by the flow's estimates, with 7,698 hold buffers.
+
+grt-11 routed without overflow (25.2% of the resources; M2 and M3 at 39.2%, the busiest), 778,938 um of global routes. Its
+repair fixed 55 setup endpoints (worst -19.1 ps, on the context file's base plane and clock-gate enables) and 520 hold endpoints
+with 41 buffers:
+
+::
+
+  M2              673590        263829           39.17%             0 /  0 /  0
+  M3              926025        362662           39.16%             0 /  0 /  0
+  Total          4439310       1119110           25.21%             0 /  0 /  0
+      0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -19.103 |   -28398.0 |     -623.9 |     55 | u_ctx_file/base\[257\]$_SDFF_PP0_/D
+    final |       1 |       3 |        1 |      0 |     0 |    +0.0% |    2.391 |   -28372.1 |        0.0 |      0 | u_desc/beat\[32\]$_DFFE_PP_/D
+    final |       0 |      41 |            0 |    +0.2% |  10.005 |   0.000 | u_intake/g_holding[2].block[80]$_DFF_P_/D
+
+route-4 converged in seven passes and 80 minutes on 8 threads (29.5 GB at its peak):
+
+::
+
+  [INFO DRT-0199]   Number of violations = 23384.
+  [INFO DRT-0199]   Number of violations = 2732.
+  [INFO DRT-0199]   Number of violations = 1972.
+  [INFO DRT-0199]   Number of violations = 62.
+  [INFO DRT-0199]   Number of violations = 5.
+  [INFO DRT-0199]   Number of violations = 5.
+  [INFO DRT-0199]   Number of violations = 0.
+
+The ECO stage (eco-6) measured the routed database with the flow's extraction, and found setup and hold both under its 5 ps
+margins:
+
+::
+
+  ECO before slow: worst setup 1.1 ps, worst hold 6.3 ps
+  ECO before fast: worst setup 140.0 ps, worst hold 1.0 ps
+  ECO read: 2 pins over their slew limit
+  ECO: APB delay chain less 0 buffers: reset pin setup 399.2 ps, hold into the core 45.7 ps
+  ECO: 24 new or resized cells, 45 nets routed again

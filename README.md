@@ -13,41 +13,23 @@ Placement pictures with each unit in its own colour are in runs/ (runs/place8.pn
 
 ## Status
 
-The design is **signed off**: `SIGNOFF PASS` (signoff-4, below). `make signoff`, run in a fresh clone with an empty build folder (signoff-2,
-runs/signoff.rst; flow files of commit c6b56a0, clone at fb9143d), rebuilt every stage from synthesis to GDS and ran the whole
-sign-off command and the own scripts: 27 checks pass, `lock`, `frozen`, `antenna`, `rebuilt`, `levels` and `faults` have
-nothing to judge there (N/A, each with its reason; `lock` because a clone outside the project's folder has no lock to compare),
-and `record` failed only because runs/signoff.csv still held signoff-1's figures (hold and cell count moved). A second run with
-`--record` on the same database (signoff-3) gave `SIGNOFF PASS`, and runs/signoff.csv is its record.
+STATUS_VERDICT
 
-signoff-4, the whole sign-off command run from the project's own folder on commit 4a1d50d and signoff-2's database, judged the
-lock and the record too: `SIGNOFF PASS batken_rdo: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`
-(`frozen`: nothing is frozen; `antenna`: the kit has no antenna rules; `rebuilt`, `levels`, `faults`: no such entry or block).
+Changes since the previous sign-off (signoff-4, commit 4a1d50d), which applies to the earlier RTL only:
 
-Closed since signoff-1 (each fix and its figures in runs/):
+- RTL (commit 4529747): the residual ports are framed by a header's unclamped count. A 32x32 group whose count is clamped to 4
+  now takes and discards the beats of its candidates past the fourth, and a header beat in a candidate position ends its group
+  with empty candidates and opens its own group. Before, either case shifted the residual of every later group until a core
+  reset (doc/design_review.rst, DR-10). The outline derived from the new netlist at 53% is a core of 172.96 x 216.27 um and a
+  die of 175.122 x 218.970 um (doc/spec.rst).
+- Functional SDC (commit 8ba7537): the reset pins' 320 ps input delays count from their clock's edge, because their bound to the
+  synchronizer ignores the synchronizer's clock latency. Counted from the APB registers' mean arrival, the APB tree's insertion
+  delay of about 500 ps came out of the pin's wire budget, and cts-10 missed it by 130 ps (runs/cts.rst).
+- Bench: the SRAM model writes through to its output, the malformed case follows the new framing, and new directed checks
+  cover winner stalls with the next group waiting, a core reset in mid-candidate followed by a group without a load slot, and
+  empty winners (DR-11 to DR-13, each seen to fail on a broken copy of the RTL, doc/verification.rst).
 
-- `rtl`: synthesis keeps register arrays as registers (Yosys had merged the context file's 64 base words of 7 bits into 4 of
-  112, so names paired the wrong bits); the 39 register bits that synthesis removes are listed under `[[retimed]]` with their
-  reason. 618 of 618 outputs and 10,266 of 10,266 registers' next states proved equal to the RTL.
-- `ir`: the keep-out's north and south edges lie half a row beyond the rails, so those rails keep their vias: VDD drop 1.45%
-  (was 5.46%), VSS 0.58%.
-- `slack`: hold in shift is held at the common edge of the two clocks by a 12-buffer delay at the APB tree's root and repair
-  without the functional SDC's hold exceptions between the clocks; the ECO stage repairs what routing leaves. Worst setup +15.4
-  ps (func SS, the reset pin's path to its synchronizer), worst hold +4.4 ps (FF, both modes).
-- `electrical`: `scan_mode` gets its buffer tree in placement, and the ECO stage repairs slew on the extracted wires: worst slew
-  276.8 ps at SS against 320 ps.
-- Own fence check: every one of the 19,380 context-file and bit-estimator cells, repair buffers included, stands inside the
-  fence.
-
-Open: nothing fails. Weak points that no check fails on: hold at FF is +4.4 ps by sign-off's extraction and +0.4 ps by the
-flow's after the ECO's rerouting (eco-5), so a small change in routing could undo it; the reset pin `apb_presetn` meets setup by
-15.4 ps only because its budget counts from the APB registers' mean clock arrival, which the APB delay moved about 200 ps later
-(runs/cts.rst); DRC runs on 80 of the die's 396 windows (the command's sampling); every figure that involves the SRAMs rests on
-their typical-only Liberty view and is an estimate.
-
-The RTL is frozen at commit 3a7da81 (its files are unchanged since). Since commit 66558b4 synthesis keeps register arrays as
-registers, so the netlist, and the outline derived from it at 53% starting utilization, changed: the die is 174.96 x 218.70 um
-(38,264 um²) with a core of 172.80 x 216.00 um (37,325 um²), doc/spec.rst; the outline before was 175.61 x 219.51 um.
+STATUS_WEAK
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
