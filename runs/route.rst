@@ -330,3 +330,20 @@ margins:
   ECO read: 2 pins over their slew limit
   ECO: APB delay chain less 0 buffers: reset pin setup 399.2 ps, hold into the core 45.7 ps
   ECO: 24 new or resized cells, 45 nets routed again
+
+The incremental routing of eco-6 stopped in its third pass, with 404 violations left:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 767.
+  [INFO DRT-0199]   Number of violations = 404.
+  [INFO DRT-0195] Start 2nd optimization iteration.
+  [ERROR DRT-1231] Pin u_ctx_file/g_entry\[37\].value\[3\]$_DFF_P_/SE does not have access point
+  ECO failed: DRT-1231
+
+The flop is an SDFHx1 at (112.644, 150.390) um in route-4's database. The repair had resized one instance for slew and
+swapped the threshold voltage of another for setup, and the flop that lost its access point is most likely the slew repair's
+one, upsized in place on the net to its four read ports, as no other change touched the context file's flops. We did not
+confirm that, because the session ended without writing its database. The ECO stage now sets ``dont_touch`` on every register
+for its repair, so a register keeps its master and the repair buffers its output instead (commit ed84dbc). eco-7 is the same
+stage with that change, on the same routed database.

@@ -353,4 +353,43 @@ with ideal clocks and placement parasitics. Area is standard-cell area without t
      -
      - 11,501
      - cts.rst
+   * - function-1
+     - sign-off's function checks (lock, design, bench, coverage, mutants) on commit 72f812b: framing RTL and the bench of
+       DR-10 to DR-13; all pass (bench 16 of 16, coverage 99.2% and 98.4%, mutants 28 of 30 and 19 of 20)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ../doc/verification.rst
+   * - place-11, cts-11
+     - ``make signoff`` in a fresh clone of commit 8ba7537 (reset pins' budgets from the clock's edge): placement as place-10,
+       clock tree and repair
+     - +8.5 (flow)
+     -
+     - +7.9 at FF (flow), 7,698 hold buffers
+     -
+     -
+     - 10,522 (place-11)
+     - route.rst
+   * - grt-11, route-4
+     - global and detailed routing of cts-11, no violation left
+     - +2.4 (global route, after repair)
+     -
+     - +10.0 at FF (global route)
+     - 0
+     - 0 (router)
+     -
+     - route.rst
+   * - eco-6
+     - ECO stage on route-4: 24 new or resized cells; stopped in incremental routing by DRT-1231 (no access point for a context
+       flop's SE pin)
+     - +1.1 before repair (flow's extraction)
+     -
+     - +1.0 at FF before repair
+     -
+     - 404 at the error
+     -
+     - route.rst
 

@@ -13,7 +13,13 @@ Placement pictures with each unit in its own colour are in runs/ (runs/place8.pn
 
 ## Status
 
-STATUS_VERDICT
+The design at this commit is **not signed off**. The RTL and the functional SDC changed after the last sign-off (signoff-4, on
+commit 4a1d50d), and the sign-off command has not yet passed on a database of the current files. The function checks pass on
+the current RTL (run function-1 on commit 72f812b: bench 16 of 16 runs, coverage 99.2% of lines and 98.4% of branches, mutants 28 of 30 and 19
+of 20, goals 88 and 87 cycles against 96), and so do the four-state reset check and the probe (`make xprop probe`). `make
+signoff` in a fresh clone with an empty build folder (runs/route.rst, grt-11 to eco-6) routed the new netlist without overflow
+and to 0 router violations (route-4), but its first ECO stage (eco-6) stopped in incremental routing (DRT-1231, no access point
+for an upsized context flop's SE pin). The ECO stage now leaves registers' masters alone. ECO_RERUN_STATUS
 
 Changes since the previous sign-off (signoff-4, commit 4a1d50d), which applies to the earlier RTL only:
 
@@ -29,7 +35,11 @@ Changes since the previous sign-off (signoff-4, commit 4a1d50d), which applies t
   cover winner stalls with the next group waiting, a core reset in mid-candidate followed by a group without a load slot, and
   empty winners (DR-11 to DR-13, each seen to fail on a broken copy of the RTL, doc/verification.rst).
 
-STATUS_WEAK
+Open and weak points: the sign-off run on the current files (above); hold at FF was +4.4 ps in signoff-4 and +1.0 ps by the
+flow's extraction before eco-6's repair, so it stays thin; DRC runs on 80 of the die's 396 windows (the command's sampling);
+every figure that involves the SRAMs rests on their typical-only Liberty view and is an estimate.
+
+The table below is from signoff-2 and signoff-4 on the earlier RTL, except where a row names a newer run.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
