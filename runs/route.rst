@@ -342,8 +342,8 @@ The incremental routing of eco-6 stopped in its third pass, with 404 violations 
   ECO failed: DRT-1231
 
 The flop is an SDFHx1 at (112.644, 150.390) um in route-4's database. The repair had resized one instance for slew and
-swapped the threshold voltage of another for setup, and the flop that lost its access point is most likely the slew repair's
-one, upsized in place on the net to its four read ports, as no other change touched the context file's flops. We did not
-confirm that, because the session ended without writing its database. The ECO stage now sets ``dont_touch`` on every register
+swapped the threshold voltage of another for setup. The flop that lost its access point is most likely the slew repair's
+one, upsized in place because it drives its entry's four read ports. We did not confirm that, because the session ended
+without writing its database, and a new buffer placed beside the flop could have had the same effect. The ECO stage now sets ``dont_touch`` on every register
 for its repair, so a register keeps its master and the repair buffers its output instead (commit ed84dbc). eco-7 is the same
 stage with that change, on the same routed database.
