@@ -140,10 +140,6 @@ if {!$repair} {
   # Slew and capacitance first, on the extracted parasitics: the route-3 database read 24 pins over the 320 ps slew limit at
   # SS with the flow's extraction (most on high-fanout nets of the context file), which the global-route step's repair
   # had left with its estimates. A 10% margin covers the difference between the flow's extraction and sign-off's.
-  # Registers keep their masters. eco-6 upsized a context flop in place, and the router then found no access point for the
-  # new master's SE pin among its routed neighbours (DRT-1231). The flop masters are barred from this session's repair
-  # rather than the registers marked dont_touch, because repair can't buffer a dont_touch register's output (RSZ-3009).
-  set_dont_use [get_lib_cells {*/SDF* */DFF* */DHL* */DLL*}]
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
