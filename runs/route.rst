@@ -341,9 +341,17 @@ The incremental routing of eco-6 stopped in its third pass, with 404 violations 
   [ERROR DRT-1231] Pin u_ctx_file/g_entry\[37\].value\[3\]$_DFF_P_/SE does not have access point
   ECO failed: DRT-1231
 
-The flop is an SDFHx1 at (112.644, 150.390) um in route-4's database. The repair had resized one instance for slew and
-swapped the threshold voltage of another for setup. The flop that lost its access point is most likely the slew repair's
-one, upsized in place because it drives its entry's four read ports. We did not confirm that, because the session ended
-without writing its database, and a new buffer placed beside the flop could have had the same effect. The ECO stage now sets ``dont_touch`` on every register
-for its repair, so a register keeps its master and the repair buffers its output instead (commit ed84dbc). eco-7 is the same
-stage with that change, on the same routed database.
+The flop is an SDFHx1 at (112.644, 150.390) um in route-4's database, and the error names its scan-enable pin, whose net
+(``net8002``, 16 pins, driven by the buffer ``wire8011``) was not among the 45 nets that the ECO unrouted. We first took the
+slew repair's one resize for an in-place upsizing of that flop and barred the flop masters from the repair (eco-7, commit
+ffdcec1, after a first try with the registers marked ``dont_touch`` stopped on RSZ-3009 because repair can't buffer such a
+register's output). eco-7 made the same 24 changes. A probe session that ran the ECO's repair and legalization on route-4's
+database and stopped before routing listed them: 11 hold buffers on port inputs, 12 slew and wire buffers and one resized
+inverter (``u_apb/_2820_``). None of them is a flop or touches the flop's nets, and the nearest, ``u_ctx_file/load_slew16909``,
+stands 1.1 um to the side and 5.9 um below it. The guess was therefore wrong, and flow/eco.tcl is back as it was for eco-6
+(commit 0ab7884).
+
+So the router's incremental run lost the access point of a pin on a net that it was only rerouting to clear violations around
+it. We did not find why in this session. The next attempt is to route the ECO's nets without the incremental mode's stored pin
+access, or to let the detailed router recompute pin access for the region, and to judge it by its pass count against
+route-4's 80 minutes.

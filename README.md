@@ -19,7 +19,8 @@ the current RTL (run function-1 on commit 72f812b: bench 16 of 16 runs, coverage
 of 20, goals 88 and 87 cycles against 96), and so do the four-state reset check and the probe (`make xprop probe`). `make
 signoff` in a fresh clone with an empty build folder (runs/route.rst, grt-11 to eco-6) routed the new netlist without overflow
 and to 0 router violations (route-4), but its first ECO stage (eco-6) stopped in incremental routing (DRT-1231, no access point
-for an upsized context flop's SE pin). The ECO stage now leaves registers' masters alone. ECO_RERUN_STATUS
+for the scan-enable pin of a context flop that the ECO had not touched). The cause was not found in this session (runs/route.rst,
+eco-6 and eco-7), so this commit has no final database and no sign-off run. ECO_RERUN_STATUS
 
 Changes since the previous sign-off (signoff-4, commit 4a1d50d), which applies to the earlier RTL only:
 
@@ -35,8 +36,9 @@ Changes since the previous sign-off (signoff-4, commit 4a1d50d), which applies t
   cover winner stalls with the next group waiting, a core reset in mid-candidate followed by a group without a load slot, and
   empty winners (DR-11 to DR-13, each seen to fail on a broken copy of the RTL, doc/verification.rst).
 
-Open and weak points: the sign-off run on the current files (above); hold at FF was +4.4 ps in signoff-4 and +1.0 ps by the
-flow's extraction before eco-6's repair, so it stays thin; DRC runs on 80 of the die's 396 windows (the command's sampling);
+Open and weak points: the ECO stage's incremental routing and the sign-off run on the current files (above); before the
+ECO's repair, route-4 read setup +1.1 ps at SS and hold +1.0 ps at FF by the flow's extraction, under the stage's 5 ps margins,
+and 2 pins over the slew limit, all of which the ECO stage is there to repair; DRC runs on 80 of the die's 396 windows (the command's sampling);
 every figure that involves the SRAMs rests on their typical-only Liberty view and is an estimate.
 
 The table below is from signoff-2 and signoff-4 on the earlier RTL, except where a row names a newer run.
@@ -102,4 +104,4 @@ as signed off.
 | `make signoff` | every stage from a clean checkout to GDS, the full sign-off run, then the own scripts (xprop, probe, scan_sim, check_floorplan, check_layout) |
 
 `.ci/run` installs what it needs and calls `make test`, which runs the function checks beside the flow through placement; the
-last landing's CI (commit 423a95b) passed in 1,111 s with the two side by side.
+last landing's CI (commit f357ef8) passed in 1,262 s with the two side by side.
