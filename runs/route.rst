@@ -345,7 +345,15 @@ The flop is an SDFHx1 at (112.644, 150.390) um in route-4's database, and the er
 (``net8002``, 16 pins, driven by the buffer ``wire8011``) was not among the 45 nets that the ECO unrouted. We first took the
 slew repair's one resize for an in-place upsizing of that flop and barred the flop masters from the repair (eco-7, commit
 ffdcec1, after a first try with the registers marked ``dont_touch`` stopped on RSZ-3009 because repair can't buffer such a
-register's output). eco-7 made the same 24 changes. A probe session that ran the ECO's repair and legalization on route-4's
+register's output). eco-7 made the same 24 changes and stopped in the same pass on the same pin:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 767.
+  [INFO DRT-0199]   Number of violations = 404.
+  [ERROR DRT-1231] Pin u_ctx_file/g_entry\[37\].value\[3\]$_DFF_P_/SE does not have access point
+  ECO failed: DRT-1231
+ A probe session that ran the ECO's repair and legalization on route-4's
 database and stopped before routing listed them: 11 hold buffers on port inputs, 12 slew and wire buffers and one resized
 inverter (``u_apb/_2820_``). None of them is a flop or touches the flop's nets, and the nearest, ``u_ctx_file/load_slew16909``,
 stands 1.1 um to the side and 5.9 um below it. The guess was therefore wrong, and flow/eco.tcl is back as it was for eco-6

@@ -392,4 +392,14 @@ with ideal clocks and placement parasitics. Area is standard-cell area without t
      - 404 at the error
      -
      - route.rst
+   * - eco-7
+     - the ECO stage on route-4 with the flop masters barred from its repair: the same 24 changes, stopped by the same
+       DRT-1231 in the same pass; the stage is back as it was
+     - +1.1 before repair (flow's extraction)
+     -
+     - +1.0 at FF before repair
+     -
+     - 404 at the error
+     -
+     - route.rst
 
