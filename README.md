@@ -19,8 +19,10 @@ the current RTL (run function-1 on commit 72f812b: bench 16 of 16 runs, coverage
 of 20, goals 88 and 87 cycles against 96), and so do the four-state reset check and the probe (`make xprop probe`). `make
 signoff` in a fresh clone with an empty build folder (runs/route.rst, grt-11 to eco-6) routed the new netlist without overflow
 and to 0 router violations (route-4), but its first ECO stage (eco-6) stopped in incremental routing (DRT-1231, no access point
-for the scan-enable pin of a context flop that the ECO had not touched). The cause was not found in this session (runs/route.rst,
-eco-6 and eco-7), so this commit has no final database and no sign-off run. eco-7, the same stage with the flop masters barred from its repair, made the same 24 changes and stopped on the same pin in the same pass, so the stop repeats exactly and does not come from a resized flop.
+for the scan-enable pin of a context flop that the ECO had not touched). eco-7, the same stage with the flop masters barred
+from its repair, made the same 24 changes and stopped on the same pin in the same pass, so the stop repeats exactly and does
+not come from a resized flop. Its cause is not yet known (runs/route.rst), so this commit has no final database and no
+sign-off run.
 
 Changes since the previous sign-off (signoff-4, commit 4a1d50d), which applies to the earlier RTL only:
 
