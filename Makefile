@@ -88,12 +88,30 @@ $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
 	touch $@
 
 # The ECO reads the routed and filled database and leaves its result as the routed database that the final stage reads.
+# Detailed routing of the repair gets three attempts, each logged; the pins that the router finds without access point
+# go to the next attempt (flow/eco.tcl, route step).
+ECO_LOGS = $(WORK_HOME)/logs/asap7/batken_rdo/$(FLOW_VARIANT)
+ECO_STEP = if {[catch {source $(CURDIR)/flow/eco.tcl} message]} {puts "ECO failed: $$message"; exit 1}; exit 0
+
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
-	rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_before.spef
+	rm -f $(RESULTS)/5_4_eco*.odb $(RESULTS)/5_4_eco_*.spef $(RESULTS)/5_4_eco_access.txt $(RESULTS)/5_4_eco_nets.txt
+	mkdir -p $(ECO_LOGS)
 	for step in measure repair; do \
-	  echo "set ::batken_eco_step $$step; "'if {[catch {source $(CURDIR)/flow/eco.tcl} message]} {puts "ECO failed: $$message"; exit 1}; exit 0' \
-	    | $(ORFS) GUI_TIMING=1 open_5_3_fillcell.odb || exit 1; \
+	  echo "set ::batken_eco_step $$step; "'$(ECO_STEP)' | $(ORFS) GUI_TIMING=1 open_5_3_fillcell.odb \
+	    > $(ECO_LOGS)/5_4_eco_$$step.log 2>&1 || { tail -40 $(ECO_LOGS)/5_4_eco_$$step.log; exit 1; }; \
+	  grep -h "^ECO" $(ECO_LOGS)/5_4_eco_$$step.log; \
 	done
+	if test -s $(RESULTS)/5_4_eco_placed.odb; then \
+	  touch $(RESULTS)/5_4_eco_access.txt; \
+	  for attempt in 1 2 3; do \
+	    log=$(ECO_LOGS)/5_4_eco_route_$$attempt.log; \
+	    echo "set ::batken_eco_step route; set ::batken_eco_attempt $$attempt; "'$(ECO_STEP)' \
+	      | $(ORFS) GUI_TIMING=1 open_5_4_eco_placed.odb > $$log 2>&1; \
+	    grep -h "^ECO\|Number of violations\|DRT-1231" $$log; \
+	    test -s $(RESULTS)/5_4_eco.odb && break; \
+	    sed -n 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $$log >> $(RESULTS)/5_4_eco_access.txt; \
+	  done; \
+	fi
 	test -s $(RESULTS)/5_4_eco.odb
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	touch $@

@@ -37,7 +37,11 @@ export SYNTH_SLANG_ARGS        = --no-implicit-memories
 export ABC_CLOCK_PERIOD_IN_PS  = 909
 
 # Floorplan targets
+# The core is frozen at the size that synth-3's netlist gave at 53% and 1.25 tall to wide (doc/spec.rst). The flow
+# still derives the utilization of each netlist inside it and stops beyond 2 points from 53%.
+export CORE_SIZE             = 172.962 216.27
 export FLOORPLAN_UTILIZATION = 53
+export UTILIZATION_SLACK     = 2
 export FLOORPLAN_ASPECT      = 1.25
 export KEEPOUT_SHARE         = 6
 export KEEPOUT_CENTER        = 0.6 0.4
@@ -79,6 +83,9 @@ export POST_CTS_TCL           = $(BATKEN_ROOT)/flow/post_cts.tcl
 export FUNC_SDC_FILE          = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
+# The repair after the tree keeps 10 ps of setup over sign-off's zero: cts-11 repaired to 0 and route-4 reached the
+# ECO at +1.1 ps. The floorplan step's repair keeps the platform's zero (SETUP_SLACK_MARGIN).
+export CTS_SETUP_SLACK_MARGIN = 10
 
 # Routing
 export MIN_ROUTING_LAYER     = M2
@@ -86,6 +93,13 @@ export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 # Repair buffers in the context file's hierarchy join the fence before each legalization of the global-route step.
 export PRE_GLOBAL_ROUTE_TCL  = $(BATKEN_ROOT)/flow/pre_global_route.tcl
+# Repair margins at global route (ps, and percent of the limits). route-4 lost 9 ps of hold at FF and 1.3 ps of setup
+# at SS from global route to the extracted wires, and two pins went over the slew limit, so the ECO had work left on
+# nearly every run. These margins leave the routed block above the ECO's own 5 ps (runs/route.rst).
+export GRT_SETUP_SLACK_MARGIN = 10
+export GRT_HOLD_SLACK_MARGIN  = 16
+export GRT_SLEW_MARGIN        = 20
+export GRT_CAP_MARGIN         = 20
 
 # Final
 export PRE_FINAL_REPORT_TCL = $(BATKEN_ROOT)/flow/pre_final_report.tcl

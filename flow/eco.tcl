@@ -1,12 +1,13 @@
 # Timing ECO on the routed database
 #
-# Sourced twice by make eco, each time in a fresh OpenROAD session on the routed and filled database, with
-# ::batken_eco_step set first. The measure step extracts the routed wires and writes the SPEF. The repair step reads that
-# SPEF for each corner and repairs what is left of slew and capacitance, setup at SS and hold at FF: only new and resized cells are legalized,
-# the nets whose pins changed or moved lose their wires and are routed again, and the fillers are put back. Extraction
-# drops the router's patches from its session's database, which in eco-1 left the incremental routing with 1.7 million
-# violations (runs/route.rst), so the two steps never share a session. The result is 5_4_eco.odb; with nothing to
-# repair, or repair off (below), it is the routed database as it was read.
+# Sourced once per step by make eco, each time in a fresh OpenROAD session, with ::batken_eco_step set first. The measure
+# step extracts the routed wires and writes the SPEF. The repair step reads that SPEF for each corner, repairs what is
+# left of slew and capacitance, setup at SS and hold at FF, legalizes only new and resized cells, takes the wires off
+# the nets whose pins changed or moved and writes the unrouted result (5_4_eco_placed.odb, with the global router's
+# guides). The route step routes it in detail, puts the fillers back and writes 5_4_eco.odb. Extraction drops the
+# router's patches from its session's database, which in eco-1 left the incremental routing with 1.7 million violations
+# (runs/route.rst), so routing and extraction never share a session before the database is written. With nothing to
+# repair, or repair off (below), the routed database passes on as it was read.
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 set ::clock_tree_built 1
@@ -50,6 +51,68 @@ if {$::batken_eco_step eq "measure"} {
   define_process_corner -ext_model_index 0 X
   batken_extract 5_4_eco_before
   batken_slack "ECO before"
+  return
+}
+
+# Route step
+# The incremental detailed route of eco-6 and eco-7 stopped in its third pass with DRT-1231 (no access point) on a
+# context flop's scan-enable pin, on a net that the repair had not touched. Each attempt here starts again from the
+# unrouted result of the repair step. Nets whose pins
+# an earlier attempt named in DRT-1231 (5_4_eco_access.txt, one pin a line, as the router prints it) lose their wires as
+# well. The third attempt, or the second when the first failed for another reason, takes the wires off every signal and
+# clock net and routes the whole block again along the stored guides.
+if {$::batken_eco_step eq "route"} {
+  set attempt $::batken_eco_attempt
+  set pins {}
+  if {[file exists $results/5_4_eco_access.txt]} {
+    set listed [open $results/5_4_eco_access.txt]
+    set pins [lsort -unique [split [string trim [read $listed]] \n]]
+    close $listed
+  }
+  set everything [expr {$attempt >= 3 || ($attempt == 2 && ![llength $pins])}]
+  set cleared 0
+  if {$everything} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+    puts "ECO route attempt $attempt: wires taken off all $cleared routed nets, guides kept"
+  } else {
+    foreach pin $pins {
+      if {$pin eq ""} continue
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "ECO route: no instance for pin $pin named by the router"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "ECO route: no net on pin $pin named by the router"
+      }
+      set net [$iterm getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+      puts "ECO route attempt $attempt: net [$net getName] of pin $pin routed again"
+    }
+  }
+  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  # The database goes out before extraction, which drops the router's patches.
+  write_db $results/5_4_eco.odb
+  define_process_corner -ext_model_index 0 X
+  batken_extract 5_4_eco_after
+  batken_slack "ECO after"
   return
 }
 
@@ -182,17 +245,13 @@ if {!$repair} {
   }
   puts "ECO: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
-  # The database goes out before extraction, which drops the router's patches.
-  write_db $results/5_4_eco.odb
-  define_process_corner -ext_model_index 0 X
-  batken_extract 5_4_eco_after
-  batken_slack "ECO after"
+  write_db $results/5_4_eco_placed.odb
+  set listed [open $results/5_4_eco_nets.txt w]
+  puts $listed [join [dict keys $nets] \n]
+  close $listed
+  return
 }
-if {![file exists $results/5_4_eco.odb]} {
+if {![file exists $results/5_4_eco_placed.odb]} {
   # Nothing repaired: the routed database passes on as it was read.
   file copy -force $results/5_3_fillcell.odb $results/5_4_eco.odb
   puts "ECO: database passed on unchanged"

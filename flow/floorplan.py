@@ -92,14 +92,26 @@ def main():
         return sum(cell["area"] for cell in cells if cell["name"].split("/")[0] in prefixes)
 
     # Outline
+    # The outline is frozen with the RTL (CORE_SIZE). The derivation from the netlist stays as a check: the utilization
+    # that it gives for the current netlist inside the frozen core must stay within UTILIZATION_SLACK points of the target.
     # Taps come one a row at each end and one every 50 um of a row, and the first guess of the width sets their count.
     core_area = (cell_area + macro_area) / utilization
     for _ in range(3):
         width = math.sqrt(core_area / aspect)
         taps = (aspect * width / row_h) * (2 + width / 50)
         core_area = (cell_area + taps * tap_w * tap_h + macro_area) / utilization
-    width = snap(math.sqrt(core_area / aspect), site_w)
-    height = snap(aspect * width, row_h)
+    derived_width = snap(math.sqrt(core_area / aspect), site_w)
+    derived_height = snap(aspect * derived_width, row_h)
+    width, height = map(float, setting("CORE_SIZE").split())
+    if abs(snap(width, site_w) - width) > 1e-6 or abs(snap(height, row_h) - height) > 1e-6:
+        sys.exit(f"floorplan: CORE_SIZE {width} x {height} um is off the {site_w} um site and {row_h} um row grid")
+    taps = (height / row_h) * (2 + width / 50)
+    netlist_utilization = (cell_area + taps * tap_w * tap_h + macro_area) / (width * height)
+    print(f"floorplan: the netlist fills {netlist_utilization:.1%} of the frozen {width:.2f} x {height:.2f} um core"
+          f" (target {utilization:.0%}; derived from this netlist: {derived_width:.2f} x {derived_height:.2f} um)")
+    if abs(netlist_utilization - utilization) * 100 > float(setting("UTILIZATION_SLACK")):
+        sys.exit(f"floorplan: utilization {netlist_utilization:.1%} is more than {setting('UTILIZATION_SLACK')} points"
+                 f" from the {utilization:.0%} that the frozen outline was sized for")
     margin_x = 20 * site_w
     margin_y = snap(aspect * margin_x, row_h)
     core = (margin_x, margin_y, margin_x + width, margin_y + height)
@@ -277,7 +289,7 @@ def main():
     plan = {"die": die, "core": core, "keepout": keepout, "fence": fence, "halos": halos,
             "macros": {name: list(spot) for name, spot in placed.items()},
             "pin_regions": [[edge, low, high, len(names)] for edge, low, high, names in regions],
-            "cell_area": cell_area, "macro_area": macro_area, "fence_cells": fence_cells,
+            "cell_area": cell_area, "macro_area": macro_area, "netlist_utilization": netlist_utilization, "fence_cells": fence_cells,
             "snapshot_channel": channel, "notes": notes}
     json.dump(plan, open(os.path.join(out, "plan.json"), "w"), indent=1)
 

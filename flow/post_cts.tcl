@@ -307,6 +307,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_SLACK_MARGIN)
 repair_timing_helper
 source $::env(BATKEN_ROOT)/flow/fence_members.tcl
 source $::env(BATKEN_ROOT)/flow/lift_fence.tcl

@@ -14,3 +14,9 @@ if {![llength [info commands ::batken_detailed_placement]]} {
     }
   }
 }
+
+# Repair margins of this step
+set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_SLACK_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
+set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
+set ::env(CAP_MARGIN) $::env(GRT_CAP_MARGIN)

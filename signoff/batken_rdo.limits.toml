@@ -109,3 +109,8 @@ max = 96
 [[goal]]
 figure = "bench_group_period_cycles"
 max = 96
+
+# Outline at RTL freeze: 53% starting utilization, 1.25 tall to wide (die 175.122 x 218.970 um)
+[[goal]]
+figure = "die_area_um2"
+max = 38347
