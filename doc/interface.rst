@@ -443,9 +443,25 @@ run. No port accepts a transfer while the logic behind it is in reset.
 
 After either reset the first transfer may come in the first cycle after the reset ends. Ready outputs may rise from that cycle.
 
+ERROR records no fault of a descriptor beat that the block takes while ``apb_presetn`` is low, and records every fault of a
+beat taken after the pin has risen.
+
 Scan
 ----
 
 ``scan_en`` and ``scan_mode`` are held low in functional mode. With both high and both clocks at 100 MHz in phase from the tester,
 the flops shift on eight balanced chains from ``scan_in[i]`` to ``scan_out[i]``. Until the chains are stitched the scan outputs are
 tied low.
+
+With ``scan_mode`` high and ``scan_en`` low, as in a capture cycle, the block works as in functional mode, except that each reset
+pin bypasses its synchronizer so that the tester controls the reset directly. The logic behind a pin is in reset at every rising
+edge of its clock at which the pin is low, and leaves reset at the first edge after the pin rises. One such edge is a complete
+reset with the outcome given in `Resets`_, and the four-cycle minimum does not apply. For example, when ``core_rst_n`` is low over
+one ``core_clk`` edge in the middle of a group, every ready output, ``result_valid`` and ``winres_valid`` are low while the pin is
+low, the group's result is never sent, the next group's first beats may be taken at the first edge after the pin rises, and that
+group starts from the all-zero state unless its header sets ``LOAD_EN``. After ``apb_presetn`` rises, the first access completes
+with one wait state. A fault of a descriptor beat taken in the last two core cycles before ``apb_presetn`` rises may still be
+recorded in ERROR.
+
+Because the synchronizers keep sampling the pins in scan mode, ``scan_mode`` may change only while both reset pins are high and
+have been high for at least two cycles of each clock. Otherwise a reset pulse that is still in a synchronizer is applied again.

@@ -16,7 +16,9 @@ that the period is exact. The APB clock runs at 10 ns and starts 3.7 ns late, so
 The bench is one module with these parts:
 
 - A descriptor driver and four residual drivers, one per port. Each walks the case's beats group by group and keeps valid and data
-  stable until the transfer. With ``+gap_pct`` each driver leaves a random number of idle cycles before a beat.
+  stable until the transfer. With ``+gap_pct`` each driver leaves a random number of idle cycles before a beat. Between groups the
+  sequence can have the descriptor driver send a stray beat, a candidate beat of all zeros, which the block must drop with a
+  FORMAT fault.
 - Ready generators for the result and winner ports, high in every cycle unless ``+ready_pct`` makes them random. A group that
   is to be reset with its result waiting holds both low once every earlier beat has arrived, and a winner stall (below) holds
   ``winres_ready`` low.
@@ -26,9 +28,11 @@ The bench is one module with these parts:
 - Protocol checks on every core cycle. Result and winner data must hold while valid is high and ready low. Ready and valid
   outputs must not be unknown once reset has acted. Every ready output, ``result_valid`` and ``winres_valid`` must be low on
   every edge at which the logic behind them samples its internal reset, which is from the third core edge after the pin falls
-  to the second edge after it rises. The same holds for ``apb_pready`` in an APB reset.
+  to the second edge after it rises. The same holds for ``apb_pready`` in an APB reset. In scan mode, where the pins bypass
+  the synchronizers, these are the edges at which the pin is low.
 - An APB3 master. Every access must complete with at most one wait state. The first access after an APB reset starts in the
   first APB cycle after ``apb_presetn`` rises, while the synchronizer still holds the internal reset, so it may take three more.
+  In scan mode it must complete with one wait state.
   ``apb_pready`` must be high for exactly one APB cycle per access, in its access phase. APB3 lets PREADY take any value
   while PENABLE is low, so this is stricter than the protocol. It holds because the slave registers ``apb_pready`` from the
   access, and it catches a slave that commits an access twice.
@@ -86,6 +90,16 @@ header is sent, so a header that cuts a group short is sent with the group it cu
   prints how many residual beats went in during it. The bench does not judge that number, because it depends on how many
   winner words the read-out holds, but a bank word that the next group overwrites before it is read shows up as a wrong
   winner beat.
+- A core reset in scan mode is a mid-group core reset with ``scan_mode`` high from the cycle after the group is opened to the
+  drivers. The pin goes low right after the last beat of the group's half residual goes in, while the lanes and the accumulator
+  still hold its blocks, and stays low over a single core edge. The next group's beats are presented from that edge on.
+  ``scan_mode`` falls four cycles after release, once the synchronizer has let the pulse pass. Candidate 0 of the next group
+  wins, so a block that the reset leaves behind in the accumulator changes J.
+- APB resets with faults come after the group has finished and before the next one is opened, first with ``scan_mode`` low
+  and then with it high. Each time the bench sends a stray beat and checks that ERROR reads FORMAT, applies an APB reset of
+  four APB cycles and sends a second stray beat two cycles into it, which must go in while the pin is low. Four APB cycles
+  after the first read of CTRL, ERROR must read 0. A third stray beat after release must set FORMAT again, which is then
+  cleared. ENABLE is set again at the end.
 
 At the end of every run the bench reads STATUS (all clear), GROUPS (the number of result beats since the last core reset), CTRL
 and ERROR. Unless the run had an APB reset, ERROR must hold exactly the faults that the descriptor stream contains. The bench
@@ -152,10 +166,13 @@ design_review.rst.
        that restart at the group boundary, with ready checks in reset and an access in the first cycle after it. The first
        reset lands while a candidate's bins are being costed and its end states stored, in a group that started from a
        firmware plane. The group after it has no LOAD_EN, so it must start from the all-zero state. Later groups load
-       firmware slots
+       firmware slots. Last, a core reset of one edge in scan mode while the lanes hold a 32x32 group's blocks, in a group
+       that loaded a firmware plane, followed by a group without LOAD_EN that candidate 0 wins
      - DR-1, DR-3, DR-6
    * - ``+test=apb_reset``
-     - an APB reset in mid-group, the first APB read after it, and the enable that holds the next header back
+     - an APB reset in mid-group, the first APB read after it, and the enable that holds the next header back. Between two
+       later groups, an APB reset in functional mode and one in scan mode, each with a fault before it, one in it and one
+       after it
      -
    * - ``+test=snapshot_init``
      - slot initializations between groups, a core reset and an APB reset each right after an INIT_CMD write, two
@@ -206,31 +223,40 @@ Sign-off holds ``group_cycles`` and ``group_period_cycles`` to 96. The other two
 Mutants
 -------
 
-The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic. The runs catch 28 of the first and
-19 of the second, and two others are proved equivalent. The three that survive cannot show at the ports in functional mode.
+The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic. On this revision the runs catch 29 of
+the first and all 20 of the second, and two others are proved equivalent (run folder mutants-final). Two mutants that survived
+the earlier bench are caught by the scan-mode resets:
+
+- ``mark_valid[3]`` in ``u_accum`` ignoring the core reset takes ``mark_valid[2]`` on a reset edge instead of 0. Since
+  ``mark_valid[2]`` is cleared on that same edge, a reset of two edges or more hides the change, and in functional mode the pin is
+  held low for at least four cycles. The reset of one edge in scan mode lets the block at that stage reach the accumulator after
+  release, and the next group's J is wrong (``core_reset``).
+- The scan-mode path of ``u_status.u_error_rst_sync`` stuck, with its pin input at 1, leaves the error logic out of reset in scan
+  mode. The fault of the stray beat taken in the scan-mode APB reset then reaches ERROR (``apb_reset``).
+
+One mutant survives.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why the ports cannot show it
-   * - ``mark_valid[3]`` in ``u_accum`` ignores the core reset
-     - On the first reset edge the stage takes ``mark_valid[2]`` instead of 0, but ``mark_valid[2]`` is cleared on that edge
-       and ``mark_valid[4]`` is still held in reset on the next, so the difference is gone after two edges. The pin must be
-       held low for at least four cycles, so the internal reset is never that short.
+     - Why no check catches it
    * - ``hold_count`` in ``u_status`` resets to 1 instead of 0
-     - The first error toggle after an APB reset may leave one core cycle later. ERROR reaches the APB side through a
-       synchronizer that lags by two to three APB cycles, so no read can tell.
-   * - The scan-mode path of ``u_status.u_error_rst_sync`` is stuck
-     - The path is taken only with ``scan_mode`` high, which functional mode holds low.
+     - After an APB reset, a fault that reaches the error logic in its first cycle out of reset leaves one core cycle later,
+       and a fault of another type in the next cycle leaves together with it instead of 14 cycles later. Only the time at
+       which a fault reaches ERROR changes, and the interface specification gives no latency for that, since the fault
+       crosses to the APB clock through a synchronizer. An assertion on ``hold_count`` is not an option either, because the
+       bench may not reach inside ``dut`` and its runs are repeated on netlists, where hierarchical names differ. The change
+       does reach the outputs (the check's own proof finds a difference in frame 7), so no equivalence proof can be given.
 
 Broken copies
 -------------
 
-Each check added for clamped and cut groups, winner stalls, the core reset in mid-candidate and empty winners was seen to fail
-once. For each fault below we put the edit into a copy of the repository, with this revision's bench and cases, and ran
-``signoff run signoff/batken_rdo.toml --only design,bench`` there. The run folder carries the copy's name. Every run not listed
-as failing passed. Two outcomes come from the copy's bench run by hand on one case, as noted.
+Each check added for clamped and cut groups, winner stalls, the core reset in mid-candidate, empty winners, the scan-mode resets
+and the faults around an APB reset was seen to fail once. For each fault below we put the edit into a copy of the repository,
+with the bench and cases current when the row was added, and ran ``signoff run signoff/batken_rdo.toml --only design,bench``
+there. The run folder carries the copy's name. Every run not listed as failing passed. Two outcomes come from the copy's bench
+run by hand on one case, as noted.
 
 .. list-table::
    :header-rows: 1
@@ -271,29 +297,53 @@ as failing passed. Two outcomes come from the copy's bench run by hand on one ca
      - fails at groups 9, 11 and 13, which chain from empty winners (``group 9 result J expected 88a got 897``).
        ``malformed`` and ``registers`` fail at group 5, which chains from a cut group's empty winner
      - broken-empty-store
+   * - ``rdo_accum``: ``mark_valid[3]`` takes ``mark_valid[2]`` in reset as well, which is the mutant of ``mark_valid[3]``
+       ignoring the core reset
+     - ``core_reset``
+     - fails at group 11, the group after the scan-mode reset (``group 11 result J expected 1cd got 246``, and R)
+     - broken-accum-mark-reset
+   * - ``rdo_status``: the error reset is 0 whenever ``scan_mode`` is high, which is the mutant of the stuck scan-mode path
+       of ``u_error_rst_sync``
+     - ``apb_reset``
+     - fails at the scan-mode APB reset (``after group 2, scan mode, APB reset with a fault in it: register 008 expected
+       00000000 got 00000004``)
+     - broken-error-scan-reset
+   * - ``rdo_apb_regs``: the error history holds its value in reset instead of following the synchronized toggles
+     - ``apb_reset``
+     - fails at the functional-mode APB reset, where the reset clears the toggle that the first stray beat set and the
+       APB side takes that as a new fault (``after group 2, functional mode, APB reset with a fault in it: register 008
+       expected 00000000 got 00000004``)
+     - broken-error-history
+   * - ``rdo_status``: ``hold_count`` resets to 1, which is the surviving mutant
+     - none
+     - passes (see `Mutants`_)
+     - broken-hold-count-reset
 
 Scan shift
 ----------
 
-The bench holds the scan ports at 0, so the chains are tested on the gate-level netlist by ``make scan_sim``
-(scripts/scan_shift_sim.py). It first traces each chain from ``scan_in[k]`` through SI and QN to ``scan_out[k]``, and fails on a
-fork, a break, a flop on two chains or on none, chains more than one flop apart, or a change of clock that does not pass exactly one
-lockup latch. Icarus then shifts a random pattern and a 0011 flush through all eight chains at once, with ``scan_en`` and
-``scan_mode`` high and both clocks from one tester clock, and each scan output must show the input delayed by the chain's length
-and inverted by its parity (SDFH has only QN). Cells are the kit's models renamed to the LVT and SLVT cells, without delays. By
-default only the cells that reach a chain through SI, SE, the clock or a clock gate's test enable are simulated, with the functional
-inputs left unknown, which is stricter than the chip. A copy of the netlist with one SI pin moved to another flop fails
-(``--damage``). The run is zero-delay, so shift hold is left to timing in the ``shift`` mode. On the final netlist of signoff-1
-(82,398 cells) all eight chains passed both patterns in 2,572 shift cycles (73 s), the last one changing from ``core_clk`` to
-``apb_pclk`` after flop 664 through the lockup latch (runs/signoff.rst). On the final netlist of signoff-2 (83,639 placed cells,
-chains of 1,261 and 1,262 flops) all eight passed again, the last one changing clock after flop 718.
+The bench holds ``scan_en`` and ``scan_in`` at 0 and raises ``scan_mode`` only for the resets above, so the chains are tested on
+the gate-level netlist by ``make scan_sim`` (scripts/scan_shift_sim.py). It first traces each chain from ``scan_in[k]`` through SI
+and QN to ``scan_out[k]``, and fails on a fork, a break, a flop on two chains or on none, chains more than one flop apart, or a
+change of clock that does not pass exactly one lockup latch. Icarus then shifts a random pattern and a 0011 flush through all eight
+chains at once, with ``scan_en`` and ``scan_mode`` high and both clocks from one tester clock, and each scan output must show the
+input delayed by the chain's length and inverted by its parity (SDFH has only QN). Cells are the kit's models renamed to the LVT
+and SLVT cells, without delays. By default only the cells that reach a chain through SI, SE, the clock or a clock gate's test
+enable are simulated, with the functional inputs left unknown, which is stricter than the chip. A copy of the netlist with one SI
+pin moved to another flop fails (``--damage``). The run is zero-delay, so shift hold is left to timing in the ``shift`` mode. On
+the final netlist of signoff-1 (82,398 cells) all eight chains passed both patterns in 2,572 shift cycles (73 s), the last one
+changing from ``core_clk`` to ``apb_pclk`` after flop 664 through the lockup latch (runs/signoff.rst). On the final netlist of
+signoff-2 (83,639 placed cells, chains of 1,261 and 1,262 flops) all eight passed again, the last one changing clock after flop
+718.
 
 What is not checked
 -------------------
 
 An ERROR event and a W1C write of the same bit in one APB cycle cannot be lined up from the ports, so the bench leaves that case
-out. Slot contents cannot be read over APB, so a slot write that is lost, repeated or misplaced shows only when a later group loads
-that slot. The scan ports are held at 0 and their outputs are not checked.
+out. Nor does it judge how soon a fault reaches ERROR, which the interface leaves open. It reads ERROR four APB cycles after the
+fault's beat went in at the earliest. Slot contents cannot be read over APB, so a slot write that is lost, repeated or misplaced
+shows only when a later group loads that slot. ``scan_en`` is held at 0, so no run captures with the clock gates forced open, and
+the scan outputs are not checked.
 
 A core reset must also clear the working plane, but every group restores the working plane from the base plane before its first
 batch is costed, so an entry that the reset leaves behind cannot reach the ports. The bench checks the clearing of the base plane

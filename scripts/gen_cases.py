@@ -53,6 +53,8 @@ FLAG_CORE_RESET_DURING_INIT = 1 << 37
 FLAG_CORE_RESET_RESULT_HELD = 1 << 38
 FLAG_INIT_RETRY_IN_CORE_RESET = 1 << 39
 FLAG_WINRES_STALL = 1 << 40
+FLAG_SCAN_CORE_RESET = 1 << 41
+FLAG_APB_RESET_FAULTS = 1 << 42
 STALL_BEAT_LOW = 48
 
 # Cycles that the bench holds winres_ready low in a directed stall
@@ -1008,11 +1010,27 @@ def case_core_reset():
     normal(count=5, flags=FLAG_CORE_RESET_RESULT_HELD)
     normal(count=11, load_slot=31)
 
+    # A reset of one edge in scan mode while the lanes still hold the cut group's blocks. Four 32x32 candidates send
+    # their descriptor beats long before half of the residual is in. Candidate 0 of the next group wins, so a block that
+    # the reset leaves in the accumulator shows in J.
+    header = qp_header(rng, 33, 1, 4)
+    header.load_en = 1
+    header.load_slot = 30
+    candidates, blocks = realistic_group(case, mix, header)
+    case.group(header, candidates, blocks, flags=FLAG_CORE_RESET_MID | FLAG_SCAN_CORE_RESET)
+    after_scan_reset = len(case.groups)
+    header = qp_header(rng, 28)
+    candidates, blocks = realistic_group(case, mix, header, winner=0)
+    case.group(header, candidates, blocks)
+
     def zero_start(outcomes):
-        following = outcomes[after_reset]
-        stale = case.groups[0].inits[1][1]
-        return (following.start_state == model.zero_plane()
-                and rescore(following.group, case.groups[after_reset].resid, stale) != following.result)
+        for index in (after_reset, after_scan_reset):
+            following = outcomes[index]
+            stale = case.groups[0].inits[0 if index == after_scan_reset else 1][1]
+            if (following.start_state != model.zero_plane()
+                    or rescore(following.group, case.groups[index].resid, stale) == following.result):
+                return False
+        return outcomes[after_scan_reset].winner == 0
     case.checks.append(zero_start)
     return case
 
@@ -1028,7 +1046,8 @@ def case_apb_reset():
             header.load_en = 1
             header.load_slot = 26
         candidates, blocks = realistic_group(case, mix, header)
-        case.group(header, candidates, blocks, flags=FLAG_APB_RESET_MID if index == 1 else 0)
+        flags = {1: FLAG_APB_RESET_MID, 2: FLAG_APB_RESET_FAULTS}.get(index, 0)
+        case.group(header, candidates, blocks, flags=flags)
     return case
 
 

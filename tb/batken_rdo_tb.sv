@@ -26,6 +26,8 @@ module batken_rdo_tb;
   localparam int FLAG_CORE_RESET_RESULT_HELD = 38;
   localparam int FLAG_INIT_RETRY_IN_CORE_RESET = 39;
   localparam int FLAG_WINRES_STALL = 40;
+  localparam int FLAG_SCAN_CORE_RESET = 41;
+  localparam int FLAG_APB_RESET_FAULTS = 42;
 
   localparam int CORE_RESET_CYCLES = 8;
   localparam int RETRY_RESET_CYCLES = 24;
@@ -177,6 +179,11 @@ module batken_rdo_tb;
   int stall_resid_start = 0;
   int stalls_expected = 0;
   int stalls_done = 0;
+
+  // Candidate beats outside any group, put on the descriptor port by the sequence between groups
+  bit stray_request = 1'b0;
+  bit stray_presented = 1'b0;
+  bit stray_in_apb_reset = 1'b0;
 
   logic core_reset_window = 1'b0;
   logic core_reset_quiet = 1'b1;
@@ -456,8 +463,13 @@ module batken_rdo_tb;
     bit presented;
     presented = desc_valid;
     if (desc_valid && desc_ready) begin
-      headers_accepted += int'(desc_data[0]);
-      desc_beat++;
+      if (stray_presented) begin
+        stray_presented = 1'b0;
+        stray_in_apb_reset = !apb_presetn;
+      end else begin
+        headers_accepted += int'(desc_data[0]);
+        desc_beat++;
+      end
       desc_valid <= 1'b0;
       presented = 1'b0;
     end
@@ -468,8 +480,13 @@ module batken_rdo_tb;
       desc_groups_done = desc_group;
     end
 
-    if (!presented && case_loaded && desc_group < num_groups && gate[desc_group]
-        && (stall_group >= 0 || !draw(gap_pct))) begin
+    if (!presented && stray_request) begin
+      desc_valid <= 1'b1;
+      desc_data <= '0;
+      stray_request = 1'b0;
+      stray_presented = 1'b1;
+    end else if (!presented && case_loaded && desc_group < num_groups && gate[desc_group]
+                 && (stall_group >= 0 || !draw(gap_pct))) begin
       desc_valid <= 1'b1;
       desc_data <= desc_mem[desc_base[desc_group] + desc_beat];
     end
@@ -838,28 +855,103 @@ module batken_rdo_tb;
     core_reset_release();
   endtask
 
+  // In scan mode the pin bypasses the synchronizer, so the logic is in reset at the one edge with the pin low. The next
+  // group's beats are presented from that edge on. scan_mode falls only once the synchronizer has let the pulse pass,
+  // since it would otherwise replay it.
+  task automatic scan_core_reset_pulse(input int next_group);
+    core_rst_n = 1'b0;
+    core_reset_quiet = 1'b1;
+    core_reset_window = 1'b1;
+    core_judged = 1'b1;
+    results_since_core_reset = 0;
+    if (next_group >= 0 && next_group < num_groups) begin
+      gate[next_group] = 1'b1;
+    end
+    core_wait(1);
+    core_rst_n = 1'b1;
+    core_reset_window = 1'b0;
+    core_wait(2);
+    core_reset_quiet = 1'b0;
+    core_wait(2);
+    scan_mode = 1'b0;
+  endtask
+
   // The first access after release starts in the first APB cycle, while the synchronizer still holds the
-  // internal reset, so it may see up to three extra wait states.
-  task automatic apb_reset_pulse();
+  // internal reset, so it may see up to three extra wait states. In scan mode the pin acts on the logic from the next
+  // edge to the edge after it rises, and the first access has the usual single wait state.
+  task automatic apb_reset_pulse(input bit scan = 1'b0, input bit stray = 1'b0);
     logic [31:0] rdata;
     bit slverr;
     apb_presetn = 1'b0;
     apb_resets++;
+    apb_reset_window = scan;
     apb_wait(2);
     apb_reset_window = 1'b1;
     apb_judged = 1'b1;
+    if (stray) begin
+      send_stray(1'b1);
+    end
     apb_wait(APB_RESET_CYCLES - 2);
     apb_presetn = 1'b1;
-    fork
-      begin
-        apb_wait(2);
-        apb_reset_window = 1'b0;
-      end
-    join_none
-    apb_access(1'b0, ADDR_CTRL, '0, rdata, slverr, 4);
+    if (scan) begin
+      apb_reset_window = 1'b0;
+    end else begin
+      fork
+        begin
+          apb_wait(2);
+          apb_reset_window = 1'b0;
+        end
+      join_none
+    end
+    apb_access(1'b0, ADDR_CTRL, '0, rdata, slverr, scan ? 1 : 4);
     if (slverr || rdata != 32'd0) begin
       fail($sformatf("first read after APB reset: CTRL expected 00000000 got %08h pslverr %0b", rdata, slverr));
     end
+  endtask
+
+  // A stray beat goes in within a few core cycles, because the port is idle between groups.
+  task automatic send_stray(input bit in_apb_reset);
+    int cycles;
+    stray_request = 1'b1;
+    cycles = 0;
+    while ((stray_request || stray_presented) && cycles < 20) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (stray_request || stray_presented) begin
+      fail("stray descriptor beat not taken in 20 core cycles");
+    end else if (stray_in_apb_reset != in_apb_reset) begin
+      fail($sformatf("stray descriptor beat taken with apb_presetn at %0b", !stray_in_apb_reset));
+    end
+    #(period_ns / 4.0);
+  endtask
+
+  // Between two groups, an APB reset in functional mode and then one in scan mode, each after a stray candidate beat
+  // whose FORMAT fault the reset must clear. A stray beat taken while the pin is low must leave ERROR clear, and one
+  // taken after release must set FORMAT.
+  task automatic apb_reset_faults(input int g);
+    string mode;
+    wait_sent(g);
+    wait_drained(g + 1);
+    for (int scan = 0; scan < 2; scan++) begin
+      mode = scan != 0 ? "scan mode" : "functional mode";
+      apb_wait(1);
+      scan_mode = scan != 0;
+      send_stray(1'b0);
+      apb_wait(4);
+      apb_expect(ADDR_ERROR, 32'h7, 32'h4, $sformatf("after group %0d, %s, fault before APB reset", g, mode));
+      apb_reset_pulse(scan != 0, 1'b1);
+      apb_wait(4);
+      apb_expect(ADDR_ERROR, 32'h7, 32'h0, $sformatf("after group %0d, %s, APB reset with a fault in it", g, mode));
+      send_stray(1'b0);
+      apb_wait(4);
+      apb_expect(ADDR_ERROR, 32'h7, 32'h4, $sformatf("after group %0d, %s, fault after APB reset", g, mode));
+      apb_write(ADDR_ERROR, 32'h4);
+      apb_expect(ADDR_ERROR, 32'h7, 32'h0, $sformatf("after group %0d, %s, ERROR after clearing", g, mode));
+      apb_wait(1);
+      scan_mode = 1'b0;
+    end
+    apb_write(ADDR_CTRL, 32'h1);
   endtask
 
   // Slot initializations
@@ -1006,7 +1098,16 @@ module batken_rdo_tb;
       apb_write(ADDR_CTRL, 32'd1);
     end
 
-    if (flag(g, FLAG_CORE_RESET_MID)) begin
+    // The scan-mode reset comes as the last beat of the group's half residual goes in, while the lanes are still full.
+    // The group runs in scan mode from its start.
+    if (flag(g, FLAG_CORE_RESET_MID) && flag(g, FLAG_SCAN_CORE_RESET)) begin
+      core_wait(1);
+      scan_mode = 1'b1;
+      wait_sent(g);
+      wait_drained(g);
+      #(period_ns / 4.0);
+      scan_core_reset_pulse(g + 1 < num_groups && free_running(g + 1) ? g + 1 : -1);
+    end else if (flag(g, FLAG_CORE_RESET_MID)) begin
       wait_sent(g);
       wait_drained(g);
       core_wait(20);
@@ -1021,6 +1122,10 @@ module batken_rdo_tb;
       core_wait(4);
       core_reset_pulse(g + 1 < num_groups && free_running(g + 1) ? g + 1 : -1);
       held_group = -1;
+    end
+
+    if (flag(g, FLAG_APB_RESET_FAULTS)) begin
+      apb_reset_faults(g);
     end
   endtask
 
