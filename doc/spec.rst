@@ -247,13 +247,17 @@ joins levels.
 Floorplan
 ---------
 
-The outline follows from the synthesized netlist at 53% starting utilization. The RTL was first frozen at commit 3a7da81 and
-changed once since, at commit 4529747, to frame the residual ports by a header's unclamped count (doc/design_review.rst, DR-10).
-Synthesis keeps register arrays as registers (runs/synthesis.rst, synth-2). With that, synth-3 of the current RTL gives 10,355
-um² of standard cells (scan flops included). Those, an allowance for the taps, and 9,337 um² of macros need 37,406 um² of core,
-which at a height of 1.25 times the width is 172.96 x 216.27 um. With the 1.08 um and 1.35 um margins to the rows, the die is
-175.122 x 218.970 um (die_area_um2 38,346). The outline of synth-2's netlist was 174.96 x 218.70 um, and before synth-2 it was
-175.61 x 219.51 um.
+The outline was derived from the synthesized netlist at 53% starting utilization and is now frozen with the RTL. The RTL was
+first frozen at commit 3a7da81 and changed once since, at commit 4529747, to frame the residual ports by a header's unclamped
+count (doc/design_review.rst, DR-10). Synthesis keeps register arrays as registers (runs/synthesis.rst, synth-2). With that,
+synth-3 of the current RTL gives 10,355 um² of standard cells (scan flops included). Those, an allowance for the taps, and 9,337
+um² of macros need 37,406 um² of core, which at a height of 1.25 times the width is 172.962 x 216.27 um. With the 1.08 um and
+1.35 um margins to the rows, the die is 175.122 x 218.970 um (die_area_um2 38,346, against the goal of 38,347).
+
+That core size is a setting of the flow (``CORE_SIZE`` in flow/config.mk), so a new synthesis no longer moves the outline.
+flow/floorplan.py still derives the outline from each netlist and reports the utilization of the netlist inside the frozen
+core, and it stops the floorplan step when that is more than 2 points from 53%. The outline of synth-2's netlist was 174.96 x
+218.70 um, and before synth-2 it was 175.61 x 219.51 um.
 
 .. list-table::
    :header-rows: 1

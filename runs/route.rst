@@ -363,3 +363,34 @@ So the router's incremental run lost the access point of a pin on a net that it 
 it. We did not find why in this session. The next attempt is to route the ECO's nets without the incremental mode's stored pin
 access, or to let the detailed router recompute pin access for the region, and to judge it by its pass count against
 route-4's 80 minutes.
+
+route-4's worst paths and the margins of the next layout
+---------------------------------------------------------
+
+We read route-4's worst paths with the ECO's measurement (the flow's extraction, ``5_4_eco_before.spef``, both corners
+loaded with their own SPEF). Setup at SS and hold at FF both bind on the descriptor port, at the same 128 ``u_desc/beat``
+registers. ``desc_valid`` arrives 450 ps after the clock's mean arrival and fans out through two buffer levels to every beat
+bit's enable. The data bits have a minimum input delay of 0, and their registers are clocked up to 32 ps after the mean
+arrival, so each needs a hold buffer.
+
+::
+
+  u_desc/beat[56]$_DFFE_PP_/D  slow max   required 1135.45  arrival 1134.34  slack 1.11
+    450.0  769.0 v input external delay
+     28.2  802.9 v hold10722/Y (BUFx2_ASAP7_75t_L)
+     57.3  890.9 v u_desc/_3414_/Y (OA211x2_ASAP7_75t_SL)
+     54.1  969.0 v u_desc/place5254/Y (BUFx10_ASAP7_75t_L)      fanout 36
+     56.8 1076.8 v u_desc/place5253/Y (BUFx6f_ASAP7_75t_L)      fanout 20
+  u_desc/beat[39]$_DFFE_PP_/D  fast min   required 215.9    arrival 216.9    slack 0.98
+    170.7 clock network delay at the mean arrival, 202.5 at the register
+      9.5  181.1 v hold12614/Y (BUFx2_ASAP7_75t_L)
+  max slew: place7335/A 375.2 ps, u_apb/_2820_/Y 351.4 ps (limit 320)
+
+The remaining hold endpoints under 5 ps are residual and descriptor data inputs and scan hops in the lanes (4.2 to 4.5 ps).
+The apb_pclk group's worst hold was 8.4 ps, on scan hops of the APB staging. The global-route step had repaired to its margins
+(grt-11: setup +2.4 ps, hold +10.0 ps), and the extracted wires took 1.3 ps of setup and 9 ps of hold from them.
+
+The next layout therefore carries more margin into routing (commit 253cc08): the repair after the tree keeps 10 ps of setup
+(it kept 0), and the global-route step's repair keeps 10 ps of setup, 16 ps of hold and 20% slew and capacitance margins (it
+kept 0, 10 ps, 0 and 0). The ECO's own margins stay at 5 ps, so a routed block that arrives with that much has nothing to
+repair.
