@@ -394,3 +394,104 @@ The next layout therefore carries more margin into routing (commit 253cc08): the
 (it kept 0), and the global-route step's repair keeps 10 ps of setup, 16 ps of hold and 20% slew and capacitance margins (it
 kept 0, 10 ps, 0 and 0). The ECO's own margins stay at 5 ps, so a routed block that arrives with that much has nothing to
 repair.
+
+Hold buffers in route-4's database
+----------------------------------
+
+``make hold_census`` (scripts/hold_census.tcl) counts the timing repair's hold buffers (instances named ``holdN``) in a
+database and follows each one's fan-out through buffers and logic to the registers, SRAM pins and ports that it feeds. On
+route-4's routed database there are 8,210 of them, all BUFx2, 9.9% of 83,027 standard cells and 598.5 um². The tree step put
+in 7,698, and global route's repair 512.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit of the endpoint
+     - Buffers
+     - Endpoints
+   * - u_intake
+     - 3,305
+     - 1,106
+   * - u_readout
+     - 1,580
+     - 1,126
+   * - u_ctx_file
+     - 953
+     - 541
+   * - u_accum
+     - 736
+     - 694
+   * - u_decide
+     - 413
+     - 474
+   * - u_resid_bank1, u_resid_bank3
+     - 330, 329
+     - 150, 144
+   * - u_desc
+     - 214
+     - 151
+   * - the four lanes
+     - 399
+     - 562
+   * - u_apb
+     - 133
+     - 66
+   * - the rest (snapshot macros and port, status, sequencer, bit estimator, synchronizers, output ports)
+     - 185
+     - 243
+
+By the endpoint's kind, 4,132 buffers feed flop D inputs (2,432 endpoints, mostly the residual ports into the intake's holding
+registers and the read-out's select registers), 3,982 feed scan inputs (2,479 hops), 748 feed SRAM write data (342 pins) and 10
+feed output ports. One buffer sits in front of the lockup latch. A buffer that feeds several units or kinds counts under each
+(344 and 628 of them). Chains run up to seven buffers in series (``scan_in[0]`` into ``u_readout/select_data[71]``), and the
+residual port 1 data inputs take six each, because their holding registers are clocked well after the mean arrival from which
+the ports' minimum input delay of 0 counts. These are the figures that the next power and area work starts from. The scan
+order and the tree were left as they are, since hold closes with them.
+
+eco-8: the ECO's nets routed again with the stopped pin's net
+--------------------------------------------------------------
+
+The ECO stage now routes in a session of its own, from the repair step's unrouted database (``5_4_eco_placed.odb``, with the
+global router's guides), in up to three attempts (flow/eco.tcl, route step, commit 253cc08). Each attempt that stops on
+DRT-1231 hands the pins it names to the next, which takes the wires off their nets as well. The third attempt, or the second
+when the first stopped for another reason, takes the wires off every signal and clock net and routes the block again along the
+stored guides.
+
+eco-8 tried this on route-4's database (the route-4 clone at commit ffdcec1 with the new flow/eco.tcl and Makefile). Since eco-6
+and eco-7 had stopped identically, the repair step ran, and the route step then ran as a second attempt with the pin of eco-7's
+stop seeded as the first attempt's finding. The repair made the same 24 changes. With ``net8002`` (the flop's scan-enable net)
+routed again, detailed routing converged in five passes and 57 minutes on 8 threads (31.3 GB at its peak):
+
+::
+
+  ECO route attempt 2: net net8002 of pin u_ctx_file/g_entry\[37\].value\[3\]$_DFF_P_/SE routed again
+  [INFO DRT-0199]   Number of violations = 779.
+  [INFO DRT-0199]   Number of violations = 401.
+  [INFO DRT-0199]   Number of violations = 386.
+  [INFO DRT-0199]   Number of violations = 8.
+  [INFO DRT-0199]   Number of violations = 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's extraction
+     - Before the ECO
+     - After eco-8
+   * - Worst setup at SS
+     - +1.1 ps
+     - +0.3 ps
+   * - Worst hold at SS
+     - +6.3 ps
+     - +6.3 ps
+   * - Worst hold at FF
+     - +1.0 ps
+     - +4.5 ps
+   * - Pins over the slew limit
+     - 2
+     - not read
+
+The stop is therefore handled, but the ECO did not reach its own 5 ps margins on this database, and rerouting cost setup on
+the descriptor port. Before routing, a harness session sourced the route step with ``detailed_route`` replaced by a stub, for
+the second attempt (the pin's net found and unrouted) and for the third (wires taken off all 85,057 routed nets). Only the
+second attempt has routed for real. eco-8's database is a test and goes no further. The layout of the current files starts from
+the new margins (above), so that its ECO has little or nothing to repair.
