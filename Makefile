@@ -32,7 +32,7 @@ ROUTE_INPUTS = flow/pre_global_route.tcl flow/fence_members.tcl
 ECO_INPUTS = flow/eco.tcl flow/cross_hold.tcl flow/fence_members.tcl constraints/batken_rdo_func.sdc
 FINAL_INPUTS = flow/pre_final_report.tcl
 
-.PHONY: synth floorplan place cts route eco final views clean check_floorplan check_layout place_report layout_picture FORCE
+.PHONY: synth floorplan place cts route eco final views write_views check_views check_view_sdc view_sums clean check_floorplan check_layout place_report hold_census layout_picture FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -138,19 +138,60 @@ place_report: place
 	echo "source $(CURDIR)/flow/report_place.tcl" | $(ORFS) GUI_TIMING=1 open_3_place.odb \
 	  | tee $(WORK_HOME)/reports/asap7/batken_rdo/$(FLOW_VARIANT)/place_report.txt
 
+# Hold buffers by unit and kind of endpoint, on the routed database unless HOLD_CENSUS_ODB names another
+# The report is written first and shown afterwards, so that a failed census fails the target.
+HOLD_CENSUS_ODB ?= $(RESULTS)/5_route.odb
+HOLD_CENSUS_REPORT = $(WORK_HOME)/reports/asap7/batken_rdo/$(FLOW_VARIANT)/hold_census.txt
+hold_census: $(if $(filter $(RESULTS)/5_route.odb,$(HOLD_CENSUS_ODB)),route)
+	mkdir -p $(dir $(HOLD_CENSUS_REPORT))
+	echo 'if {[catch {source $(CURDIR)/scripts/hold_census.tcl} message]} {puts "Hold census failed: $$message"; exit 1}; exit 0' \
+	  | $(ORFS) GUI_TIMING=0 RESULTS_DIR=$(abspath $(dir $(HOLD_CENSUS_ODB))) open_$(notdir $(HOLD_CENSUS_ODB)) \
+	  > $(HOLD_CENSUS_REPORT); status=$$?; cat $(HOLD_CENSUS_REPORT); exit $$status
+
 # Routed layout picture, M2 to M4 of the final GDS
 layout_picture: final
 	klayout -zz -r flow/layout_picture.py -rd gds=$(RESULTS)/6_final.gds -rd png=$(CURDIR)/build/layout.png
 
-# Hand-off views: LEF, Liberty for each corner in a session of its own, netlist, SPEF, GDS and SDC
-VIEWS = $(CURDIR)/build/views
+# Hand-off views: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode and corner
+VIEWS ?= $(CURDIR)/build/views
 
-# The typical corner's Liberty list is the platform's, named on the command line for this target alone.
 views: final
+	$(MAKE) --no-print-directory write_views
+
+# Each corner and mode gets a session of its own. With several corners loaded, write_timing_model gives the fast
+# model the slow clock to output, and an SDC whose budgets count from a reference pin can't be read over another.
+# The typical corner's Liberty list is the platform's, named on the command line for this target alone.
+write_views:
+	rm -rf $(VIEWS)
 	for corner in slow typical fast; do \
-	  echo "source $(CURDIR)/flow/views.tcl" | $(ORFS) GUI_TIMING=1 CORNERS=$$corner VIEWS_DIR=$(VIEWS) \
-	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' open_6_final.odb || exit 1; \
+	  for mode in func shift; do \
+	    echo 'if {[catch {source $(CURDIR)/flow/views.tcl} message]} {puts "views failed: $$message"; exit 1}; exit 0' \
+	      | $(ORFS) GUI_TIMING=0 CORNERS=$$corner VIEWS_MODE=$$mode VIEWS_DIR=$(VIEWS) \
+	        TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' open_6_final.odb || exit 1; \
+	    test -s $(VIEWS)/batken_rdo_$${mode}_$$corner.sdc || exit 1; \
+	  done; \
 	  test -s $(VIEWS)/batken_rdo_$$corner.lib || exit 1; \
+	done
+
+# Checks of the views, which build them only when VIEWS is the default folder. check_views opens each view in a reader
+# other than its writer; check_view_sdc times the netlist and SPEF with the project SDC and with the delivered SDC of
+# each mode and corner, four sessions at a time. Both run, and the target fails if either did.
+VIEWS_BUILT = $(if $(filter $(CURDIR)/build/views,$(VIEWS)),views)
+
+check_views: $(VIEWS_BUILT)
+	status=0; \
+	$(PYTHON) scripts/check_views.py --views $(VIEWS) --odb $(RESULTS)/6_final.odb --work $(WORK_HOME)/check_views || status=1; \
+	$(MAKE) --no-print-directory check_view_sdc VIEWS=$(VIEWS) || status=1; \
+	exit $$status
+
+check_view_sdc: $(VIEWS_BUILT)
+	$(PYTHON) scripts/check_view_sdc.py --views $(VIEWS) --work $(WORK_HOME)/check_view_sdc
+
+# Size and SHA-256 of each view, for the release notes
+view_sums: $(VIEWS_BUILT)
+	test -n "$$(ls $(VIEWS))"
+	cd $(VIEWS) && for view in *; do \
+	  printf '%-30s %12s  %s\n' $$view $$(stat -c %s $$view) $$(sha256sum $$view | cut -d' ' -f1) || exit 1; \
 	done
 
 # Model, cases and own checks

@@ -2,7 +2,53 @@ Integration notes
 =================
 
 Batken-RDO is delivered as a hard macro, ``batken_rdo``, with its GDS, abstract LEF, Liberty timing models for the SS, TT and FF
-corners, the gate-level netlist and the constraints of both modes. The SoC places one instance per encoder core.
+corners, the gate-level netlist, its parasitics and the constraints of both modes. The SoC places one instance per encoder core.
+
+Figures marked *figure from the release run* come from the signed-off database of the release and are filled in from that run.
+Each of them names the command that prints it.
+
+Views
+-----
+
+``make views`` writes the views under ``build/views`` from the final database, with one OpenROAD session for each corner and
+mode (``flow/views.tcl``). A session with several corners loaded would give the fast model the slow clock-to-output, and the
+project SDC of one mode can't be read over the other's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``batken_rdo.gds``
+     - final layout, as streamed by the final stage
+   * - ``batken_rdo.lef``
+     - abstract with pins and obstructions, the keep-out open on M1 to M4 (see Keep-out)
+   * - ``batken_rdo_slow.lib``, ``batken_rdo_typical.lib``, ``batken_rdo_fast.lib``
+     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+   * - ``batken_rdo.v``
+     - gate-level netlist without the physical-only cells
+   * - ``batken_rdo.spef``
+     - parasitics of the final stage's extraction; ASAP7 has one set of rules for every corner
+   * - ``batken_rdo_func_slow.sdc`` and the other five
+     - constraints of each mode (``func``, ``shift``) and corner (``slow``, ``typical``, ``fast``)
+
+The Liberty models are written with ideal drivers at the ports and no source latency, because the SoC adds its own driver and
+its own clock latency. Their clock-to-output and setup figures include the block's clock tree.
+
+``make check_views`` opens every view in a reader other than the tool that wrote it and prints what it read. OpenSTA links the
+netlist and reads the SPEF onto it, times each Liberty model in a harness that instantiates the block, and reads each SDC on the
+netlist. KLayout reads the LEF and the GDS. The check fails when a view is missing or unreadable, when a model's pins differ
+from the netlist's ports, when the clock-to-output and setup figures do not fall from SS to TT to FF, or when the abstract breaks
+one of the keep-out rules below. It then runs ``make check_view_sdc`` (see Constraints). ``make view_sums`` prints the size and
+SHA-256 of each view for the release notes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Size and SHA-256
+   * - every file above
+     - figure from the release run (``make view_sums``)
 
 Clocks and resets
 -----------------
@@ -15,15 +61,42 @@ Both resets are asynchronous at the pin and synchronized inside. The core-domain
 transform stage) must share ``core_rst_n`` and restart at a group boundary after it, because the block drops the group in flight
 and expects a header as the next descriptor beat and the first beat of a group on each residual port. The residual ports carry
 no group marker, so the prediction engine must send the beats of every candidate that a header announces, even when the block
-clamps the count (doc/interface.rst, Groups). A core reset alone keeps
-the snapshot slots and the APB registers, so firmware need not reprogram them. An APB reset alone clears CTRL.ENABLE, and
-firmware must set it again before new groups are taken.
+clamps the count (Batken-RDO interface, Groups). A core reset alone keeps the snapshot slots and the APB registers, so firmware
+need not reprogram them. An APB reset alone clears CTRL.ENABLE, and firmware must set it again before new groups are taken.
+
+The SoC balances its clock tree against the block's insertion delay. ``make views`` prints it at each corner and writes it to
+``build/flow/reports/asap7/batken_rdo/base/clock_insertion_CORNER.txt`` (``scripts/clock_insertion.tcl``). Port registers are
+those that capture from a data input or launch to a data output. Scan and reset pins are left out.
+
+.. list-table:: Clock insertion delay, from the clock pin to the sinks, with 5% OCV
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - port registers
+     - figure from the release run
+     - figure from the release run
+     - figure from the release run
+   * - ``core_clk``
+     - SRAM clock pins (estimate)
+     - figure from the release run
+     - figure from the release run
+     - figure from the release run
+   * - ``apb_pclk``
+     - port registers
+     - figure from the release run
+     - figure from the release run
+     - figure from the release run
 
 Port budgets
 ------------
 
-The block's timing assumes the budgets below outside its pins, counted from the mean clock arrival at its port registers. The
-SoC must meet them at every corner.
+The block's timing assumes the budgets below outside its pins, counted from the mean clock arrival at its registers. The SoC
+must meet them at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -65,14 +138,210 @@ SoC must meet them at every corner.
      - BUFx2, 10 fF
 
 Every ready output comes from a register through at most a few gates and never from an input, so handshakes do not chain
-combinationally across the block's edge.
+combinationally across the block's edge. Every minimum budget is 0 ps from the same reference, so an input must not change
+before the clock's mean arrival at the block's registers.
 
 The reset pins ``core_rst_n`` and ``apb_presetn`` feed only the block's synchronizers, so the SoC needs no timing relation between
 them and a clock. The block holds the path from each pin to its synchronizer within one core period, with 320 ps allowed outside
 the pin, counted from the clock's edge at the pin.
 
+Constraints
+-----------
+
+The project SDC (``constraints/``) counts the port budgets from the registers' mean clock arrival through a helper of the sign-off
+installation, which the SoC does not have. The delivered SDC files need no helper. They are written in the view session of each
+corner, on the final layout with its SPEF, so there is one file per mode and corner, because the arrival and the register nearest
+the mean differ from corner to corner. A file keeps the clocks, uncertainty, derates, case analysis, drivers, loads and exceptions
+of the project SDC with their comments, sets the clocks propagated, and states in a comment, for each clock, the registers' mean
+arrival and the register nearest it with its early and late arrival. Each input delay is its budget plus that arrival and each
+output delay its budget less it, the early arrival for ``-min`` and the late one for ``-max``, because OpenSTA takes the arrival at
+the reference register the same way. For example, on signoff-2's database at SS ``core_clk`` reaches that register at 275.05 ps
+early and 327.41 ps late, so the residual inputs get ``-max`` 647.41 ps and ``-min`` 275.05 ps.
+
+``make check_view_sdc`` reads the delivered netlist and SPEF in OpenROAD once with the project SDC and once with the delivered SDC
+for each mode and corner, and compares the worst setup and hold slack and the setup and hold slack of every port, to 0.1 ps
+(``scripts/check_view_sdc.py``). One difference is expected and listed by the check rather than failed. ``scan_out[7]`` is
+launched by an APB flop at the end of chain 7, so in functional mode its only check is the one-period bound between the clocks
+(``set_max_delay -ignore_clock_latency``). OpenSTA drops the reference register's latency there together with the clock latency,
+so the project SDC holds the pin to its bare 320 ps, while the delivered file's number carries the arrival and its slack is
+larger by exactly the late arrival. The port is idle in functional mode.
+
+Pin map
+-------
+
+The pins stand in regions of their edge that the floorplan gives each interface (``flow/floorplan.py``), at least two routing
+tracks apart. The spans and pitches come from the release layout. ``python3 scripts/pin_map.py build/views/batken_rdo.lef``
+prints them from the abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Pins
+     - Side
+     - Layer
+     - Span and pitch
+   * - Residual intake 0 to 3
+     - ``residN_valid``, ``residN_data[255:0]``, ``residN_ready``
+     - 4 x 258
+     - west, port N beside bank N, port 0 southmost
+     - M6
+     - figure from the release run
+   * - Descriptors
+     - ``desc_valid``, ``desc_data[127:0]``, ``desc_ready``
+     - 130
+     - west, north end
+     - M6
+     - figure from the release run
+   * - Winner residual
+     - ``winres_valid``, ``winres_last``, ``winres_data[511:0]``, ``winres_ready``
+     - 515
+     - east, lower half
+     - M6
+     - figure from the release run
+   * - Results
+     - ``result_valid``, ``result_data[63:0]``, ``result_ready``
+     - 66
+     - east, beside the decision unit at the height of the context fence
+     - M6
+     - figure from the release run
+   * - APB
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``,
+       ``apb_pready``, ``apb_pslverr``
+     - 81
+     - south, 0.55 to 0.90 of the core width
+     - M5
+     - figure from the release run
+   * - Scan
+     - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``scan_mode``
+     - 18
+     - south, 0.25 to 0.40 of the core width
+     - M5
+     - figure from the release run
+   * - Clocks and resets
+     - ``core_clk``, ``core_rst_n``, ``apb_pclk``, ``apb_presetn``
+     - 4
+     - south, 0.45 to 0.52 of the core width
+     - M5
+     - figure from the release run
+
+Scan
+----
+
+The block has eight scan chains, ``scan_in[k]`` to ``scan_out[k]`` for k = 0 to 7 (``flow/scan_stitch.tcl``). The flow stitches
+them after the first global placement. It takes the scan flops in horizontal bands of alternating direction and cuts them into
+eight runs whose lengths differ by at most one flop. The APB flops form the tail of chain 7 behind a lockup latch
+(``scan_lockup``, DLLx1 on ``core_clk``), so chain 7 is the one that crosses into ``apb_pclk``. No chain ends in the first stage of
+a synchronizer. ``make scan_sim`` traces every chain on the final netlist, prints its length and shifts a flush and a pattern
+through it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Length
+   * - 0 to 6
+     - ``scan_in[k]``, ``scan_out[k]``
+     - figure from the release run
+   * - 7 (ends with the APB flops)
+     - ``scan_in[7]``, ``scan_out[7]``
+     - figure from the release run
+
+Shift conditions (``constraints/batken_rdo_shift.sdc``):
+
+- ``scan_en`` and ``scan_mode`` high for the whole shift, so every scan flop takes SI.
+- ``core_clk`` and ``apb_pclk`` from the tester at 100 MHz, in phase, with a 50% duty cycle. Paths between the two clocks are timed
+  at the common edge, setup and hold, as one clock's.
+- ``scan_in`` and ``scan_out`` with 4 ns budgets from ``core_clk``'s mean arrival. The APB ports keep their 4 ns budgets and the
+  other core-side ports get 320 ps.
+- In scan mode the reset pins bypass their synchronizers and are driven like any other input, ``core_rst_n`` with 320 ps from
+  ``core_clk`` and ``apb_presetn`` with 4 ns from ``apb_pclk``.
+
+Keep-out
+--------
+
+The SoC's thermal and process monitor sits in a square of 6% of the core, centred at 60% of the core width and 40% of its height
+from the core's lower left corner. Its north and south edges lie half a row from the nearest rails. ``make check_views``
+prints its corners in the block's frame from the final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Keep-out
+     - Block's frame
+   * - x, lower left to upper right
+     - figure from the release run
+   * - y, lower left to upper right
+     - figure from the release run
+
+Inside the keep-out the block has no cells, no rows and no shape on M1 to M4, and the abstract has no obstruction there on M1 to
+M4, so the monitor's cells and their wiring on M1 to M4 can go anywhere inside. On M5 to M7 the block's signal wires and its
+supply straps cross the keep-out, and the abstract obstructs exactly those shapes of the final GDS, each widened by the spacing that
+the layer needs next to a wide wire (72 nm on M5 to M7). The gaps between them are free for the monitor's connections up to M7.
+M8, M9 and the threshold-voltage layers stay obstructed over the keep-out as over the rest of the block. The LEF is written by
+OpenROAD with every used layer obstructed over the whole block, and ``scripts/abstract_keepout.py`` then cuts the keep-out out of
+M1 to M4 and puts the GDS shapes in its place on M5 to M7. ``make check_views`` reads the result with KLayout and checks that no
+M1 to M4 obstruction overlaps the keep-out, that the M5 to M7 obstruction covers every wire, via and strap shape of the database
+inside it, and that the pins are those of the database. The abstract is still one rectangle, so the monitor's cells are placed
+inside it as fixed instances.
+
+The block's power grid around the keep-out (``flow/pdn.tcl``, ``flow/post_floorplan.tcl``):
+
+- The rows are cut at the keep-out's west and east edges, and the M1 and M2 rails stop there with them.
+- The nearest rails outside its north and south edges lie half a row away, so the M1 to M4 blockage does not keep their via
+  stacks off them over the keep-out's width.
+- The M5 and M6 straps (5.4 um pitch), the M7 straps and the M8 and M9 straps (10.8 um pitch) run across it, with their vias
+  from M5 up, but no via reaches below M5 there.
+
+So nothing of the block's supply reaches M1 to M4 inside the keep-out. A monitor that takes its supply from the block's straps
+needs its own via stacks down from M5, and its current is not in the block's IR analysis.
+
 Power
 -----
 
-The block's supply pins are on M9. The static drop limit of 3% of the supply is shared between the SoC grid and the block, so the
-SoC must budget its own drop to the block's pins on top of the block's figure in the README.
+The block's supply pins ``VDD`` and ``VSS`` are straps on M9 across the full core height, 1.6 um wide at a 10.8 um pitch for each
+net, with a ``VDD`` strap 1.2 um beside each ``VSS`` strap. M8 carries the same pattern across the width. The SoC connects to the
+M9 pins. ``python3 scripts/pin_map.py build/views/batken_rdo.lef`` prints their number and positions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - straps of each net on M9
+     - figure from the release run
+   * - static drop, VDD and VSS
+     - figure from the release run (sign-off ``ir``)
+
+The static drop limit of 3% of the supply is shared between the SoC grid and the block, so the SoC must budget its own drop to the
+block's pins on top of the block's figure. The block's figure assumes 4 mW per SRAM macro.
+
+Hold margin
+-----------
+
+The flow repairs hold at FF with a 10 ps margin over the 8 ps hold uncertainty up to routing, and the ECO stage with a 5 ps
+margin on the extracted wires. Sign-off checks hold at SS and FF. The hold that the SoC sees at the ports follows from the 0 ps minimum budgets above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst hold slack
+     - Value
+   * - every mode and corner
+     - figure from the release run (sign-off ``slack``, ``hold_slack_ns``; ``make check_view_sdc`` prints it from the delivered
+       netlist and SPEF for each mode and corner)
+
+Not checked, and estimates
+--------------------------
+
+- The SRAMs have only a typical Liberty view, which the SDC derates by 10% at every corner. Every figure that involves an SRAM
+  (their clock insertion, the model arcs through them, the drop with 4 mW each) is an estimate.
+- The Liberty models were not compared with flat timing of the netlist in an SoC context. ``make check_views`` checks their pins,
+  their arcs and the order of their figures across the corners only. They list ``VDD`` and ``VSS`` as plain inputs without timing,
+  as OpenROAD writes them.
+- The abstract's obstruction inside the keep-out models the spacing to wide wires only. End-of-line and via rules there are left
+  to the SoC's DRC on the merged layout.
+- The views and their checks were developed on signoff-2's database, which carries the earlier RTL, and both checks pass there.
+  The release run repeats ``make views``, ``make check_views`` and ``make view_sums`` on its own database.
