@@ -32,7 +32,7 @@ ROUTE_INPUTS = flow/pre_global_route.tcl flow/fence_members.tcl
 ECO_INPUTS = flow/eco.tcl flow/cross_hold.tcl flow/fence_members.tcl constraints/batken_rdo_func.sdc
 FINAL_INPUTS = flow/pre_final_report.tcl
 
-.PHONY: synth floorplan place cts route eco final views write_views check_views check_view_sdc view_sums clean check_floorplan check_layout place_report hold_census layout_picture FORCE
+.PHONY: synth floorplan place cts route eco final views write_views check_views check_view_sdc view_sums clean check_floorplan check_layout place_report hold_census layout_picture metal_picture FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -148,9 +148,12 @@ hold_census: $(if $(filter $(RESULTS)/5_route.odb,$(HOLD_CENSUS_ODB)),route)
 	  | $(ORFS) GUI_TIMING=0 RESULTS_DIR=$(abspath $(dir $(HOLD_CENSUS_ODB))) open_$(notdir $(HOLD_CENSUS_ODB)) \
 	  > $(HOLD_CENSUS_REPORT); status=$$?; cat $(HOLD_CENSUS_REPORT); exit $$status
 
-# Routed layout picture, M2 to M4 of the final GDS
+# Final layout pictures: cells by unit with the macros, keep-out and context fence, and M2 to M4 of the final GDS
 layout_picture: final
-	klayout -zz -r flow/layout_picture.py -rd gds=$(RESULTS)/6_final.gds -rd png=$(CURDIR)/build/layout.png
+	PICTURE_WIDTH=500 $(PYTHON) flow/picture.py $(RESULTS)/6_final.odb $(CURDIR)/build/layout.png
+
+metal_picture: final
+	klayout -zz -r flow/layout_picture.py -rd gds=$(RESULTS)/6_final.gds -rd png=$(CURDIR)/build/metal.png
 
 # Hand-off views: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode and corner
 VIEWS ?= $(CURDIR)/build/views

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placement picture: cells coloured by unit, macros, keep-out and fence, as a PNG.
+"""Placement picture: cells coloured by unit, macros, keep-out and fence, as a PNG (fillers and taps left out).
 
     python3 flow/picture.py DATABASE.odb PICTURE.png
 
@@ -32,6 +32,8 @@ def dump(odb_path, out_path):
     shapes = {"die": box(block.getDieArea()), "cells": [], "macros": [], "blockages": [], "fences": []}
     for inst in block.getInsts():
         if not inst.isPlaced():
+            continue
+        if inst.getMaster().getType() in ("CORE_SPACER", "CORE_WELLTAP"):
             continue
         if inst.getMaster().isBlock():
             shapes["macros"].append(box(inst.getBBox()))

@@ -403,3 +403,13 @@ with ideal clocks and placement parasitics. Area is standard-cell area without t
      -
      - route.rst
 
+   * - eco-8
+     - the ECO stage on route-4 with the route step in its own session, as the second attempt with eco-7's stopped pin's net
+       unrouted: 24 new or resized cells, 0 violations in five passes and 57 minutes
+     - +1.1 before, +0.3 after (flow's extraction)
+     -
+     - +1.0 before, +4.5 after at FF
+     -
+     - 0 (router)
+     -
+     - route.rst
