@@ -495,3 +495,58 @@ the descriptor port. Before routing, a harness session sourced the route step wi
 the second attempt (the pin's net found and unrouted) and for the third (wires taken off all 85,057 routed nets). Only the
 second attempt has routed for real. eco-8's database is a test and goes no further. The layout of the current files starts from
 the new margins (above), so that its ECO has little or nothing to repair.
+
+The layout of the current files (cts-12, grt-12, route-5, eco-9)
+------------------------------------------------------------------
+
+``make signoff`` ran in a fresh clone at commit 253cc08 with an empty build folder, with the frozen outline and the new
+margins. Synthesis and placement repeat synth-3 and place-11 (the same netlist, 53.0% of the frozen core). The repair after the
+tree met its 10 ps setup margin at once and put in the same 7,698 hold buffers as cts-11:
+
+::
+
+  worst slack max 8.13      (before repair)
+  worst slack min -60.64
+  [INFO RSZ-0032] Inserted 7698 hold buffers.
+  worst slack max 23.26     (after repair and legalization)
+  worst slack min 7.91
+
+Global route (grt-12) had no overflow. Its repair put 12 buffers on 8 nets for slew and capacitance, found no setup path under 10 ps, and took 32 minutes
+to bring 4,061 endpoints from under 16 ps of hold to 16 ps, with 2,058 more hold buffers (+1.4% of the cell area). The whole
+step took 42 minutes, against 10 for grt-11:
+
+::
+
+  [INFO RSZ-0046] Found 4061 endpoints with hold violations.
+      final |       0 |    2058 |            0 |    +1.4% |  16.000 |   0.000 | u_accum/entry_complete[15]$_SDFFE_PP0P_/SI
+  Took 1942 seconds: repair_timing -setup_margin 10 -hold_margin 16 -repair_tns 100 -verbose
+  Total          4439310       1119110           25.21%             0 /  0 /  0
+
+Detailed routing (route-5) converged in seven passes and 101 minutes on 8 threads (31.0 GB at its peak):
+
+::
+
+  [INFO DRT-0199]   Number of violations = 23591.
+  [INFO DRT-0199]   Number of violations = 3193.
+  [INFO DRT-0199]   Number of violations = 2112.
+  [INFO DRT-0199]   Number of violations = 69.
+  [INFO DRT-0199]   Number of violations = 4.
+  [INFO DRT-0199]   Number of violations = 4.
+  [INFO DRT-0199]   Number of violations = 0.
+
+With the flow's extraction, setup at SS rose from route-4's +1.1 ps to +20.1 ps. Hold at FF, however, ended at +4.7 ps, 11 ps
+under global route's figure. Only two endpoints were under 5 ps, again descriptor data bits (``desc_data[58]`` and
+``desc_data[41]`` into ``u_desc/beat``, through one hold buffer and the input buffer, with the register clocked 33 to 35 ps
+after the mean arrival). Every other hold endpoint at FF had 7.8 ps or more, and the apb_pclk group 14.2 ps. The same two pins as
+in route-4 were over the slew limit at SS with the extracted wires (``place7335/A`` 372 ps, ``u_apb/_2820_/Y`` 348 ps), which
+global route's estimate had kept under 256 ps.
+
+::
+
+  ECO before slow: worst setup 20.1 ps, worst hold 9.8 ps
+  ECO before fast: worst setup 160.9 ps, worst hold 4.7 ps
+  ECO read: 2 pins over their slew limit
+  [INFO RSZ-0034] Found 6 slew violations.
+  [INFO RSZ-0038] Inserted 6 buffers in 6 nets.
+  [INFO RSZ-0032] Inserted 1 hold buffers.
+  ECO: 8 new or resized cells, 15 nets routed again
