@@ -4,8 +4,9 @@ Integration notes
 Batken-RDO is delivered as a hard macro, ``batken_rdo``, with its GDS, abstract LEF, Liberty timing models for the SS, TT and FF
 corners, the gate-level netlist, its parasitics and the constraints of both modes. The SoC places one instance per encoder core.
 
-Figures marked *figure from the release run* come from the signed-off database of the release and are filled in from that run.
-Each of them names the command that prints it.
+The figures below come from eco-9's final database (signoff-5 in runs/signoff.rst). That database failed sign-off on the clock
+slew of one register, so no release has been made yet, and the figures will be taken again from the release run. The one marked
+*figure from the release run* is left until then. Each figure names the command that prints it.
 
 Views
 -----
@@ -67,6 +68,8 @@ need not reprogram them. An APB reset alone clears CTRL.ENABLE, and firmware mus
 The SoC balances its clock tree against the block's insertion delay. ``make views`` prints it at each corner and writes it to
 ``build/flow/reports/asap7/batken_rdo/base/clock_insertion_CORNER.txt`` (``scripts/clock_insertion.tcl``). Port registers are
 those that capture from a data input or launch to a data output. Scan and reset pins are left out.
+Each cell below gives the mean of the early and late arrival in ps, with the earliest and latest arrival in brackets, over
+1,780 ``core_clk`` port registers, the six SRAMs and 494 ``apb_pclk`` port registers (``make views`` on eco-9's database).
 
 .. list-table:: Clock insertion delay, from the clock pin to the sinks, with 5% OCV
    :header-rows: 1
@@ -78,19 +81,19 @@ those that capture from a data input or launch to a data output. Scan and reset 
      - FF
    * - ``core_clk``
      - port registers
-     - figure from the release run
-     - figure from the release run
-     - figure from the release run
+     - 293.0 [239.5, 366.2]
+     - 222.7 [181.6, 276.3]
+     - 184.1 [149.7, 226.7]
    * - ``core_clk``
      - SRAM clock pins (estimate)
-     - figure from the release run
-     - figure from the release run
-     - figure from the release run
+     - 226.7 [190.7, 278.7]
+     - 176.6 [148.3, 220.5]
+     - 149.1 [125.0, 188.4]
    * - ``apb_pclk``
      - port registers
-     - figure from the release run
-     - figure from the release run
-     - figure from the release run
+     - 359.6 [324.3, 395.2]
+     - 282.4 [251.6, 310.9]
+     - 239.9 [211.6, 264.7]
 
 Port budgets
 ------------
@@ -187,44 +190,44 @@ prints them from the abstract.
      - 4 x 258
      - west, port N beside bank N, port 0 southmost
      - M6
-     - figure from the release run
+     - 7.824 to 45.328, 51.088 to 86.800, 98.064 to 139.280 and 145.040 to 186.256 um from the south edge, 0.128 um
    * - Descriptors
      - ``desc_valid``, ``desc_data[127:0]``, ``desc_ready``
      - 130
      - west, north end
      - M6
-     - figure from the release run
+     - 198.288 to 217.872 um, 0.128 um
    * - Winner residual
      - ``winres_valid``, ``winres_last``, ``winres_data[511:0]``, ``winres_ready``
      - 515
      - east, lower half
      - M6
-     - figure from the release run
+     - 1.680 to 109.456 um, 0.128 um
    * - Results
      - ``result_valid``, ``result_data[63:0]``, ``result_ready``
      - 66
      - east, beside the decision unit at the height of the context fence
      - M6
-     - figure from the release run
+     - 131.856 to 147.600 um, 0.128 um
    * - APB
      - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``,
        ``apb_pready``, ``apb_pslverr``
      - 81
      - south, 0.55 to 0.90 of the core width
      - M5
-     - figure from the release run
+     - 96.300 to 115.692 um from the west edge, 0.096 um
    * - Scan
      - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``scan_mode``
      - 18
      - south, 0.25 to 0.40 of the core width
      - M5
-     - figure from the release run
+     - 44.364 to 70.188 um, 0.096 um
    * - Clocks and resets
      - ``core_clk``, ``core_rst_n``, ``apb_pclk``, ``apb_presetn``
      - 4
      - south, 0.45 to 0.52 of the core width
      - M5
-     - figure from the release run
+     - 78.924 to 90.924 um, 0.096 um
 
 Scan
 ----
@@ -244,10 +247,10 @@ through it.
      - Length
    * - 0 to 6
      - ``scan_in[k]``, ``scan_out[k]``
-     - figure from the release run
+     - 1,263 flops each
    * - 7 (ends with the APB flops)
      - ``scan_in[7]``, ``scan_out[7]``
-     - figure from the release run
+     - 1,263 flops and the lockup latch
 
 Shift conditions (``constraints/batken_rdo_shift.sdc``):
 
@@ -272,9 +275,9 @@ prints its corners in the block's frame from the final database.
    * - Keep-out
      - Block's frame
    * - x, lower left to upper right
-     - figure from the release run
+     - 81.162 to 128.520 um
    * - y, lower left to upper right
-     - figure from the release run
+     - 64.125 to 111.645 um
 
 Inside the keep-out the block has no cells, no rows and no shape on M1 to M4, and the abstract has no obstruction there on M1 to
 M4, so the monitor's cells and their wiring on M1 to M4 can go anywhere inside. On M5 to M7 the block's signal wires and its
@@ -311,9 +314,9 @@ M9 pins. ``python3 scripts/pin_map.py build/views/batken_rdo.lef`` prints their 
    * - Figure
      - Value
    * - straps of each net on M9
-     - figure from the release run
+     - 16 for ``VDD`` and 16 for ``VSS``, 1.6 um wide at a 10.8 um pitch, across the full height
    * - static drop, VDD and VSS
-     - figure from the release run (sign-off ``ir``)
+     - 1.42% (9.9 mV) on ``VDD`` and 0.59% (4.1 mV) on ``VSS`` (sign-off ``ir``, signoff-5)
 
 The static drop limit of 3% of the supply is shared between the SoC grid and the block, so the SoC must budget its own drop to the
 block's pins on top of the block's figure. The block's figure assumes 4 mW per SRAM macro.
@@ -321,17 +324,29 @@ block's pins on top of the block's figure. The block's figure assumes 4 mW per S
 Hold margin
 -----------
 
-The flow repairs hold at FF with a 10 ps margin over the 8 ps hold uncertainty up to routing, and the ECO stage with a 5 ps
-margin on the extracted wires. Sign-off checks hold at SS and FF. The hold that the SoC sees at the ports follows from the 0 ps minimum budgets above.
+The flow repairs hold at FF with margins over the 8 ps hold uncertainty: 10 ps after the clock tree, 16 ps at global route and,
+from the next layout on, 9 ps in the ECO stage on the extracted wires (5 ps in eco-9). The extracted wires took up to 11 ps of
+the global-route margin on the descriptor inputs (route-5, runs/route.rst), so the ECO stage brings the last few endpoints back
+up. On eco-9's database sign-off read the worst hold at FF 1.8 ps under the flow's extraction (signoff-5):
 
 .. list-table::
    :header-rows: 1
 
-   * - Worst hold slack
+   * - Worst hold slack at FF, sign-off
      - Value
-   * - every mode and corner
-     - figure from the release run (sign-off ``slack``, ``hold_slack_ns``; ``make check_view_sdc`` prints it from the delivered
-       netlist and SPEF for each mode and corner)
+     - Path
+   * - func
+     - +3.3 ps
+     - ``desc_data[41]`` into ``u_desc/beat[41]``
+   * - shift
+     - +3.3 ps
+     - the same path
+
+Flat timing of an SoC can read hold inside a block 4 to 6 ps worse than the block alone, so the block should keep 5 ps at FF.
+eco-9's database keeps 3.3 ps, which is short of that, and until the next layout the top must check this path in its flat timing.
+The ports are another matter. Their minimum budgets are 0 ps from the registers' mean clock arrival, so an input that
+the SoC launches from a register clocked earlier than that mean, by the skew of its own tree, must carry that skew as hold delay
+on the SoC side. The same holds for ``scan_in`` and ``scan_out`` in shift, where the block's chains join the SoC's.
 
 Not checked, and estimates
 --------------------------

@@ -86,6 +86,8 @@ export SETUP_SLACK_MARGIN     = 0
 # The repair after the tree keeps 10 ps of setup over sign-off's zero: cts-11 repaired to 0 and route-4 reached the
 # ECO at +1.1 ps. The floorplan step's repair keeps the platform's zero (SETUP_SLACK_MARGIN).
 export CTS_SETUP_SLACK_MARGIN = 10
+# Leaf sinks farther than this from their leaf driver get a buffer of their own after the tree (flow/post_cts.tcl).
+export STRAY_SINK_UM          = 40
 
 # Routing
 export MIN_ROUTING_LAYER     = M2

@@ -17,9 +17,10 @@ source $::env(BATKEN_ROOT)/flow/cross_hold.tcl
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
-# Margins over sign-off's zero: the flow's extraction rules and sign-off's differ by a few picoseconds.
+# Margins over sign-off's zero. The block keeps 5 ps of hold at FF for the SoC's flat timing, and in signoff-5 sign-off
+# read the worst hold 1.8 ps under the flow's extraction (3.3 ps against 5.1 ps on desc_data[41], runs/signoff.rst).
 set setup_margin 5
-set hold_margin 5
+set hold_margin 9
 
 # Repair is on unless BATKEN_ECO_REPAIR=0. eco-3 routed its repair to 0 violations in this form and then stopped on a
 # missing report folder, so the steps after detailed routing have not yet run to their end (runs/route.rst).
@@ -203,6 +204,8 @@ if {!$repair} {
   # Slew and capacitance first, on the extracted parasitics: the route-3 database read 24 pins over the 320 ps slew limit at
   # SS with the flow's extraction (most on high-fanout nets of the context file), which the global-route step's repair
   # had left with its estimates. A 10% margin covers the difference between the flow's extraction and sign-off's.
+  # The session has no dont-use list of its own; without it eco-9's hold repair chose an HB4xp67.
+  set_dont_use $::env(DONT_USE_CELLS)
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose

@@ -251,6 +251,54 @@ foreach entry $::batken_sram_clocks {
     $name [$net getName] $level $arrival [dict get $::batken_branches $name mean]]
 }
 
+# Stray leaf sinks
+# The builder can hang a lone register on a leaf whose other sinks stand far away: in the clean run at commit 253cc08,
+# u_bit_est/cost_state[19] inside the context fence shared a leaf with u_decide registers 68 um and 47 um off, and its
+# clock pin's slew at TT reached 71.6 ps against sign-off's 60 ps (runs/signoff.rst, signoff-5). Sinks more than
+# STRAY_SINK_UM (Manhattan) from their leaf's driver get a clock buffer of their own at their centre, fed from that leaf.
+# Only register and lockup-latch clock pins count: the trunk's nets and the SRAMs' own clock buffers span the die by
+# design.
+set stray_limit [expr {$::env(STRAY_SINK_UM) * [$block getDbUnitsPerMicron]}]
+set strays 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [batken_driver $net]
+  if {$driver eq ""} continue
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![$iterm isInputSignal] || ![string match SDFH* $master] && ![string match DLL* $master]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $stray_limit} continue
+    lappend far $iterm
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {![llength $far]} continue
+  puts "Stray leaf sinks of [$net getName]: [join [lmap iterm $far {[$iterm getInst] getName}] {, }]"
+  set buffer [odb::dbInst_create $block $buffer_master stray_clkbuf_$strays]
+  set branch [odb::dbNet_create $block stray_clknet_$strays]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  set group "NULL"
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $branch
+    if {[[$iterm getInst] getGroup] ne "NULL"} { set group [[$iterm getInst] getGroup] }
+  }
+  # A buffer for sinks inside the context fence joins it, so the legalizer keeps it beside them.
+  if {$group ne "NULL"} { $group addInst $buffer }
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  incr strays
+}
+puts "Stray leaf sinks: $strays leaves given a buffer at their far sinks"
+estimate_parasitics -placement
+
 # APB clock delay
 # In shift the tester drives apb_pclk and core_clk in phase, and the APB staging writes the snapshot SRAMs through
 # their write-data muxes. In signoff-1 the APB tree reached its registers at about 150 ps at SS and the SRAMs' clocks

@@ -247,3 +247,45 @@ comment says: the path from the pin's driver to the synchronizer, 320 ps outside
 reset). The worst setup slack of that database became +22.9 ps, on a path of the core clock, against +15.4 ps on the reset
 pin before. The same run's ``sdc``, ``constrained``, ``exceptions`` and ``clocks`` checks passed. The input budgets of every
 other port still count from the mean arrival.
+
+cts-13: a clock buffer for stray leaf sinks
+-------------------------------------------
+
+signoff-5 failed on one clock pin's slew at TT (71.6 ps against 60 ps), at ``u_bit_est/cost_state[19]``, which the tree
+builder had hung on a leaf of ``u_decide`` registers whose driver stands 68 um across and 47 um up (runs/signoff.rst). The
+register had not moved since placement, so the clustering itself put it there. flow/post_cts.tcl now gives every register or
+lockup-latch clock pin that stands more than 40 um (Manhattan, ``STRAY_SINK_UM``) from its leaf's driver a BUFx12f of its own
+at its position, fed from that leaf, ahead of the repair. A buffer for sinks inside the context fence joins the fence.
+
+cts-13 ran the tree step alone on place-12's database (the clean run's placement at commit 253cc08), through
+OpenROAD-flow-scripts' ``do-cts`` in a scratch copy of the build folder, with this commit's flow/post_cts.tcl and flow/config.mk.
+It found the failing register and two more in the read-out, each now 0.3 to 0.8 um from its own buffer:
+
+::
+
+  Stray leaf sinks of clknet_leaf_106_core_clk_regs: u_bit_est/cost_state\[19\]$_DFF_P_
+  Stray leaf sinks of clknet_leaf_31_u_readout\/skid_clk: u_readout/skid_data\[32\]$_DFF_P_
+  Stray leaf sinks of clknet_leaf_38_u_readout\/select_clk: u_readout/select_data\[253\]$_DFF_P_
+  Stray leaf sinks: 3 leaves given a buffer at their far sinks
+  stray_clkbuf_0 at 112.32 135.0 group context_fence fed by clkbuf_leaf_106_core_clk_regs at 156.546 181.98
+  stray_clkbuf_1 at 140.67 45.63 group - fed by clkbuf_leaf_31_u_readout\/skid_clk at 132.3 9.72
+  stray_clkbuf_2 at 108.27 42.12 group - fed by clkbuf_leaf_38_u_readout\/select_clk at 61.992 13.5
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree step (placement parasitics)
+     - cts-12
+     - cts-13
+   * - Worst setup after repair
+     - +23.3 ps
+     - +23.3 ps
+   * - Worst hold after repair
+     - +7.9 ps
+     - +7.9 ps
+   * - Hold buffers
+     - 7,698
+     - 7,703
+
+The clock slew at these pins was not measured here, since the flow's corners are SS and FF and sign-off judges it at TT. Whether
+the fix holds through routing is for the next clean ``make signoff``, which has not yet run.

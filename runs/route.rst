@@ -550,3 +550,122 @@ global route's estimate had kept under 256 ps.
   [INFO RSZ-0038] Inserted 6 buffers in 6 nets.
   [INFO RSZ-0032] Inserted 1 hold buffers.
   ECO: 8 new or resized cells, 15 nets routed again
+
+The ECO's route step (eco-9) routed its 15 nets in the first attempt, without a DRT-1231 stop, in seven passes and 58 minutes
+(32.2 GB at its peak). The hold buffer lifted the worst hold at FF by the flow's extraction to its 5 ps margin:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 536.
+  [INFO DRT-0199]   Number of violations = 382.
+  [INFO DRT-0199]   Number of violations = 382.
+  [INFO DRT-0199]   Number of violations = 19.
+  [INFO DRT-0199]   Number of violations = 1.
+  [INFO DRT-0199]   Number of violations = 1.
+  [INFO DRT-0199]   Number of violations = 0.
+  ECO after slow: worst setup 19.8 ps, worst hold 9.9 ps
+  ECO after fast: worst setup 160.7 ps, worst hold 5.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's extraction
+     - route-4 (before eco-6)
+     - route-5 (before eco-9)
+     - after eco-9
+   * - Worst setup at SS
+     - +1.1 ps
+     - +20.1 ps
+     - +19.8 ps
+   * - Worst hold at FF
+     - +1.0 ps
+     - +4.7 ps
+     - +5.0 ps
+   * - Pins over the slew limit
+     - 2
+     - 2
+     - repaired (6 buffers, 1 resize)
+   * - ECO changes
+     - 24 cells, 45 nets
+     - 8 cells, 15 nets
+     -
+
+Even a repair of 8 cells costs the incremental router a full pass over the die at every iteration, about an hour, as long as
+eco-8's 24 cells. The margins took most of the work from the ECO, but not all of it: the descriptor inputs' hold is still
+decided after routing.
+
+Hold buffers in the final database of the current files
+--------------------------------------------------------
+
+``make hold_census`` on eco-9's final database (``6_final.odb``) counts 11,685 hold buffers, 13.5% of 86,520 standard cells and
+851.9 um², against route-4's 8,210. All but one are BUFx2. The one HB4xp67 came from the ECO stage's hold repair, whose session
+sets no dont-use list, so the platform's bar on the ``xp`` cells does not reach it. The stages' own logs report 7,698 (tree),
+2,058 (global route) and 1 (ECO), but the global-route repair's running count restarts during its loop, so its log undercounts;
+the census counts the instances themselves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit of the endpoint
+     - Buffers
+     - Endpoints
+   * - u_intake
+     - 4,390
+     - 1,620
+   * - u_readout
+     - 2,351
+     - 1,666
+   * - u_ctx_file
+     - 1,404
+     - 856
+   * - u_accum
+     - 1,156
+     - 758
+   * - u_decide
+     - 598
+     - 611
+   * - u_desc
+     - 357
+     - 216
+   * - u_resid_bank1, u_resid_bank3
+     - 331, 335
+     - 150, 144
+   * - the four lanes
+     - 665
+     - 797
+   * - u_apb
+     - 230
+     - 146
+   * - the rest (snapshot macros and port, status, sequencer, bit estimator, synchronizers, output ports)
+     - 291
+     - 333
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind of endpoint
+     - Buffers
+     - Endpoints
+   * - flop D
+     - 5,307
+     - 2,896
+   * - flop scan input (SI)
+     - 6,589
+     - 4,048
+   * - SRAM write data
+     - 762
+     - 342
+   * - SRAM address
+     - 2
+     - 2
+   * - output port
+     - 13
+     - 12
+   * - lockup latch (other)
+     - 3
+     - 1
+
+A buffer that feeds several units or kinds counts under each (396 and 946 of them). The 16 ps margin at global route added
+most of its buffers on scan hops (SI endpoints up from 2,479 to 4,048). 56 endpoints now sit behind seven buffers in series,
+among them the residual port 1 data inputs into ``u_intake/g_holding[1]``. The scan order and the tree were left as they are.
+The next power and area work starts from these figures.

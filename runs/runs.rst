@@ -413,3 +413,31 @@ with ideal clocks and placement parasitics. Area is standard-cell area without t
      - 0 (router)
      -
      - route.rst
+   * - place-12, cts-12, grt-12, route-5, eco-9
+     - the clean make signoff at commit 253cc08 to GDS: grt-12 put in 2,058 hold buffers for its 16 ps margin, route-5 routed
+       clean in 101 minutes, eco-9 repaired 8 cells and routed them in one attempt
+     - +23.3 (tree), +20.1 before and +19.8 after the ECO (flow's extraction)
+     -
+     - +7.9 (tree), +16.0 (global route), +4.7 before and +5.0 after the ECO at FF
+     - 0
+     - 0 (router)
+     - 11,727
+     - route.rst
+   * - signoff-5, signoff-6
+     - sign-off on eco-9's database: 27 checks pass, clocks fails on one register's clock-pin slew at TT (71.6 ps against 60)
+     - +19.8 (func SS)
+     -
+     - +3.3 at FF
+     - 0
+     - 0
+     - 11,727
+     - signoff.rst
+   * - cts-13
+     - the tree step alone on place-12 with a clock buffer for each stray leaf sink: 3 found, the failing one among them
+     - +23.3
+     -
+     - +7.9
+     -
+     -
+     -
+     - cts.rst

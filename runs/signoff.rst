@@ -221,3 +221,67 @@ the record judged. 27 minutes:
   PASS  rtl          6 of 6 items passed, 1493 s
   PASS  record       19 of 19 items passed, 0 s
   SIGNOFF PASS batken_rdo: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+signoff-5
+---------
+
+``make signoff`` in a fresh clone at commit 253cc08 with an empty build folder, uninterrupted: every stage from synthesis
+(cts-12, grt-12, route-5, eco-9 in runs/route.rst), then ``signoff run signoff/batken_rdo.toml -j 8`` and the own scripts. The
+flow took 4 hours 20 minutes to GDS (global route 42 minutes, detailed routing 101, the ECO 73) and the sign-off run 27 minutes.
+The clone's parent has no locked copy, so the lock was not compared there (N/A). One check failed:
+
+::
+
+  FAIL  clocks       14 of 16 items passed, 1605 s
+          fail slew/func/TT: 71.612 ps (at most 60), u_bit_est/cost_state[19]$_DFF_P_/CLK; 1 of 10105 pins over
+          fail slew/shift/TT: 71.612 ps (at most 60), u_bit_est/cost_state[19]$_DFF_P_/CLK; 1 of 10105 pins over
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF FAIL batken_rdo (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The own scripts all passed on that database (``make -k xprop probe scan_sim check_floorplan check_layout``: XPROP, PROBE, SCAN,
+FLOORPLAN and LAYOUT PASS), but the target failed with the sign-off run. The clone's bench was that of commit 253cc08, so its
+mutant check still had the three earlier survivors.
+
+The clock tree builder hung the bit estimator's register ``u_bit_est/cost_state[19]``, inside the context fence at (112.3,
+135.3) um, on the leaf ``clknet_leaf_106_core_clk_regs`` whose driver and nine other registers (``u_decide``) stand at about
+(160, 186) um. The register was never moved after placement (same spot in 3_place.odb, 4_1_cts.odb and 6_final.odb), so the
+builder itself clustered it 68 um across and 47 um up from its leaf driver. Its clock wire gives 71.6 ps of slew at TT, against
+sign-off's 60 ps, while every other clock pin is under the limit. The ECO does not touch clock nets, so this came through the
+flow unseen: the flow's own reports check slew on signal pins only.
+
+The fix is in the flow for the next layout (commit after this record): after the tree, every register or lockup-latch clock
+pin more than 40 um (Manhattan) from its leaf's driver gets a BUFx12f of its own at its position, fed from that leaf
+(flow/post_cts.tcl, ``STRAY_SINK_UM``), ahead of the repair, which then sees the new latency.
+
+Other figures of note: setup +19.8 ps (func SS, ``u_ctx_file/base[257]``); hold +3.3 ps at FF in both modes (``desc_data[41]`` into
+``u_desc/beat[41]``), +9.9 ps at SS and +10.1 ps at TT; port-register skew of ``core_clk`` 41.1 ps at SS against 45.45 ps;
+IR drop VDD 1.42%, VSS 0.59%; DRC 0 violations on 80 of 396 windows; LVS clean; power 64.4 mW at TT (42.8 mW in the macros, an
+estimate); 86,520 placed cells, 11,727 um² of cells; die 38,346 um² against the goal of 38,347 um².
+
+Hold at FF in sign-off's figures is 3.3 ps, short of the 5 ps that the block should keep for the SoC's flat timing. The ECO
+repaired to its 5 ps margin by the flow's extraction (5.07 ps on the same path), and sign-off read that path 1.8 ps worse, not 4
+ps better as on signoff-2's database. The ECO's hold margin is now 9 ps (flow/eco.tcl).
+
+signoff-6
+---------
+
+``signoff run signoff/batken_rdo.toml -j 7 --record --out build/signoff/signoff5`` from the project's own folder at commit
+d14682e with later bench commits (``build`` linked to signoff-5's build folder), on the same database, started while signoff-5's
+own sign-off run was still going. 30 minutes. The lock was compared and passed, and the bench with the scan-mode resets caught
+all but one mutant:
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  mutants      2 of 2 items passed, 1618 s
+          note: survivor 14 (all): rtl/rdo_status.sv:100: bit 0 of a constant inverted in 'if (error_rst) begin', in the logic of u_status.hold_count (Yosys's $mux, pin B, bit 0 of 4)
+  FAIL  clocks       14 of 16 items passed, 1790 s
+          fail slew/func/TT: 71.612 ps (at most 60), u_bit_est/cost_state[19]$_DFF_P_/CLK; 1 of 10105 pins over
+          fail slew/shift/TT: 71.612 ps (at most 60), u_bit_est/cost_state[19]$_DFF_P_/CLK; 1 of 10105 pins over
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL batken_rdo (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Mutants 29 of 30 and 20 of 20, coverage 99.2% of lines and 98.8% of branches, RTL against the final netlist 618 of 618 outputs
+and 10,389 of 10,408 registers proved (19 compare points on 20,000 random cycles, no difference), gatesim 24 of 24. Since the
+database is not signed off, the record it wrote was not kept: runs/signoff.csv stays signoff-3's, which signoff-5 judged
+and passed (19 of 19).
