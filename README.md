@@ -56,6 +56,8 @@ Open and weak points:
   keep for the SoC's flat timing. The ECO's larger margin is meant to close this on the next layout.
 - The port-register skew of `core_clk` is 41.1 ps at SS, against 45.45 ps.
 - Even a repair of a few cells costs the ECO's incremental routing about an hour, because every pass goes over the whole die.
+- The ECO's second attempt has routed for real only with eco-7's stopped pin seeded by hand (eco-8), and its third attempt
+  (every net routed again) only in a harness with the router stubbed out.
 - DRC runs on 80 of the die's 396 windows, which is the command's own sampling.
 - Every figure that involves the SRAMs rests on their typical-only Liberty view and is an estimate.
 - The working plane's own reset term can't be seen at the ports, and `hold_count` resetting to 1 survives the mutant check
