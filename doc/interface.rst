@@ -388,6 +388,12 @@ A write to INIT_CMD, or to INIT_DATA, while INIT_BUSY is set answers with ``apb_
 INIT_CMD while STATUS.CORE_RESET is set. The staging registers have no reset. They keep their value through both resets and are
 held stable until the core acknowledges the write.
 
+Faults cross to the APB side in reports at least 16 core cycles (14.5 ns) apart. A fault is held back for a later report only when
+a report has left less than 16 core cycles before it, and none counts from before the APB reset. ERROR sets the bits of each
+report at least one APB cycle after those of the report before. For example, if the first beat taken after ``apb_presetn`` rises
+is a stray candidate beat and the next one, in the following core cycle, is a header with a refused slot range, ERROR holds FORMAT
+alone for at least one APB cycle before SLOT_REFUSED is set.
+
 Shared resources
 ----------------
 

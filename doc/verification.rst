@@ -100,6 +100,14 @@ header is sent, so a header that cuts a group short is sent with the group it cu
   four APB cycles and sends a second stray beat two cycles into it, which must go in while the pin is low. Four APB cycles
   after the first read of CTRL, ERROR must read 0. A third stray beat after release must set FORMAT again, which is then
   cleared. ENABLE is set again at the end.
+- Faults one core cycle apart after an APB reset come before a group whose header has a refused slot range, once every earlier
+  group has finished. The bench holds the APB pin low for four APB cycles and lets it rise a quarter core period after the edge
+  that puts a stray beat on the descriptor port. The stray beat then goes in at the first core edge after release and the group's
+  header at the next, and the run fails if either goes in at another edge. The bench reads ERROR back to back until both FORMAT
+  and SLOT_REFUSED are set, and no read may show SLOT_REFUSED without FORMAT. Each read takes three APB cycles, so these groups
+  come in sets of three whose polling starts one, two and three APB cycles after release. Together they read ERROR at every APB
+  edge, and since the interface specification (Registers) puts the two reports at least one APB cycle apart, at least one read of
+  the set must show FORMAT alone. CTRL must then read 0. ERROR is cleared and ENABLE set.
 
 At the end of every run the bench reads STATUS (all clear), GROUPS (the number of result beats since the last core reset), CTRL
 and ERROR. Unless the run had an APB reset, ERROR must hold exactly the faults that the descriptor stream contains. The bench
@@ -172,7 +180,8 @@ design_review.rst.
    * - ``+test=apb_reset``
      - an APB reset in mid-group, the first APB read after it, and the enable that holds the next header back. Between two
        later groups, an APB reset in functional mode and one in scan mode, each with a fault before it, one in it and one
-       after it
+       after it. Then three groups, each opened right after an APB reset by a stray beat in the first core cycle and its
+       header with a refused slot range in the next, where ERROR must show FORMAT alone before SLOT_REFUSED
      -
    * - ``+test=snapshot_init``
      - slot initializations between groups, a core reset and an APB reset each right after an INIT_CMD write, two
@@ -223,9 +232,9 @@ Sign-off holds ``group_cycles`` and ``group_period_cycles`` to 96. The other two
 Mutants
 -------
 
-The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic. On this revision the runs catch 29 of
-the first and all 20 of the second, and two others are proved equivalent (run folder mutants-final). Two mutants that survived
-the earlier bench are caught by the scan-mode resets:
+The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic. In run mutants-final the runs caught 29
+of the first and all 20 of the second, and two others were proved equivalent. Three mutants that survived earlier benches are
+caught now:
 
 - ``mark_valid[3]`` in ``u_accum`` ignoring the core reset takes ``mark_valid[2]`` on a reset edge instead of 0. Since
   ``mark_valid[2]`` is cleared on that same edge, a reset of two edges or more hides the change, and in functional mode the pin is
@@ -233,30 +242,23 @@ the earlier bench are caught by the scan-mode resets:
   release, and the next group's J is wrong (``core_reset``).
 - The scan-mode path of ``u_status.u_error_rst_sync`` stuck, with its pin input at 1, leaves the error logic out of reset in scan
   mode. The fault of the stray beat taken in the scan-mode APB reset then reaches ERROR (``apb_reset``).
+- ``hold_count`` in ``u_status`` resetting to 1 instead of 0 was the survivor of mutants-final. After an APB reset, a fault that
+  reaches the error logic in its first cycle out of reset then leaves one core cycle late, and a fault of another type in the next
+  cycle leaves together with it instead of in a report of its own 16 core cycles after the first. ERROR sets both bits in the same
+  APB cycle, so the faults one core cycle apart after an APB reset never read FORMAT alone (``apb_reset``, run folder
+  broken-hold-count-reset). The change shows only in when a fault reaches ERROR, which is why it needed a case that lines the
+  faults up with the release of the APB reset.
 
-One mutant survives.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mutant
-     - Why no check catches it
-   * - ``hold_count`` in ``u_status`` resets to 1 instead of 0
-     - After an APB reset, a fault that reaches the error logic in its first cycle out of reset leaves one core cycle later,
-       and a fault of another type in the next cycle leaves together with it instead of 14 cycles later. Only the time at
-       which a fault reaches ERROR changes, and the interface specification gives no latency for that, since the fault
-       crosses to the APB clock through a synchronizer. An assertion on ``hold_count`` is not an option either, because the
-       bench may not reach inside ``dut`` and its runs are repeated on netlists, where hierarchical names differ. The change
-       does reach the outputs (the check's own proof finds a difference in frame 7), so no equivalence proof can be given.
+The mutant check itself has not been run again since that case was added.
 
 Broken copies
 -------------
 
-Each check added for clamped and cut groups, winner stalls, the core reset in mid-candidate, empty winners, the scan-mode resets
-and the faults around an APB reset was seen to fail once. For each fault below we put the edit into a copy of the repository,
-with the bench and cases current when the row was added, and ran ``signoff run signoff/batken_rdo.toml --only design,bench``
-there. The run folder carries the copy's name. Every run not listed as failing passed. Two outcomes come from the copy's bench
-run by hand on one case, as noted.
+Each check added for clamped and cut groups, winner stalls, the core reset in mid-candidate, empty winners, the scan-mode resets,
+the faults around an APB reset and the order of faults after it was seen to fail once. For each fault below we put the edit into
+a copy of the repository, with the bench and cases current when the row was added, and ran
+``signoff run signoff/batken_rdo.toml --only design,bench`` there. The run folder carries the copy's name. Every run not listed
+as failing passed. Two outcomes come from the copy's bench run by hand on one case, as noted.
 
 .. list-table::
    :header-rows: 1
@@ -314,9 +316,11 @@ run by hand on one case, as noted.
        APB side takes that as a new fault (``after group 2, functional mode, APB reset with a fault in it: register 008
        expected 00000000 got 00000004``)
      - broken-error-history
-   * - ``rdo_status``: ``hold_count`` resets to 1, which is the surviving mutant
-     - none
-     - passes (see `Mutants`_)
+   * - ``rdo_status``: ``hold_count`` resets to 1, which is the mutant that survived mutants-final
+     - ``apb_reset``
+     - fails at the faults one core cycle apart after an APB reset (``groups 4 to 6, faults one core cycle apart after an APB
+       reset: ERROR never read 4 alone``). The three trials read ERROR as 0 then 6, 6, and 6, where the RTL gives 0 then 6,
+       4 then 6, and 6
      - broken-hold-count-reset
 
 Scan shift
@@ -340,10 +344,10 @@ What is not checked
 -------------------
 
 An ERROR event and a W1C write of the same bit in one APB cycle cannot be lined up from the ports, so the bench leaves that case
-out. Nor does it judge how soon a fault reaches ERROR, which the interface leaves open. It reads ERROR four APB cycles after the
-fault's beat went in at the earliest. Slot contents cannot be read over APB, so a slot write that is lost, repeated or misplaced
-shows only when a later group loads that slot. ``scan_en`` is held at 0, so no run captures with the clock gates forced open, and
-the scan outputs are not checked.
+out. Nor does it judge how soon a fault reaches ERROR, which the interface leaves open. It judges only the order and spacing of
+reports after an APB reset, and elsewhere reads ERROR four APB cycles after the fault's beat went in at the earliest. Slot
+contents cannot be read over APB, so a slot write that is lost, repeated or misplaced shows only when a later group loads that
+slot. ``scan_en`` is held at 0, so no run captures with the clock gates forced open, and the scan outputs are not checked.
 
 A core reset must also clear the working plane, but every group restores the working plane from the base plane before its first
 batch is costed, so an entry that the reset leaves behind cannot reach the ports. The bench checks the clearing of the base plane

@@ -55,6 +55,7 @@ FLAG_INIT_RETRY_IN_CORE_RESET = 1 << 39
 FLAG_WINRES_STALL = 1 << 40
 FLAG_SCAN_CORE_RESET = 1 << 41
 FLAG_APB_RESET_FAULTS = 1 << 42
+FLAG_APB_RESET_ORDER = 1 << 43
 STALL_BEAT_LOW = 48
 
 # Cycles that the bench holds winres_ready low in a directed stall
@@ -350,6 +351,8 @@ def estimate_cycles(case, outcomes):
     for spec, outcome in zip(case.groups, outcomes):
         parsed = outcome if isinstance(outcome, model.ParsedGroup) else outcome.group
         start = descriptors_sent + len(spec.inits) * INIT_APB_CYCLES * APB_RATIO
+        if spec.flags & FLAG_APB_RESET_ORDER:
+            start = max(start, end) + 20 * APB_RATIO
         header_taken = max(start, decided + 1)
         bins = sum(model.batch_cycles(bins) for bins in parsed.candidates)
         bins_done = header_taken + 4 + bins
@@ -1048,6 +1051,20 @@ def case_apb_reset():
         candidates, blocks = realistic_group(case, mix, header)
         flags = {1: FLAG_APB_RESET_MID, 2: FLAG_APB_RESET_FAULTS}.get(index, 0)
         case.group(header, candidates, blocks, flags=flags)
+
+    # Each header comes one core cycle after a stray beat that goes in right after an APB reset, and its refused slot
+    # range is the second fault.
+    first = len(case.groups)
+    for count in (4, 6, 8):
+        header = qp_header(rng, rng.randint(22, 37), 0, count)
+        header.store_base = 65 - count + rng.randrange(count - 1)
+        candidates, blocks = realistic_group(case, mix, header)
+        case.group(header, candidates, blocks, flags=FLAG_APB_RESET_ORDER)
+
+    def refused(outcomes):
+        return all((item.result.count_clamped, item.result.slot_refused, item.result.format_error) == (0, 1, 0)
+                   for item in outcomes[first:])
+    case.checks.append(refused)
     return case
 
 

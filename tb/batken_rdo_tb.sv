@@ -28,11 +28,13 @@ module batken_rdo_tb;
   localparam int FLAG_WINRES_STALL = 40;
   localparam int FLAG_SCAN_CORE_RESET = 41;
   localparam int FLAG_APB_RESET_FAULTS = 42;
+  localparam int FLAG_APB_RESET_ORDER = 43;
 
   localparam int CORE_RESET_CYCLES = 8;
   localparam int RETRY_RESET_CYCLES = 24;
   localparam int APB_RESET_CYCLES = 4;
   localparam int STALL_CYCLES = 100;
+  localparam int ORDER_TRIALS = 3;
 
   // Ports
 
@@ -184,6 +186,15 @@ module batken_rdo_tb;
   bit stray_request = 1'b0;
   bit stray_presented = 1'b0;
   bit stray_in_apb_reset = 1'b0;
+  longint stray_cycle = -1;
+  longint header_cycle = -1;
+
+  // Fault order after an APB reset, over each set of ORDER_TRIALS trials
+  int order_trials = 0;
+  int order_trials_expected = 0;
+  int order_first_group = 0;
+  bit order_alone_seen = 1'b0;
+  string order_reads = "";
 
   logic core_reset_window = 1'b0;
   logic core_reset_quiet = 1'b1;
@@ -335,6 +346,19 @@ module batken_rdo_tb;
         end
         stalls_expected++;
       end
+      if (flag(g, FLAG_APB_RESET_ORDER)) begin
+        if (!expects || init_counts_mem[g] != 0) begin
+          fail($sformatf("case %s group %0d asks for faults after an APB reset but has inits or no result", directory,
+                         g));
+          return 1'b0;
+        end
+        order_trials_expected++;
+      end
+    end
+    if (order_trials_expected % ORDER_TRIALS != 0) begin
+      fail($sformatf("case %s has %0d groups with faults after an APB reset, not a multiple of %0d", directory,
+                     order_trials_expected, ORDER_TRIALS));
+      return 1'b0;
     end
     results_expected = expected_before[num_groups];
     winres_expected = winres_before[num_groups];
@@ -466,8 +490,12 @@ module batken_rdo_tb;
       if (stray_presented) begin
         stray_presented = 1'b0;
         stray_in_apb_reset = !apb_presetn;
+        stray_cycle = core_cycle;
       end else begin
         headers_accepted += int'(desc_data[0]);
+        if (desc_data[0]) begin
+          header_cycle = core_cycle;
+        end
         desc_beat++;
       end
       desc_valid <= 1'b0;
@@ -954,6 +982,107 @@ module batken_rdo_tb;
     apb_write(ADDR_CTRL, 32'h1);
   endtask
 
+  // Two faults one core cycle apart right after an APB reset. A stray beat goes in at the first core edge after
+  // apb_presetn rises, which is the first fault that the block must record, and the group's header follows at the next
+  // edge with a fault of its own. The two faults reach ERROR in separate reports, so some read must find FORMAT alone.
+  // Reads come three APB cycles apart, so each trial of a set starts polling one APB cycle later than the one before,
+  // and together they read ERROR at every APB edge after release.
+  task automatic apb_reset_order(input int g);
+    logic [127:0] header;
+    logic [2:0] later;
+    logic [2:0] value;
+    logic [31:0] rdata;
+    longint release_cycle;
+    int count;
+    int phase;
+    string what;
+
+    header = desc_mem[desc_base[g]];
+    later[0] = header[1] && header[5:2] > 4'd3;
+    count = later[0] ? 4 : int'(header[5:2]) + 1;
+    later[1] = int'(header[82:77]) + count - 1 > 63;
+    later[2] = 1'b0;
+    phase = order_trials % ORDER_TRIALS;
+    what = $sformatf("group %0d, faults one core cycle apart after an APB reset (trial %0d)", g, phase);
+    if (!header[0] || later == 3'd0) begin
+      fail($sformatf("%s: the group must open with a header that has a fault", what));
+    end
+
+    if (g > 0) begin
+      wait_sent(g - 1);
+    end
+    wait_drained(g);
+
+    // The pin rises a quarter core period after the edge that puts the stray beat on the port.
+    apb_wait(1);
+    apb_presetn = 1'b0;
+    apb_resets++;
+    apb_wait(2);
+    apb_reset_window = 1'b1;
+    apb_judged = 1'b1;
+    apb_wait(APB_RESET_CYCLES - 2);
+    core_wait(1);
+    stray_request = 1'b1;
+    gate[g] = 1'b1;
+    core_wait(1);
+    apb_presetn = 1'b1;
+    release_cycle = core_cycle;
+    fork
+      begin
+        apb_wait(2);
+        apb_reset_window = 1'b0;
+      end
+    join_none
+
+    // Poll until both faults are in
+    apb_wait(1 + phase);
+    if (phase == 0) begin
+      order_first_group = g;
+    end
+    order_reads = {order_reads, phase > 0 ? " |" : ""};
+    value = 3'd0;
+    for (int i = 0; i < 8 && value != (later | 3'b100); i++) begin
+      apb_read(ADDR_ERROR, rdata);
+      value = rdata[2:0];
+      order_reads = {order_reads, $sformatf(" %0h", value)};
+      if (value == 3'b100) begin
+        order_alone_seen = 1'b1;
+      end
+      if ((value & ~(later | 3'b100)) != 3'd0) begin
+        fail($sformatf("%s: ERROR read %0h, which holds a fault of neither beat", what, value));
+        break;
+      end
+      if (value != 3'd0 && !value[2]) begin
+        fail($sformatf("%s: ERROR read %0h, the header's fault without FORMAT", what, value));
+        break;
+      end
+    end
+    if (value != (later | 3'b100)) begin
+      fail($sformatf("%s: ERROR expected %0h in the end got %0h", what, later | 3'b100, value));
+    end
+    if (stray_cycle != release_cycle || header_cycle != release_cycle + 1) begin
+      fail($sformatf("%s: stray beat taken %0d and header %0d core cycles after the first edge after release", what,
+                     stray_cycle - release_cycle, header_cycle - release_cycle));
+    end
+
+    order_trials++;
+    if (phase == ORDER_TRIALS - 1) begin
+      $display("groups %0d to %0d, faults one core cycle apart after an APB reset, ERROR reads%s", order_first_group, g,
+               order_reads);
+      if (!order_alone_seen) begin
+        fail($sformatf("groups %0d to %0d, faults one core cycle apart after an APB reset: ERROR never read 4 alone",
+                       order_first_group, g));
+      end
+      order_alone_seen = 1'b0;
+      order_reads = "";
+    end
+
+    apb_expect(ADDR_CTRL, 32'h1, 32'h0, $sformatf("%s, CTRL", what));
+    apb_write(ADDR_ERROR, 32'h7);
+    apb_expect(ADDR_ERROR, 32'h7, 32'h0, $sformatf("%s, ERROR after clearing", what));
+    apb_write(ADDR_CTRL, 32'h1);
+  endtask
+
   // Slot initializations
 
   task automatic stage_init(input logic [447:0] data);
@@ -1044,7 +1173,7 @@ module batken_rdo_tb;
 
   // A group without slot initializations may be presented while earlier groups are still in flight.
   function automatic bit free_running(int g);
-    return int'(init_counts_mem[g]) == 0 && !registers_run;
+    return int'(init_counts_mem[g]) == 0 && !registers_run && !flag(g, FLAG_APB_RESET_ORDER);
   endfunction
 
   int init_line = 0;
@@ -1068,6 +1197,9 @@ module batken_rdo_tb;
     end
     if (flag(g, FLAG_CORE_RESET_RESULT_HELD)) begin
       held_group = g;
+    end
+    if (flag(g, FLAG_APB_RESET_ORDER)) begin
+      apb_reset_order(g);
     end
     gate[g] = 1'b1;
   endtask
