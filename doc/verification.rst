@@ -249,7 +249,8 @@ caught now:
   broken-hold-count-reset). The change shows only in when a fault reaches ERROR, which is why it needed a case that lines the
   faults up with the release of the APB reset.
 
-The mutant check itself has not been run again since that case was added.
+With that case in the bench, run mutants-order (``--only bench,mutants,coverage`` at commit a42ac95) caught 30 of 30 and 20 of
+20, with one other mutant proved equivalent in each draw. Coverage stayed at 99.2% of lines and 98.8% of branches.
 
 Broken copies
 -------------
