@@ -4,9 +4,8 @@ Integration notes
 Batken-RDO is delivered as a hard macro, ``batken_rdo``, with its GDS, abstract LEF, Liberty timing models for the SS, TT and FF
 corners, the gate-level netlist, its parasitics and the constraints of both modes. The SoC places one instance per encoder core.
 
-The figures below come from eco-9's final database (signoff-5 in runs/signoff.rst). That database failed sign-off on the clock
-slew of one register, so no release has been made yet, and the figures will be taken again from the release run. The one marked
-*figure from the release run* is left until then. Each figure names the command that prints it.
+The figures below come from eco-10's final database, the one that ``make signoff`` built at commit d5d5a91 (signoff-7) and
+that signoff-8 and signoff-9 pass (runs/signoff.rst). Each figure names the command that prints it.
 
 Views
 -----
@@ -41,15 +40,54 @@ netlist and reads the SPEF onto it, times each Liberty model in a harness that i
 netlist. KLayout reads the LEF and the GDS. The check fails when a view is missing or unreadable, when a model's pins differ
 from the netlist's ports, when the clock-to-output and setup figures do not fall from SS to TT to FF, or when the abstract breaks
 one of the keep-out rules below. It then runs ``make check_view_sdc`` (see Constraints). ``make view_sums`` prints the size and
-SHA-256 of each view for the release notes.
+SHA-256 of each view for the release notes. The table gives those of eco-10's database, the candidate for release 1.0, with the
+checksums cut to 16 digits (the README gives them whole).
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Size and SHA-256
-   * - every file above
-     - figure from the release run (``make view_sums``)
+     - Bytes
+     - SHA-256
+   * - ``batken_rdo.gds``
+     - 116,816,434
+     - ``89d96b659d9a4ddd...``
+   * - ``batken_rdo.lef``
+     - 309,559
+     - ``238fef4e13810d74...``
+   * - ``batken_rdo.spef``
+     - 136,104,555
+     - ``a6b39d7116d7f6b8...``
+   * - ``batken_rdo.v``
+     - 13,225,120
+     - ``9efa05b392437c44...``
+   * - ``batken_rdo_fast.lib``
+     - 1,375,938
+     - ``78810de5615dd7a9...``
+   * - ``batken_rdo_func_fast.sdc``
+     - 6,128
+     - ``5c0ee6b2de76c718...``
+   * - ``batken_rdo_func_slow.sdc``
+     - 6,115
+     - ``5c669108703b0abb...``
+   * - ``batken_rdo_func_typical.sdc``
+     - 6,124
+     - ``21d0134f15cce634...``
+   * - ``batken_rdo_shift_fast.sdc``
+     - 4,282
+     - ``85cbdd960d534b4f...``
+   * - ``batken_rdo_shift_slow.sdc``
+     - 4,275
+     - ``66f603eb9c6842b6...``
+   * - ``batken_rdo_shift_typical.sdc``
+     - 4,276
+     - ``71314d74fb0c24ed...``
+   * - ``batken_rdo_slow.lib``
+     - 1,379,016
+     - ``5bd8fbdd9f8feac7...``
+   * - ``batken_rdo_typical.lib``
+     - 1,377,397
+     - ``431a7c8ecb4c6d2c...``
 
 Clocks and resets
 -----------------
@@ -69,7 +107,8 @@ The SoC balances its clock tree against the block's insertion delay. ``make view
 ``build/flow/reports/asap7/batken_rdo/base/clock_insertion_CORNER.txt`` (``scripts/clock_insertion.tcl``). Port registers are
 those that capture from a data input or launch to a data output. Scan and reset pins are left out.
 Each cell below gives the mean of the early and late arrival in ps, with the earliest and latest arrival in brackets, over
-1,780 ``core_clk`` port registers, the six SRAMs and 494 ``apb_pclk`` port registers (``make views`` on eco-9's database).
+1,780 ``core_clk`` port registers, the six SRAMs and 494 ``apb_pclk`` port registers (``make write_views`` on eco-10's database,
+views-2).
 
 .. list-table:: Clock insertion delay, from the clock pin to the sinks, with 5% OCV
    :header-rows: 1
@@ -81,19 +120,19 @@ Each cell below gives the mean of the early and late arrival in ps, with the ear
      - FF
    * - ``core_clk``
      - port registers
-     - 293.0 [239.5, 366.2]
-     - 222.7 [181.6, 276.3]
-     - 184.1 [149.7, 226.7]
+     - 297.2 [243.5, 371.3]
+     - 226.4 [185.1, 280.9]
+     - 187.6 [153.1, 231.0]
    * - ``core_clk``
      - SRAM clock pins (estimate)
-     - 226.7 [190.7, 278.7]
-     - 176.6 [148.3, 220.5]
-     - 149.1 [125.0, 188.4]
+     - 235.2 [195.1, 297.4]
+     - 184.7 [152.1, 238.8]
+     - 157.0 [128.5, 206.5]
    * - ``apb_pclk``
      - port registers
-     - 359.6 [324.3, 395.2]
-     - 282.4 [251.6, 310.9]
-     - 239.9 [211.6, 264.7]
+     - 360.3 [323.9, 395.5]
+     - 282.9 [251.3, 311.7]
+     - 240.2 [211.3, 265.4]
 
 Port budgets
 ------------
@@ -158,8 +197,8 @@ the mean differ from corner to corner. A file keeps the clocks, uncertainty, der
 of the project SDC with their comments, sets the clocks propagated, and states in a comment, for each clock, the registers' mean
 arrival and the register nearest it with its early and late arrival. Each input delay is its budget plus that arrival and each
 output delay its budget less it, the early arrival for ``-min`` and the late one for ``-max``, because OpenSTA takes the arrival at
-the reference register the same way. For example, on signoff-2's database at SS ``core_clk`` reaches that register at 275.05 ps
-early and 327.41 ps late, so the residual inputs get ``-max`` 647.41 ps and ``-min`` 275.05 ps.
+the reference register the same way. For example, on eco-10's database at SS ``core_clk`` reaches that register (``u_lane3/coef[188]``) at
+277.48 ps early and 324.14 ps late, so the residual inputs get ``-max`` 644.14 ps and ``-min`` 277.48 ps.
 
 ``make check_view_sdc`` reads the delivered netlist and SPEF in OpenROAD once with the project SDC and once with the delivered SDC
 for each mode and corner, and compares the worst setup and hold slack and the setup and hold slack of every port, to 0.1 ps
@@ -316,7 +355,7 @@ M9 pins. ``python3 scripts/pin_map.py build/views/batken_rdo.lef`` prints their 
    * - straps of each net on M9
      - 16 for ``VDD`` and 16 for ``VSS``, 1.6 um wide at a 10.8 um pitch, across the full height
    * - static drop, VDD and VSS
-     - 1.42% (9.9 mV) on ``VDD`` and 0.59% (4.1 mV) on ``VSS`` (sign-off ``ir``, signoff-5)
+     - 1.46% (10.2 mV) on ``VDD`` and 0.59% (4.1 mV) on ``VSS`` (sign-off ``ir``, signoff-9)
 
 The static drop limit of 3% of the supply is shared between the SoC grid and the block, so the SoC must budget its own drop to the
 block's pins on top of the block's figure. The block's figure assumes 4 mW per SRAM macro.
@@ -324,26 +363,30 @@ block's pins on top of the block's figure. The block's figure assumes 4 mW per S
 Hold margin
 -----------
 
-The flow repairs hold at FF with margins over the 8 ps hold uncertainty: 10 ps after the clock tree, 16 ps at global route and,
-from the next layout on, 9 ps in the ECO stage on the extracted wires (5 ps in eco-9). The extracted wires took up to 11 ps of
-the global-route margin on the descriptor inputs (route-5, runs/route.rst), so the ECO stage brings the last few endpoints back
-up. On eco-9's database sign-off read the worst hold at FF 1.8 ps under the flow's extraction (signoff-5):
+The flow repairs hold at FF with margins over the 8 ps hold uncertainty: 10 ps after the clock tree, 16 ps at global route and
+9 ps in the ECO stage on the extracted wires. The extracted wires took up to 10 ps of the global-route margin on scan hops into
+``u_intake`` (route-6, runs/route.rst), so the ECO stage brings the last few endpoints back up. On eco-10's database sign-off
+read the worst hold at FF 0.1 ps under the flow's extraction (signoff-8 and signoff-9):
 
 .. list-table::
    :header-rows: 1
 
-   * - Worst hold slack at FF, sign-off
-     - Value
-     - Path
+   * - Worst hold slack, sign-off
+     - FF
+     - TT
+     - SS
    * - func
-     - +3.3 ps
-     - ``desc_data[41]`` into ``u_desc/beat[41]``
+     - +9.6 ps (``resid2_data[22]`` into ``u_intake/g_holding[2].block[22]``)
+     - +10.1 ps
+     - +10.4 ps
    * - shift
-     - +3.3 ps
-     - the same path
+     - +9.6 ps, the same path
+     - +10.1 ps
+     - +10.4 ps
 
-Flat timing of an SoC can read hold inside a block 4 to 6 ps worse than the block alone, so the block should keep 5 ps at FF.
-eco-9's database keeps 3.3 ps, which is short of that, and until the next layout the top must check this path in its flat timing.
+Flat timing of an SoC can read hold inside a block 4 to 6 ps worse than the block alone, so the block keeps 5 ps at FF, and
+eco-10's database keeps 9.6 ps. The top need not add its own margin inside the block.
+
 The ports are another matter. Their minimum budgets are 0 ps from the registers' mean clock arrival, so an input that
 the SoC launches from a register clocked earlier than that mean, by the skew of its own tree, must carry that skew as hold delay
 on the SoC side. The same holds for ``scan_in`` and ``scan_out`` in shift, where the block's chains join the SoC's.
@@ -358,5 +401,5 @@ Not checked, and estimates
   as OpenROAD writes them.
 - The abstract's obstruction inside the keep-out models the spacing to wide wires only. End-of-line and via rules there are left
   to the SoC's DRC on the merged layout.
-- The views and their checks were developed on signoff-2's database, which carries the earlier RTL, and both checks pass there.
-  The release run repeats ``make views``, ``make check_views`` and ``make view_sums`` on its own database.
+- The views and the figures above are those of the release candidate. Release 1.0 waits for a ``make signoff`` that passes on
+  its own (README, Status), and its database's views will be written and checked again then.

@@ -594,6 +594,73 @@ Even a repair of 8 cells costs the incremental router a full pass over the die a
 eco-8's 24 cells. The margins took most of the work from the ECO, but not all of it: the descriptor inputs' hold is still
 decided after routing.
 
+The layout of the stray-sink buffers and the ECO's 9 ps (cts-14, grt-13, route-6, eco-10)
+-----------------------------------------------------------------------------------------
+
+``make signoff`` ran in a fresh clone at commit d5d5a91 with an empty build folder (signoff-7 in runs/signoff.rst), from
+10:52 to 14:51 for the flow. Synthesis and placement repeat place-12. The tree step (cts-14) found the same three stray leaf
+sinks as cts-13 and ended with the same slack and 7,703 hold buffers:
+
+::
+
+  Stray leaf sinks of clknet_leaf_106_core_clk_regs: u_bit_est/cost_state\[19\]$_DFF_P_
+  Stray leaf sinks of clknet_leaf_31_u_readout\/skid_clk: u_readout/skid_data\[32\]$_DFF_P_
+  Stray leaf sinks of clknet_leaf_38_u_readout\/select_clk: u_readout/select_data\[253\]$_DFF_P_
+  worst slack max 23.26
+  worst slack min 7.91
+
+Global route (grt-13) had no overflow and took 41 minutes, 32 of them in the hold repair of 4,362 endpoints to 16 ps.
+Detailed routing (route-6) converged in eight passes and 81 minutes (30.6 GB at its peak):
+
+::
+
+  [INFO DRT-0199]   Number of violations = 23928.
+  [INFO DRT-0199]   Number of violations = 3300.
+  [INFO DRT-0199]   Number of violations = 2556.
+  [INFO DRT-0199]   Number of violations = 53.
+  [INFO DRT-0199]   Number of violations = 7.
+  [INFO DRT-0199]   Number of violations = 2.
+  [INFO DRT-0199]   Number of violations = 2.
+  [INFO DRT-0199]   Number of violations = 0.
+
+With the flow's extraction the worst hold at FF was +6.2 ps, under the ECO's new 9 ps margin, on four scan hops into
+``u_intake/g_holding``. The ECO (eco-10) put in 4 hold buffers, and 8 buffers on 5 nets for the pins over the slew limit, and
+its route step routed the 21 nets in the first attempt, in seven passes and 58 minutes (32.1 GB at its peak):
+
+::
+
+  ECO before slow: worst setup 20.4 ps, worst hold 10.0 ps
+  ECO before fast: worst setup 160.8 ps, worst hold 6.2 ps
+  ECO read: 15 pins over their slew limit
+  [INFO RSZ-0046] Found 4 endpoints with hold violations.
+      final |       0 |       4 |            0 |    +0.0% |   9.415 |   0.000 | u_intake/g_holding[2].block[18]$_DFF_P_/SI
+  ECO: 12 new or resized cells, 21 nets routed again
+  ECO after slow: worst setup 20.2 ps, worst hold 10.4 ps
+  ECO after fast: worst setup 160.7 ps, worst hold 9.7 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack
+     - route-5, then eco-9 (flow)
+     - route-6, then eco-10 (flow)
+     - eco-10's database in sign-off (signoff-8)
+   * - Setup at SS
+     - +20.1, then +19.8 ps
+     - +20.4, then +20.2 ps
+     - +20.2 ps
+   * - Hold at FF
+     - +4.7, then +5.0 ps
+     - +6.2, then +9.7 ps
+     - +9.6 ps
+   * - ECO changes
+     - 8 cells, 15 nets
+     - 12 cells, 21 nets
+     -
+
+Sign-off read the final database's hold at FF 0.1 ps under the flow (eco-9: 1.8 ps under), so the block keeps the 5 ps that
+the SoC's flat timing needs. The whole flow took 3 hours 58 minutes, of which the ECO took 75 minutes.
+
 Hold buffers in the final database of the current files
 --------------------------------------------------------
 
@@ -669,3 +736,21 @@ A buffer that feeds several units or kinds counts under each (396 and 946 of the
 most of its buffers on scan hops (SI endpoints up from 2,479 to 4,048). 56 endpoints now sit behind seven buffers in series,
 among them the residual port 1 data inputs into ``u_intake/g_holding[1]``. The scan order and the tree were left as they are.
 The next power and area work starts from these figures.
+
+On eco-10's final database the census counts 11,939 hold buffers, 13.8% of 86,779 standard cells and 870.4 um², all of them
+BUFx2 now that the ECO's repair keeps the platform's dont-use list. The units hold nearly the same counts as above. The largest
+changes are in the residual banks' write data (``u_resid_bank1`` 643 buffers, ``u_resid_bank3`` 458) and in the SRAM write-data
+endpoints as a whole (1,181 buffers on 451 endpoints). 50 endpoints sit behind seven buffers in series, again mostly the
+residual port 1 inputs into ``u_intake/g_holding[1]``:
+
+::
+
+  Hold buffers
+    11939 of 86779 standard cells (13.8%), 870.4 um2
+    BUFx2_ASAP7_75t_L         11939
+  By kind of endpoint             buffers       um2  endpoints
+    flop D                           5514     402.0       2948
+    flop SI                          6630     483.3       4069
+    SRAM address                       10       0.7         26
+    SRAM write data                  1181      86.1        451
+    output port                        14       1.0         12

@@ -441,3 +441,23 @@ with ideal clocks and placement parasitics. Area is standard-cell area without t
      -
      -
      - cts.rst
+   * - place-13, cts-14, grt-13, route-6, eco-10
+     - the clean make signoff at commit d5d5a91 to GDS: cts-14 buffered the 3 stray leaf sinks, route-6 routed clean in 81
+       minutes, eco-10 repaired 12 cells for the 9 ps hold margin and routed them in one attempt
+     - +23.3 (tree), +20.4 before and +20.2 after the ECO (flow's extraction)
+     -
+     - +7.9 (tree), +16.0 (global route), +6.2 before and +9.7 after the ECO at FF
+     - 0
+     - 0 (router)
+     - 11,747
+     - route.rst
+   * - signoff-7, signoff-8, signoff-9
+     - sign-off on eco-10's database: signoff-7 (make signoff at d5d5a91) fails only on that commit's stale pending row and
+       record; signoff-8 (--record) and signoff-9 (--release) at f2de83d pass every check
+     - +20.2 (func SS)
+     -
+     - +9.6 at FF
+     - 0
+     - 0
+     - 11,747
+     - signoff.rst

@@ -285,3 +285,90 @@ Mutants 29 of 30 and 20 of 20, coverage 99.2% of lines and 98.8% of branches, RT
 and 10,389 of 10,408 registers proved (19 compare points on 20,000 random cycles, no difference), gatesim 24 of 24. Since the
 database is not signed off, the record it wrote was not kept: runs/signoff.csv stays signoff-3's, which signoff-5 judged
 and passed (19 of 19).
+
+signoff-7
+---------
+
+``make signoff`` in a fresh clone at commit d5d5a91 with an empty build folder, uninterrupted, on eco-10's database
+(runs/route.rst). The flow took 3 hours 58 minutes and the sign-off run 35 minutes (``-j 8``). The design itself passed every
+check, and every own script passed (xprop, probe, scan_sim through all 8 chains of 1,263 flops, check_floorplan,
+check_layout). The verdict was FAIL on two files of the commit, not on the layout:
+
+::
+
+  FAIL  clocks       16 of 17 items passed, 1834 s
+          fail pending/*: nothing fails under the pending row batken_rdo:clocks: remove the row
+  FAIL  record       18 of 19 items passed, 0 s
+          fail cell_area_um2: 11747, recorded as 11501 (within 230)
+  SIGNOFF FAIL batken_rdo (not signed off): 26 passed; failed: clocks, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The stray-sink buffers closed the clock-slew item: the worst clock pin at TT now has 26.4 ps (signoff-5: 71.6 ps), so the
+pending row that commit still carried had nothing under it. The record was signoff-3's, from the earlier RTL, and the cell area
+had grown 2.1% since. The clone has no lock to compare against, so ``lock`` was not applicable there, and the bench of that
+commit still let the ``hold_count`` mutant survive (29 of 30). Since the verdict was FAIL, this run does not sign off the
+design, although the database is the one that signoff-8 and signoff-9 judge.
+
+signoff-8
+---------
+
+A whole run from the project folder at commit f2de83d, ``-j 7 --record``, on signoff-7's database, with the pending row removed
+and the current bench, which catches the ``hold_count`` mutant. It took 32 minutes and ran beside the end of signoff-7 on the
+same files:
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  mutants      2 of 2 items passed, 1731 s
+  PASS  clocks       16 of 16 items passed, 1919 s
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS batken_rdo: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+runs/signoff.csv is its record. Mutants 30 of 30 and 20 of 20, coverage 99.2% of lines and 98.8% of branches, RTL against the
+final netlist 618 of 618 outputs and 10,390 of 10,408 registers proved (18 compare points on 20,000 random cycles, no
+difference), gatesim 24 of 24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-6 (eco-9)
+     - signoff-8 (eco-10)
+   * - Worst setup, func SS
+     - +19.8 ps
+     - +20.2 ps
+   * - Worst hold, FF
+     - +3.3 ps
+     - +9.6 ps (``resid2_data[22]`` into ``u_intake/g_holding[2].block[22]``)
+   * - Clock-pin slew at TT
+     - 71.6 ps (fails)
+     - 26.4 ps
+   * - Port-register skew of core_clk at SS
+     - 41.1 ps
+     - 43.0 ps (limit 45.45)
+   * - Static drop, VDD and VSS
+     - 1.42%, 0.59%
+     - 1.46%, 0.59%
+   * - Power at TT (estimate)
+     - 64.4 mW
+     - 64.4 mW
+   * - Standard cells, cell area
+     - 86,520, 11,727 um²
+     - 86,779, 11,747 um²
+
+signoff-9
+---------
+
+The release run, ``signoff run signoff/batken_rdo.toml -j 8 --release``, from the project folder at commit f2de83d on
+eco-10's database, with signoff-8's record and the lock compared. It took 27 minutes:
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  mutants      2 of 2 items passed, 1206 s
+  PASS  clocks       16 of 16 items passed, 1620 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS batken_rdo: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal signoff-8's. The database passes the release bars with nothing open. Release 1.0 is still not made, because
+the ``make signoff`` that built the database (signoff-7) ended FAIL on its commit's stale files, and a release needs one that
+passes on its own.

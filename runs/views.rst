@@ -1,6 +1,34 @@
 Hand-off views
 ==============
 
+views-2
+-------
+
+``make write_views`` on eco-10's final database (signoff-7's build folder, from the project folder at commit f2de83d), then
+``make check_views`` and ``make view_sums`` with ``VIEWS`` set to that folder. This database passes sign-off (signoff-8 and
+signoff-9), so these are the views of the release candidate (README, Release). Writing took about 10 minutes for the six sessions,
+and the checks 8. Every item passed:
+
+::
+
+  PASS liberty core_clk clock to output: worst over the ports: SS 741.53 ps, TT 557.98 ps, FF 453.76 ps (FF < TT < SS)
+  PASS liberty core_clk setup: worst over the ports: SS 143.67 ps, TT 87.85 ps, FF 71.56 ps (FF < TT < SS)
+  PASS liberty core_clk hold: worst over the ports: SS 236.40 ps, TT 172.01 ps, FF 144.12 ps (each corner its own figure)
+  PASS lef and gds size: LEF 175.122 x 218.97 um, GDS 175.122 x 218.97 um
+  PASS abstract M4 free in the keep-out: 0.000 um2 of obstruction inside
+  PASS abstract M5 covers the block's shapes in the keep-out: 158 merged wire, via and strap shapes of the database inside, 0.0000 um2 of them not obstructed
+  PASS abstract pins: 1878 pin shapes in the LEF, 1878 in the database, 0 differ []
+  VIEWS PASS
+  PASS func slow worst setup: project SDC 20.1698 ps, delivered SDC 20.1698 ps
+  PASS func fast worst hold: project SDC 9.6173 ps, delivered SDC 9.6173 ps
+  PASS shift fast worst hold: project SDC 9.1801 ps, delivered SDC 9.1800 ps
+  VIEW SDC PASS
+
+The delivered SDC gives the same worst setup and hold as the project SDC in every mode and corner, within 0.1 fs, and no port
+slack differs by more than 1 fs. In functional mode these equal sign-off's figures (+20.2 ps setup at SS, +9.6 ps hold at FF).
+In shift mode OpenSTA again reports 7,761 unconstrained endpoints with either SDC, and its worst hold at FF (+9.2 ps) is not
+sign-off's (+9.6 ps), which times those endpoints too. The sizes and checksums are in the README's release section.
+
 views-1
 -------
 

@@ -7,91 +7,108 @@ four SATD lanes, a 64-context CABAC context file and six `fakeram7_64x256` macro
 
 ![layout](runs/layout.png)
 
-The picture is the final layout of eco-9 (runs/route.rst), with the cells coloured by unit. Hatched: the four residual banks in a
+The picture is the final layout of eco-10 (runs/route.rst), with the cells coloured by unit. Hatched: the four residual banks in a
 column on the west edge, the snapshot pair on the north edge, and the keep-out below the middle, free of cells. Outlined: the
 context fence, with the context file (red) and the bit estimator (pink) inside it. `make layout_picture` draws it from the final
 database, and `make metal_picture` draws M2 to M4 of the final GDS.
 
 ## Status
 
-The design at this commit is **not signed off**, and release 1.0 has not been made. `make signoff` ran uninterrupted in a fresh
-clone with an empty build folder at commit 253cc08 (signoff-5, runs/signoff.rst). Every stage ran to GDS, every own script passed,
-and the sign-off command passed 27 checks but failed `clocks`: one register's clock pin, `u_bit_est/cost_state[19]`, has 71.6 ps
-of slew at TT against 60 ps, because the tree builder hung it on a leaf whose driver stands 68 um across and 47 um up. A whole
-run from the project folder on the same database with the current bench (signoff-6, `--record`) failed the same way and nothing
-else. The item is in signoff/pending.
+The final database of `make signoff` at commit d5d5a91 passes sign-off from this project folder. A whole run with `--record`
+(signoff-8) and the release run with lock and record judged (signoff-9) both end in **SIGNOFF PASS** with nothing open, and
+signoff/pending is empty. The files that build the layout (RTL, constraints, flow, Makefile, sign-off configuration) are the same
+at this commit as at d5d5a91. Since then only the bench, its cases, the pending list, the record and the documents have changed.
 
-What this commit changes for the next layout, not yet through a whole `make signoff`:
+The `make signoff` run that built this database (signoff-7, uninterrupted, fresh clone, empty build folder) did not pass by
+itself. Its layout passed every check and every own script (xprop, probe, scan_sim through all 8 chains, check_floorplan,
+check_layout), but its verdict was SIGNOFF FAIL on two files of that commit. The pending row for the clock-slew item was still
+listed although the layout had closed the item, and runs/signoff.csv was the record of the earlier RTL, 2.1% under the new cell
+area. Both are corrected at commit f2de83d (runs/signoff.rst). Release 1.0 is defined by a `make signoff` that passes on its
+own, so it is **not made yet**: the next step is one uninterrupted `make signoff` in a fresh clone at this commit (about 4 hours
+40 minutes). The views below come from the signed-off database and are the candidate for that release.
 
-- After the tree, a register or lockup latch more than 40 um from its leaf's driver gets a clock buffer of its own
-  (flow/post_cts.tcl). Run alone on the clean run's placement, the tree step finds this register and two more in the read-out,
-  each then within 1 um of its own buffer, with the same slack as before (cts-13, runs/cts.rst).
-- The ECO stage keeps 9 ps of hold at FF by the flow's extraction instead of 5, because sign-off read the worst hold 1.8 ps under
-  the flow on eco-9's database. Its repair now keeps the platform's dont-use list.
+Closed on this database:
 
-Closed since commit 7fad73f:
-
-- The ECO stage routes to the end as a scripted step. Detailed routing runs in a session of its own from the repair's unrouted
-  database, in up to three attempts. Pins that the router reports without an access point (DRT-1231) have their nets routed
-  again in the next attempt, and the last attempt routes every net again along the stored guides. eco-8 routed route-4's repair
-  clean once the stopped pin's net was included, and eco-9 needed one attempt (runs/route.rst).
-- Margins carried into routing: 10 ps setup after the tree, and 10 ps setup, 16 ps hold and 20% slew and capacitance margins at
-  global route. route-5 reached the ECO at +20.1 ps setup (route-4: +1.1 ps), and the ECO changed 8 cells (route-4's: 24).
-- The outline is frozen at the current RTL's size (core 172.962 x 216.27 um, die 175.122 x 218.970 um). flow/floorplan.py now
-  reports the netlist's utilization inside it and stops beyond 2 points from 53%. The goal on `die_area_um2` (38,347 um²) passes
-  at 38,346 um².
-- The bench's scan-mode resets catch two of the three mutants that used to survive. The third, `hold_count` resetting to 1, is
-  listed with its reason in doc/verification.rst.
-- Hold buffers are counted by unit and by endpoint kind (`make hold_census`). The final database has 11,685 of them, 13.5% of the
-  cells, 6,589 of them on scan hops (runs/route.rst).
-- The hand-off views stand alone. There is one SDC per mode and corner with numeric port delays, the abstract leaves the keep-out
-  open on M1 to M4, and `make check_views` reads every view with a reader other than its writer. All of this passes on eco-9's
-  database (runs/views.rst). The integration notes have their pin map, clock insertion, scan, keep-out, power and hold sections
-  (doc/integration.rst).
+- Clock-pin slew: after the tree, a register or lockup latch more than 40 um from its leaf's driver gets a clock buffer of its
+  own (flow/post_cts.tcl). The worst clock pin at TT now has 26.4 ps against 60 ps (signoff-5: 71.6 ps).
+- Hold margin: the ECO stage keeps 9 ps at FF by the flow's extraction, and sign-off reads +9.6 ps at FF, above the 5 ps that the
+  SoC's flat timing needs inside the block (doc/integration.rst, Hold margin).
+- The ECO stage routes to the end as a scripted step, in up to three attempts, the later ones with the nets of pins that the
+  router reports without an access point (DRT-1231). eco-10 routed its 21 nets in the first attempt.
+- Margins carried into routing (10 ps setup after the tree; 10 ps setup, 16 ps hold and 20% slew and capacitance at global
+  route) took route-6 to the ECO at +20.4 ps of setup, so the ECO changed 12 cells.
+- The outline is frozen at core 172.962 x 216.27 um and die 175.122 x 218.970 um. The goal on `die_area_um2` (38,347 um²)
+  passes at 38,346 um².
+- Every mutant that survived earlier benches is caught: 30 of 30 and 20 of 20 (signoff-8). The last one, `hold_count` resetting
+  to 1, is caught by faults one core cycle apart right after an APB reset (doc/verification.rst).
+- Hold buffers are counted by unit and endpoint kind (`make hold_census`): 11,939 on the final database, 13.8% of the cells.
+- The hand-off views stand alone, with an SDC for each mode and corner, an abstract with the keep-out open on M1 to M4, and
+  `make check_views` (runs/views.rst).
 
 Open and weak points:
 
-- The clock-slew item above, until a clean `make signoff` with the stray-sink buffers passes.
-- Hold at FF in sign-off's figures is +3.3 ps (`desc_data[41]` into `u_desc/beat[41]`), short of the 5 ps that the block should
-  keep for the SoC's flat timing. The ECO's larger margin is meant to close this on the next layout.
-- The port-register skew of `core_clk` is 41.1 ps at SS, against 45.45 ps.
+- Release 1.0 waits for a `make signoff` that passes by itself, as above.
+- The port-register skew of `core_clk` is 43.0 ps at SS against 45.45 ps, the closest margin of the layout.
 - Even a repair of a few cells costs the ECO's incremental routing about an hour, because every pass goes over the whole die.
 - The ECO's second attempt has routed for real only with eco-7's stopped pin seeded by hand (eco-8), and its third attempt
   (every net routed again) only in a harness with the router stubbed out.
 - DRC runs on 80 of the die's 396 windows, which is the command's own sampling.
 - Every figure that involves the SRAMs rests on their typical-only Liberty view and is an estimate.
-- The working plane's own reset term can't be seen at the ports, and `hold_count` resetting to 1 survives the mutant check
-  (doc/verification.rst).
+- The working plane's own reset term can't be seen at the ports (doc/verification.rst).
 
-The table is from signoff-5 and signoff-6, both on eco-9's database, except where a row names another run.
+The table is from signoff-9, the release run on eco-10's database at commit f2de83d, except where a row names another run.
+The own scripts' rows come from signoff-7's `make signoff`, on the same database.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Group of sixteen 16x16 candidates, first residual beat to last winner beat | 96 cycles | 88 | sign-off `goals`, signoff-6 |
-| Interval between groups | 96 cycles | 87 | sign-off `goals`, signoff-6 |
-| Decision to first bin of the next group | 6 cycles | 4 | `make probe` in signoff-5's `make signoff` |
-| Context update | 1 cycle | 1 | `make probe`, same run |
-| Control outputs known after reset (four-state) | none unknown | none unknown | `make xprop`, same run |
-| Mutants caught | 85%, 70% in control | 29 of 30, 20 of 20 | sign-off `mutants`, signoff-6 |
-| Coverage, lines and branches | 90% | 99.2%, 98.8% | sign-off `coverage`, signoff-6 |
-| RTL against the final netlist | equal | 618 of 618 outputs, 10,389 of 10,408 registers proved, the rest equal over 20,000 random cycles | sign-off `rtl`, signoff-6 |
-| Die area | at most 38,347 um² | 38,346 um² | sign-off `goals`, signoff-6 |
-| Outline aspect, starting utilization | 1.25, 53% | 1.2504, 52.97% | `make check_floorplan`, signoff-5 |
-| Keep-out | 6% at (0.6 W, 0.4 H), no cell, no M1 to M4 shape | 6.02% at (0.5999 W, 0.4001 H), no cell, no M1 to M4 shape | `make check_layout`, signoff-5 |
-| Fence of context file and bit estimator | at most 16%, every cell inside | 13.09%, 19,409 of 19,409 inside | `make check_layout`, signoff-5 |
-| SLVT share of cells | at most 25% | 12.44% of 86,520 | `make check_layout`, signoff-5 |
-| Setup, every mode and corner, extracted | 0 ps | +19.8 ps (func SS) | sign-off `slack`, signoff-6 |
-| Hold, every mode and corner, extracted | 0 ps | +3.3 ps (FF, func and shift), +9.9 ps (SS) | sign-off `slack`, signoff-6 |
-| Port-register skew of core_clk | 45.45 ps | 41.1 ps at SS | sign-off `clocks`, signoff-6 |
-| Clock-pin slew at TT | 60 ps | **71.6 ps, 1 of 10,105 pins over (fails)** | sign-off `clocks`, signoff-6 |
-| Static IR drop | 3% | VDD 1.42%, VSS 0.59% | sign-off `ir`, signoff-6 |
-| Slew at SS | 320 ps | 287.7 ps | sign-off `electrical`, signoff-6 |
-| Routing, DRC and LVS | clean | clean (0 router violations, 0 DRC violations, no open or short) | sign-off `routing`, `drc`, `lvs`, signoff-6 |
-| Scan chains | 8, balanced within one flop | 8 of 1,263 flops, flush and pattern through each on the final netlist | `make scan_sim`, signoff-5 |
-| Power on the sustained workload | figure only | 64.4 mW at TT, 42.8 mW of it in the macros | sign-off `power`, signoff-6 (estimate) |
+| Group of sixteen 16x16 candidates, first residual beat to last winner beat | 96 cycles | 88 | sign-off `goals` |
+| Interval between groups | 96 cycles | 87 | sign-off `goals` |
+| Decision to first bin of the next group | 6 cycles | 4 | `make probe`, signoff-7 |
+| Context update | 1 cycle | 1 | `make probe`, signoff-7 |
+| Control outputs known after reset (four-state) | none unknown | none unknown | `make xprop`, signoff-7 |
+| Mutants caught | 85%, 70% in control | 30 of 30, 20 of 20 | sign-off `mutants` |
+| Coverage, lines and branches | 90% | 99.2%, 98.8% | sign-off `coverage` |
+| RTL against the final netlist | equal | 618 of 618 outputs, 10,390 of 10,408 registers proved, the rest equal over 20,000 random cycles | sign-off `rtl` |
+| Die area | at most 38,347 um² | 38,346 um² | sign-off `goals` |
+| Outline aspect, starting utilization | 1.25, 53% | 1.2504, 52.97% | `make check_floorplan`, signoff-7 |
+| Keep-out | 6% at (0.6 W, 0.4 H), no cell, no M1 to M4 shape | 6.02% at (0.5999 W, 0.4001 H), no cell, no M1 to M4 shape | `make check_layout`, signoff-7 |
+| Fence of context file and bit estimator | at most 16%, every cell inside | 13.09%, 19,409 of 19,409 inside | `make check_layout`, signoff-7 |
+| SLVT share of cells | at most 25% | 12.40% of 86,779 | `make check_layout`, signoff-7 |
+| Setup, every mode and corner, extracted | 0 ps | +20.2 ps (func SS) | sign-off `slack` |
+| Hold, every mode and corner, extracted | 0 ps | +9.6 ps (FF), +10.1 ps (TT), +10.4 ps (SS) | sign-off `slack` |
+| Port-register skew of core_clk | 45.45 ps | 43.0 ps at SS | sign-off `clocks` |
+| Clock-pin slew at TT | 60 ps | 26.4 ps | sign-off `clocks` |
+| Static IR drop | 3% | VDD 1.46%, VSS 0.59% | sign-off `ir` |
+| Slew at SS | 320 ps | 284.4 ps | sign-off `electrical` |
+| Routing, DRC and LVS | clean | clean (0 router violations, 0 DRC violations, no open or short) | sign-off `routing`, `drc`, `lvs` |
+| Scan chains | 8, balanced within one flop | 8 of 1,263 flops, flush and pattern through each on the final netlist | `make scan_sim`, signoff-7 |
+| Power on the sustained workload | figure only | 64.4 mW at TT, 42.8 mW of it in the macros | sign-off `power` (estimate) |
 
 Figures that involve the SRAMs rest on their typical-only Liberty view and are estimates. The figures in this README come from
-the runs named above, recorded at commit d14682e and later commits of this landing.
+the runs named above, recorded at commit f2de83d and the later commits of this landing.
+
+## Release
+
+Release 1.0 is not made yet (see Status). Its candidate is the database of signoff-7's `make signoff` at commit d5d5a91,
+which signoff-9 (`signoff run signoff/batken_rdo.toml --release`, at commit f2de83d) passes with nothing open. `make write_views`
+wrote the views below from that database, and `make view_sums` printed their sizes and checksums. The GDS carries the time at
+which it was streamed, so a rebuild gives the same layout under another checksum.
+
+| View | Bytes | SHA-256 |
+|---|---|---|
+| `batken_rdo.gds` | 116,816,434 | `89d96b659d9a4dddeac26266e1d82b88ff8f0517b738ba2c7594451e362948e6` |
+| `batken_rdo.lef` | 309,559 | `238fef4e13810d7454caabede3e5ed3a0b81e60226f8b729783fa7db70569aee` |
+| `batken_rdo.spef` | 136,104,555 | `a6b39d7116d7f6b866d9bd9f3161765b014706f039155b8bb6073962b304c209` |
+| `batken_rdo.v` | 13,225,120 | `9efa05b392437c4440fd417498e8877f0b81003772b71bfb7d96aaafbb463935` |
+| `batken_rdo_fast.lib` | 1,375,938 | `78810de5615dd7a99f94ed2c759798199777f27958f16b0e6f2df7918fe87193` |
+| `batken_rdo_func_fast.sdc` | 6,128 | `5c0ee6b2de76c718f287c4e7db5d87c50d6d899e1d2f8ca5eaab8ab1cdcbe175` |
+| `batken_rdo_func_slow.sdc` | 6,115 | `5c669108703b0abb1571e098ce12ac252b0e4277d6fc10eaf9f59b07399fb377` |
+| `batken_rdo_func_typical.sdc` | 6,124 | `21d0134f15cce6349f5b9322d45eaba3d7172b746acf4b596bd0b821bb950698` |
+| `batken_rdo_shift_fast.sdc` | 4,282 | `85cbdd960d534b4fd501270a5ad88f1eb94d676197fdc62e9a7a2e7eed81e1f2` |
+| `batken_rdo_shift_slow.sdc` | 4,275 | `66f603eb9c6842b6328e373c97f038507d24a798fc375f7e249622d15554a34e` |
+| `batken_rdo_shift_typical.sdc` | 4,276 | `71314d74fb0c24ed14358cec8ee4bd0e5a863a2d3a144a6bebb6bacf0c4a2e87` |
+| `batken_rdo_slow.lib` | 1,379,016 | `5bd8fbdd9f8feac7335a1401d07cc90289a5afe196a72387f6dabc6241dfe302` |
+| `batken_rdo_typical.lib` | 1,377,397 | `431a7c8ecb4c6d2c654d90a5df0b4483292f17c287c26c55f15eb1c49e889eaa` |
 
 ## Layout of the repository
 
@@ -131,4 +148,4 @@ as signed off.
 | `make signoff` | every stage from a clean checkout to GDS, the full sign-off run, then the own scripts (xprop, probe, scan_sim, check_floorplan, check_layout) |
 
 `.ci/run` installs what it needs and calls `make test`, which runs the function checks beside the flow through placement; the
-last landing's CI (commit 7fad73f) passed in 1,165 s with the two side by side.
+last landing's CI (commit d5d5a91) passed in 1,180 s with the two side by side.
