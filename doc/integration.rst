@@ -4,8 +4,10 @@ Integration notes
 Batken-RDO is delivered as a hard macro, ``batken_rdo``, with its GDS, abstract LEF, Liberty timing models for the SS, TT and FF
 corners, the gate-level netlist, its parasitics and the constraints of both modes. The SoC places one instance per encoder core.
 
-The figures below come from eco-10's final database, the one that ``make signoff`` built at commit d5d5a91 (signoff-7) and
-that signoff-8 and signoff-9 pass (runs/signoff.rst). Each figure names the command that prints it.
+The figures below come from the final database of release 1.0, which ``make signoff`` built at commit 70f156c (signoff-10)
+and which the release run signoff-12 passes (runs/signoff.rst). That database has the same SHA-1 as eco-10's, which the earlier
+build at d5d5a91 made (signoff-7), so the figures first read from eco-10's database in signoff-8, signoff-9 and views-2 hold for
+it as they stand. Each figure names the command that prints it.
 
 Views
 -----
@@ -40,8 +42,8 @@ netlist and reads the SPEF onto it, times each Liberty model in a harness that i
 netlist. KLayout reads the LEF and the GDS. The check fails when a view is missing or unreadable, when a model's pins differ
 from the netlist's ports, when the clock-to-output and setup figures do not fall from SS to TT to FF, or when the abstract breaks
 one of the keep-out rules below. It then runs ``make check_view_sdc`` (see Constraints). ``make view_sums`` prints the size and
-SHA-256 of each view for the release notes. The table gives those of eco-10's database, the candidate for release 1.0, with the
-checksums cut to 16 digits (the README gives them whole).
+SHA-256 of each view for the release notes. The table gives those of release 1.0 (views-3, runs/views.rst),
+with the checksums cut to 16 digits (the README gives them whole).
 
 .. list-table::
    :header-rows: 1
@@ -51,13 +53,13 @@ checksums cut to 16 digits (the README gives them whole).
      - SHA-256
    * - ``batken_rdo.gds``
      - 116,816,434
-     - ``89d96b659d9a4ddd...``
+     - ``d126fc426fba2995...``
    * - ``batken_rdo.lef``
      - 309,559
      - ``238fef4e13810d74...``
    * - ``batken_rdo.spef``
      - 136,104,555
-     - ``a6b39d7116d7f6b8...``
+     - ``61d7fe83686d69f7...``
    * - ``batken_rdo.v``
      - 13,225,120
      - ``9efa05b392437c44...``
@@ -108,7 +110,7 @@ The SoC balances its clock tree against the block's insertion delay. ``make view
 those that capture from a data input or launch to a data output. Scan and reset pins are left out.
 Each cell below gives the mean of the early and late arrival in ps, with the earliest and latest arrival in brackets, over
 1,780 ``core_clk`` port registers, the six SRAMs and 494 ``apb_pclk`` port registers (``make write_views`` on eco-10's database,
-views-2).
+views-2, and again on release 1.0's, views-3, with the same output).
 
 .. list-table:: Clock insertion delay, from the clock pin to the sinks, with 5% OCV
    :header-rows: 1
@@ -355,7 +357,7 @@ M9 pins. ``python3 scripts/pin_map.py build/views/batken_rdo.lef`` prints their 
    * - straps of each net on M9
      - 16 for ``VDD`` and 16 for ``VSS``, 1.6 um wide at a 10.8 um pitch, across the full height
    * - static drop, VDD and VSS
-     - 1.46% (10.2 mV) on ``VDD`` and 0.59% (4.1 mV) on ``VSS`` (sign-off ``ir``, signoff-9)
+     - 1.46% (10.2 mV) on ``VDD`` and 0.59% (4.1 mV) on ``VSS`` (sign-off ``ir``, signoff-12)
 
 The static drop limit of 3% of the supply is shared between the SoC grid and the block, so the SoC must budget its own drop to the
 block's pins on top of the block's figure. The block's figure assumes 4 mW per SRAM macro.
@@ -366,7 +368,7 @@ Hold margin
 The flow repairs hold at FF with margins over the 8 ps hold uncertainty: 10 ps after the clock tree, 16 ps at global route and
 9 ps in the ECO stage on the extracted wires. The extracted wires took up to 10 ps of the global-route margin on scan hops into
 ``u_intake`` (route-6, runs/route.rst), so the ECO stage brings the last few endpoints back up. On eco-10's database sign-off
-read the worst hold at FF 0.1 ps under the flow's extraction (signoff-8 and signoff-9):
+read the worst hold at FF 0.1 ps under the flow's extraction (signoff-8 to signoff-12):
 
 .. list-table::
    :header-rows: 1
@@ -385,7 +387,7 @@ read the worst hold at FF 0.1 ps under the flow's extraction (signoff-8 and sign
      - +10.4 ps
 
 Flat timing of an SoC can read hold inside a block 4 to 6 ps worse than the block alone, so the block keeps 5 ps at FF, and
-eco-10's database keeps 9.6 ps. The top need not add its own margin inside the block.
+release 1.0's database keeps 9.6 ps. The top need not add its own margin inside the block.
 
 The ports are another matter. Their minimum budgets are 0 ps from the registers' mean clock arrival, so an input that
 the SoC launches from a register clocked earlier than that mean, by the skew of its own tree, must carry that skew as hold delay
@@ -401,5 +403,5 @@ Not checked, and estimates
   as OpenROAD writes them.
 - The abstract's obstruction inside the keep-out models the spacing to wide wires only. End-of-line and via rules there are left
   to the SoC's DRC on the merged layout.
-- The views and the figures above are those of the release candidate. Release 1.0 waits for a ``make signoff`` that passes on
-  its own (README, Status), and its database's views will be written and checked again then.
+- The GDS and the SPEF of release 1.0 carry the time at which they were written, so a rebuild from the same commit gives other
+  checksums for these two files. views-3 shows that they differ from the earlier build's only in those time stamps.

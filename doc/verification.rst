@@ -251,7 +251,7 @@ caught now:
 
 With that case in the bench, run mutants-order (``--only bench,mutants,coverage`` at commit a42ac95) caught 30 of 30 and 20 of
 20, with one other mutant proved equivalent in each draw. Coverage stayed at 99.2% of lines and 98.8% of branches. The whole
-sign-off runs signoff-8 and signoff-9 (runs/signoff.rst) gave the same figures.
+sign-off runs signoff-8 to signoff-12 (runs/signoff.rst) gave the same figures.
 
 Broken copies
 -------------

@@ -353,7 +353,8 @@ register's output). eco-7 made the same 24 changes and stopped in the same pass 
   [INFO DRT-0199]   Number of violations = 404.
   [ERROR DRT-1231] Pin u_ctx_file/g_entry\[37\].value\[3\]$_DFF_P_/SE does not have access point
   ECO failed: DRT-1231
- A probe session that ran the ECO's repair and legalization on route-4's
+
+A probe session that ran the ECO's repair and legalization on route-4's
 database and stopped before routing listed them: 11 hold buffers on port inputs, 12 slew and wire buffers and one resized
 inverter (``u_apb/_2820_``). None of them is a flop or touches the flop's nets, and the nearest, ``u_ctx_file/load_slew16909``,
 stands 1.1 um to the side and 5.9 um below it. The guess was therefore wrong, and flow/eco.tcl is back as it was for eco-6
@@ -754,3 +755,41 @@ residual port 1 inputs into ``u_intake/g_holding[1]``:
     SRAM address                       10       0.7         26
     SRAM write data                  1181      86.1        451
     output port                        14       1.0         12
+
+The release build (place-14, cts-15, grt-14, route-7, eco-11)
+-------------------------------------------------------------
+
+``make signoff`` ran again in a fresh clone at commit 70f156c with an empty build folder (signoff-10 in runs/signoff.rst), from
+16:43 to 20:47 for the flow, at the pinned eight threads. The files that build the layout are the same as at d5d5a91, and
+the flow repeated the previous build. The stage summary of the flow prints the first 20 hex digits of each result's SHA-1. Every
+database equals signoff-7's, from synthesis through placement, the tree, detailed routing and fill, but the global route's:
+
+::
+
+  Log                        Elapsed/s Peak Memory/MB  sha1sum .odb [0:20)
+  4_1_cts                          580           1919 c1408c4f109854ba834c
+  5_1_grt                         2567           2884 f57391d1ed70ebd412e0
+  5_2_route                       5505          29832 9b50a2d4276fe7e4a511
+
+The global-route database differs in its bytes from grt-13's (``df28cfcc166b33bc9041``). Its log equals grt-13's but for
+run times, and its DEF and route guides, written by OpenROAD from both databases, are the same to the byte, so the difference
+lies in data that the DEF and the guides do not carry. Detailed routing then gave route-6's database again, with the same
+eight passes (23,928 to 0 violations) in 92 minutes, and the ECO (eco-11) the same lines as eco-10:
+
+::
+
+  ECO before slow: worst setup 20.4 ps, worst hold 10.0 ps
+  ECO before fast: worst setup 160.8 ps, worst hold 6.2 ps
+  [INFO RSZ-0046] Found 4 endpoints with hold violations.
+  ECO: 12 new or resized cells, 21 nets routed again
+  ECO after slow: worst setup 20.2 ps, worst hold 10.4 ps
+  ECO after fast: worst setup 160.7 ps, worst hold 9.7 ps
+
+The ECO's route step routed the 21 nets in the first attempt, in seven passes (533 to 0 violations) and 68 minutes, 31.4 GB at
+its peak. The final database (``6_final.odb``) has the same SHA-1 as eco-10's, ``90ab73765eda376ba14b79c49868aeb200889f65``, so
+every figure that sign-off and the own scripts read from eco-10's database holds for it. The streamed GDS has eco-10's size,
+116,816,434 bytes, and another checksum, because it carries the time at which it was written. The flow took 4 hours 4 minutes,
+of which the ECO took 75 minutes. The two intermediate files of synthesis (the canonical RTLIL and the netlist before the
+database) differ from signoff-7's by their checksums only, since they carry the clone's path in their source attributes; with
+the path replaced they are the same.
+

@@ -461,3 +461,23 @@ with ideal clocks and placement parasitics. Area is standard-cell area without t
      - 0
      - 11,747
      - signoff.rst
+   * - place-14, cts-15, grt-14, route-7, eco-11
+     - the clean make signoff at commit 70f156c to GDS (the release build): every database but the global route's has the same
+       SHA-1 as signoff-7's, and the final database is eco-10's to the byte
+     - +23.3 (tree), +20.4 before and +20.2 after the ECO (flow's extraction)
+     -
+     - +7.9 (tree), +16.0 (global route), +6.2 before and +9.7 after the ECO at FF
+     - 0
+     - 0 (router)
+     - 11,747
+     - route.rst
+   * - signoff-10, signoff-11, signoff-12
+     - sign-off of release 1.0 on the release build's database: signoff-10 (make signoff at 70f156c, with every own script)
+       passes; signoff-11 (--record) and signoff-12 (--release) from the project folder pass every check
+     - +20.2 (func SS)
+     -
+     - +9.6 at FF
+     - 0
+     - 0
+     - 11,747
+     - signoff.rst

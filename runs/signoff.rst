@@ -372,3 +372,66 @@ eco-10's database, with signoff-8's record and the lock compared. It took 27 min
 Its figures equal signoff-8's. The database passes the release bars with nothing open. Release 1.0 is still not made, because
 the ``make signoff`` that built the database (signoff-7) ended FAIL on its commit's stale files, and a release needs one that
 passes on its own.
+
+signoff-10
+----------
+
+The ``make signoff`` of release 1.0: one uninterrupted run in a fresh clone at commit 70f156c with an empty build folder, from
+16:43 to 21:09. The flow took until 20:47 and rebuilt eco-10's final database to the byte (route-7 and eco-11 in
+runs/route.rst). The whole sign-off run then took 19 minutes and the own scripts 3:
+
+::
+
+  PASS  mutants      2 of 2 items passed, 983 s
+  PASS  clocks       16 of 16 items passed, 1042 s
+  PASS  rtl          7 of 7 items passed, 1114 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS batken_rdo: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  XPROP PASS
+  PROBE PASS
+  chain 7: scan_in[7] to scan_out[7], length 1263, parity odd, core_clk to apb_pclk after flop 720 through a lockup latch, flush PASS, pattern PASS
+  SCAN SHIFT PASS
+  FLOORPLAN PASS
+  LAYOUT PASS
+  MAKE_RC=0
+
+The clone has no lock to compare against, so ``lock`` was not applicable there; signoff-11 and signoff-12 compare it from the
+project folder. The record check compared the run with signoff-8's runs/signoff.csv and found all 19 figures within 2%. Its
+figures equal signoff-8's: mutants 30 of 30 and 20 of 20, coverage 99.2% of lines and 98.8% of branches, RTL against the final
+netlist 618 of 618 outputs and 10,390 of 10,408 registers proved (18 compare points on 20,000 random cycles, no difference),
+setup +20.2 ps at func SS, hold +9.6 ps at FF, clock-pin slew 26.4 ps at TT, port-register skew of ``core_clk`` 43.0 ps at SS,
+static drop 1.46% on VDD, power 64.4 mW at TT (estimate), 86,779 cells and 11,747 um².
+
+signoff-11
+----------
+
+A whole run from the project folder at commit 70f156c, ``-j 7 --record``, on signoff-10's database, beside the end of
+signoff-10 (20:48 to 21:08):
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  mutants      2 of 2 items passed, 1102 s
+  PASS  clocks       16 of 16 items passed, 1173 s
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS batken_rdo: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It wrote runs/signoff.csv again, and the file came out the same to the byte as signoff-8's record, since the database is the same.
+
+signoff-12
+----------
+
+The release run of release 1.0, ``signoff run signoff/batken_rdo.toml -j 8 --release``, from the project folder at commit
+70f156c on signoff-10's database, with signoff-11's record and the lock compared (21:15 to 21:35):
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  mutants      2 of 2 items passed, 886 s
+  PASS  clocks       16 of 16 items passed, 1170 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS batken_rdo: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+report.json gives ``release: true`` and nothing not run. Of its 100 figures, all but the RTL simulation's run time equal
+signoff-10's and signoff-11's.

@@ -1,6 +1,30 @@
 Hand-off views
 ==============
 
+views-3
+-------
+
+The views of release 1.0. ``make write_views`` on the final database of signoff-10's ``make signoff`` at commit 70f156c (the
+release build, runs/route.rst), from the project folder, then ``make check_views`` and ``make view_sums`` with ``VIEWS`` set to
+that folder. Writing took about 10 minutes and the checks about 8, beside the release run signoff-12. All 52 items passed, and
+the output equals views-2's line for line:
+
+::
+
+  PASS liberty core_clk clock to output: worst over the ports: SS 741.53 ps, TT 557.98 ps, FF 453.76 ps (FF < TT < SS)
+  PASS abstract M4 free in the keep-out: 0.000 um2 of obstruction inside
+  PASS abstract pins: 1878 pin shapes in the LEF, 1878 in the database, 0 differ []
+  VIEWS PASS
+  PASS func slow worst setup: project SDC 20.1698 ps, delivered SDC 20.1698 ps
+  PASS func fast worst hold: project SDC 9.6173 ps, delivered SDC 9.6173 ps
+  PASS shift fast worst hold: project SDC 9.1801 ps, delivered SDC 9.1800 ps
+  VIEW SDC PASS
+
+The database is eco-10's to the byte, and eleven of the thirteen views have views-2's checksums. The GDS and the SPEF differ
+only in the time that they carry: a record-by-record comparison of the two GDS files finds differences in the library's
+header (BGNLIB) and the 177 structure headers (BGNSTR) only, which hold the time of writing, and ``diff`` finds one line apart
+between the two SPEF files, ``*DATE``. The README's release section gives the sizes and checksums.
+
 views-2
 -------
 

@@ -7,25 +7,20 @@ four SATD lanes, a 64-context CABAC context file and six `fakeram7_64x256` macro
 
 ![layout](runs/layout.png)
 
-The picture is the final layout of eco-10 (runs/route.rst), with the cells coloured by unit. Hatched: the four residual banks in a
-column on the west edge, the snapshot pair on the north edge, and the keep-out below the middle, free of cells. Outlined: the
-context fence, with the context file (red) and the bit estimator (pink) inside it. `make layout_picture` draws it from the final
-database, and `make metal_picture` draws M2 to M4 of the final GDS.
+The picture is the final layout of release 1.0 (eco-11, which repeats eco-10 to the byte; runs/route.rst), with the cells
+coloured by unit. Hatched: the four residual banks in a column on the west edge, the snapshot pair on the north edge, and the
+keep-out below the middle, free of cells. Outlined: the context fence, with the context file (red) and the bit estimator (pink)
+inside it. `make layout_picture` draws it from the final database, and `make metal_picture` draws M2 to M4 of the final GDS.
 
 ## Status
 
-The final database of `make signoff` at commit d5d5a91 passes sign-off from this project folder. A whole run with `--record`
-(signoff-8) and the release run with lock and record judged (signoff-9) both end in **SIGNOFF PASS** with nothing open, and
-signoff/pending is empty. The files that build the layout (RTL, constraints, flow, Makefile, sign-off configuration) are the same
-at this commit as at d5d5a91. Since then only the bench, its cases, the pending list, the record and the documents have changed.
-
-The `make signoff` run that built this database (signoff-7, uninterrupted, fresh clone, empty build folder) did not pass by
-itself. Its layout passed every check and every own script (xprop, probe, scan_sim through all 8 chains, check_floorplan,
-check_layout), but its verdict was SIGNOFF FAIL on two files of that commit. The pending row for the clock-slew item was still
-listed although the layout had closed the item, and runs/signoff.csv was the record of the earlier RTL, 2.1% under the new cell
-area. Both are corrected at commit f2de83d (runs/signoff.rst). Release 1.0 is defined by a `make signoff` that passes on its
-own, so it is **not made yet**: the next step is one uninterrupted `make signoff` in a fresh clone at this commit (about 4 hours
-40 minutes). The views below come from the signed-off database and are the candidate for that release.
+**Signed off; release 1.0 is made.** `make signoff` ran uninterrupted in a fresh clone at commit 70f156c with an empty build
+folder (signoff-10). It rebuilt the layout from the committed files and ended in **SIGNOFF PASS**, with every own script passing
+(xprop, probe, scan_sim through all 8 chains, check_floorplan, check_layout). Its final database has the same SHA-1 as that of
+the earlier build at d5d5a91 (eco-10, runs/route.rst), so the flow repeats to the byte. From this project folder, a whole run
+with `--record` (signoff-11) re-recorded runs/signoff.csv on that database, and the release run with lock and record judged
+(signoff-12) ended in **SIGNOFF PASS** with nothing open. signoff/pending is empty. The files that build the layout (RTL,
+constraints, flow, Makefile, sign-off configuration) have not changed since 70f156c.
 
 Closed on this database:
 
@@ -34,12 +29,12 @@ Closed on this database:
 - Hold margin: the ECO stage keeps 9 ps at FF by the flow's extraction, and sign-off reads +9.6 ps at FF, above the 5 ps that the
   SoC's flat timing needs inside the block (doc/integration.rst, Hold margin).
 - The ECO stage routes to the end as a scripted step, in up to three attempts, the later ones with the nets of pins that the
-  router reports without an access point (DRT-1231). eco-10 routed its 21 nets in the first attempt.
+  router reports without an access point (DRT-1231). eco-10 and its rebuild eco-11 routed their 21 nets in the first attempt.
 - Margins carried into routing (10 ps setup after the tree; 10 ps setup, 16 ps hold and 20% slew and capacitance at global
   route) took route-6 to the ECO at +20.4 ps of setup, so the ECO changed 12 cells.
 - The outline is frozen at core 172.962 x 216.27 um and die 175.122 x 218.970 um. The goal on `die_area_um2` (38,347 um²)
   passes at 38,346 um².
-- Every mutant that survived earlier benches is caught: 30 of 30 and 20 of 20 (signoff-8). The last one, `hold_count` resetting
+- Every mutant that survived earlier benches is caught: 30 of 30 and 20 of 20 (signoff-12). The last one, `hold_count` resetting
   to 1, is caught by faults one core cycle apart right after an APB reset (doc/verification.rst).
 - Hold buffers are counted by unit and endpoint kind (`make hold_census`): 11,939 on the final database, 13.8% of the cells.
 - The hand-off views stand alone, with an SDC for each mode and corner, an abstract with the keep-out open on M1 to M4, and
@@ -47,7 +42,6 @@ Closed on this database:
 
 Open and weak points:
 
-- Release 1.0 waits for a `make signoff` that passes by itself, as above.
 - The port-register skew of `core_clk` is 43.0 ps at SS against 45.45 ps, the closest margin of the layout.
 - Even a repair of a few cells costs the ECO's incremental routing about an hour, because every pass goes over the whole die.
 - The ECO's second attempt has routed for real only with eco-7's stopped pin seeded by hand (eco-8), and its third attempt
@@ -56,24 +50,24 @@ Open and weak points:
 - Every figure that involves the SRAMs rests on their typical-only Liberty view and is an estimate.
 - The working plane's own reset term can't be seen at the ports (doc/verification.rst).
 
-The table is from signoff-9, the release run on eco-10's database at commit f2de83d, except where a row names another run.
-The own scripts' rows come from signoff-7's `make signoff`, on the same database.
+The table is from signoff-12, the release run on the database of signoff-10's `make signoff` at commit 70f156c, except where a
+row names another run. The own scripts' rows come from signoff-10, on the same database.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | Group of sixteen 16x16 candidates, first residual beat to last winner beat | 96 cycles | 88 | sign-off `goals` |
 | Interval between groups | 96 cycles | 87 | sign-off `goals` |
-| Decision to first bin of the next group | 6 cycles | 4 | `make probe`, signoff-7 |
-| Context update | 1 cycle | 1 | `make probe`, signoff-7 |
-| Control outputs known after reset (four-state) | none unknown | none unknown | `make xprop`, signoff-7 |
+| Decision to first bin of the next group | 6 cycles | 4 | `make probe`, signoff-10 |
+| Context update | 1 cycle | 1 | `make probe`, signoff-10 |
+| Control outputs known after reset (four-state) | none unknown | none unknown | `make xprop`, signoff-10 |
 | Mutants caught | 85%, 70% in control | 30 of 30, 20 of 20 | sign-off `mutants` |
 | Coverage, lines and branches | 90% | 99.2%, 98.8% | sign-off `coverage` |
 | RTL against the final netlist | equal | 618 of 618 outputs, 10,390 of 10,408 registers proved, the rest equal over 20,000 random cycles | sign-off `rtl` |
 | Die area | at most 38,347 um² | 38,346 um² | sign-off `goals` |
-| Outline aspect, starting utilization | 1.25, 53% | 1.2504, 52.97% | `make check_floorplan`, signoff-7 |
-| Keep-out | 6% at (0.6 W, 0.4 H), no cell, no M1 to M4 shape | 6.02% at (0.5999 W, 0.4001 H), no cell, no M1 to M4 shape | `make check_layout`, signoff-7 |
-| Fence of context file and bit estimator | at most 16%, every cell inside | 13.09%, 19,409 of 19,409 inside | `make check_layout`, signoff-7 |
-| SLVT share of cells | at most 25% | 12.40% of 86,779 | `make check_layout`, signoff-7 |
+| Outline aspect, starting utilization | 1.25, 53% | 1.2504, 52.97% | `make check_floorplan`, signoff-10 |
+| Keep-out | 6% at (0.6 W, 0.4 H), no cell, no M1 to M4 shape | 6.02% at (0.5999 W, 0.4001 H), no cell, no M1 to M4 shape | `make check_layout`, signoff-10 |
+| Fence of context file and bit estimator | at most 16%, every cell inside | 13.09%, 19,409 of 19,409 inside | `make check_layout`, signoff-10 |
+| SLVT share of cells | at most 25% | 12.40% of 86,779 | `make check_layout`, signoff-10 |
 | Setup, every mode and corner, extracted | 0 ps | +20.2 ps (func SS) | sign-off `slack` |
 | Hold, every mode and corner, extracted | 0 ps | +9.6 ps (FF), +10.1 ps (TT), +10.4 ps (SS) | sign-off `slack` |
 | Port-register skew of core_clk | 45.45 ps | 43.0 ps at SS | sign-off `clocks` |
@@ -81,24 +75,27 @@ The own scripts' rows come from signoff-7's `make signoff`, on the same database
 | Static IR drop | 3% | VDD 1.46%, VSS 0.59% | sign-off `ir` |
 | Slew at SS | 320 ps | 284.4 ps | sign-off `electrical` |
 | Routing, DRC and LVS | clean | clean (0 router violations, 0 DRC violations, no open or short) | sign-off `routing`, `drc`, `lvs` |
-| Scan chains | 8, balanced within one flop | 8 of 1,263 flops, flush and pattern through each on the final netlist | `make scan_sim`, signoff-7 |
+| Scan chains | 8, balanced within one flop | 8 of 1,263 flops, flush and pattern through each on the final netlist | `make scan_sim`, signoff-10 |
 | Power on the sustained workload | figure only | 64.4 mW at TT, 42.8 mW of it in the macros | sign-off `power` (estimate) |
 
 Figures that involve the SRAMs rest on their typical-only Liberty view and are estimates. The figures in this README come from
-the runs named above, recorded at commit f2de83d and the later commits of this landing.
+the runs named above, all on the database built at commit 70f156c, and are written down in the commits after it.
 
 ## Release
 
-Release 1.0 is not made yet (see Status). Its candidate is the database of signoff-7's `make signoff` at commit d5d5a91,
-which signoff-9 (`signoff run signoff/batken_rdo.toml --release`, at commit f2de83d) passes with nothing open. `make write_views`
-wrote the views below from that database, and `make view_sums` printed their sizes and checksums. The GDS carries the time at
-which it was streamed, so a rebuild gives the same layout under another checksum.
+**Release 1.0** is the final database that `make signoff` built and signed off at commit 70f156c (signoff-10, runs/signoff.rst),
+and the views written from it (views-3, runs/views.rst). The release run signoff-12 (`signoff run signoff/batken_rdo.toml
+--release`, from this project folder with lock and record judged) passes it with nothing open. `make write_views` wrote the
+views from that database, `make check_views` opened each in a reader other than its writer, and `make view_sums` printed the
+sizes and checksums below. The GDS and the SPEF carry the time at which they were written, so a rebuild gives the same layout
+and parasitics under other checksums for these two files; the other eleven are the same to the byte as those of the earlier
+build at d5d5a91.
 
 | View | Bytes | SHA-256 |
 |---|---|---|
-| `batken_rdo.gds` | 116,816,434 | `89d96b659d9a4dddeac26266e1d82b88ff8f0517b738ba2c7594451e362948e6` |
+| `batken_rdo.gds` | 116,816,434 | `d126fc426fba2995cb9f0488f3b9c0a75ae7fa30b95711df90f09b5e77ed90a7` |
 | `batken_rdo.lef` | 309,559 | `238fef4e13810d7454caabede3e5ed3a0b81e60226f8b729783fa7db70569aee` |
-| `batken_rdo.spef` | 136,104,555 | `a6b39d7116d7f6b866d9bd9f3161765b014706f039155b8bb6073962b304c209` |
+| `batken_rdo.spef` | 136,104,555 | `61d7fe83686d69f7d63660a4922fa4a773408e2fef445787c9ee9e492b6d9ffb` |
 | `batken_rdo.v` | 13,225,120 | `9efa05b392437c4440fd417498e8877f0b81003772b71bfb7d96aaafbb463935` |
 | `batken_rdo_fast.lib` | 1,375,938 | `78810de5615dd7a99f94ed2c759798199777f27958f16b0e6f2df7918fe87193` |
 | `batken_rdo_func_fast.sdc` | 6,128 | `5c0ee6b2de76c718f287c4e7db5d87c50d6d899e1d2f8ca5eaab8ab1cdcbe175` |
@@ -148,4 +145,4 @@ as signed off.
 | `make signoff` | every stage from a clean checkout to GDS, the full sign-off run, then the own scripts (xprop, probe, scan_sim, check_floorplan, check_layout) |
 
 `.ci/run` installs what it needs and calls `make test`, which runs the function checks beside the flow through placement; the
-last landing's CI (commit d5d5a91) passed in 1,180 s with the two side by side.
+last landing's CI (commit 70f156c) passed in 1,144 s with the two side by side.
