@@ -32,7 +32,7 @@ ROUTE_INPUTS = flow/pre_global_route.tcl flow/fence_members.tcl
 ECO_INPUTS = flow/eco.tcl flow/cross_hold.tcl flow/fence_members.tcl constraints/batken_rdo_func.sdc
 FINAL_INPUTS = flow/pre_final_report.tcl
 
-.PHONY: synth floorplan place cts route eco final views write_views check_views check_view_sdc view_sums clean check_floorplan check_layout place_report hold_census layout_picture metal_picture FORCE
+.PHONY: synth floorplan place cts route eco final views write_views check_views check_view_sdc view_sums clean check_floorplan check_layout place_report hold_census eco_attempt layout_picture metal_picture FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -147,6 +147,28 @@ hold_census: $(if $(filter $(RESULTS)/5_route.odb,$(HOLD_CENSUS_ODB)),route)
 	echo 'if {[catch {source $(CURDIR)/scripts/hold_census.tcl} message]} {puts "Hold census failed: $$message"; exit 1}; exit 0' \
 	  | $(ORFS) GUI_TIMING=0 RESULTS_DIR=$(abspath $(dir $(HOLD_CENSUS_ODB))) open_$(notdir $(HOLD_CENSUS_ODB)) \
 	  > $(HOLD_CENSUS_REPORT); status=$$?; cat $(HOLD_CENSUS_REPORT); exit $$status
+
+# A real run of one of the ECO stage's later route attempts (flow/eco.tcl, route step) on a copy of the repaired and
+# unrouted database that the ECO stage left (5_4_eco_placed.odb), in a work folder of its own. The stage takes these
+# attempts only when the one before stopped. ECO_ATTEMPT=3 takes the wires off every signal and clock net; ECO_ATTEMPT=2
+# routes again the nets of the pins that the file ECO_ACCESS_PINS lists (one pin a line, as DRT-1231 prints it), and
+# with no file it does what attempt 3 does. The target fails unless the routed database is written.
+ECO_ATTEMPT ?= 3
+ECO_ACCESS_PINS ?=
+ECO_ATTEMPT_HOME ?= $(CURDIR)/build/eco_attempt_$(ECO_ATTEMPT)
+ECO_ATTEMPT_RESULTS = $(ECO_ATTEMPT_HOME)/results/asap7/batken_rdo/$(FLOW_VARIANT)
+ECO_ATTEMPT_LOG = $(ECO_ATTEMPT_HOME)/5_4_eco_route_$(ECO_ATTEMPT).log
+eco_attempt:
+	test -s $(RESULTS)/5_4_eco_placed.odb
+	rm -rf $(ECO_ATTEMPT_RESULTS) $(ECO_ATTEMPT_LOG)
+	mkdir -p $(ECO_ATTEMPT_RESULTS)
+	cp $(RESULTS)/5_4_eco_placed.odb $(RESULTS)/5_1_grt.sdc $(ECO_ATTEMPT_RESULTS)/
+	$(if $(ECO_ACCESS_PINS),cp $(ECO_ACCESS_PINS),touch) $(ECO_ATTEMPT_RESULTS)/5_4_eco_access.txt
+	echo "set ::batken_eco_step route; set ::batken_eco_attempt $(ECO_ATTEMPT); "'$(ECO_STEP)' \
+	  | $(subst WORK_HOME=$(WORK_HOME),WORK_HOME=$(ECO_ATTEMPT_HOME),$(ORFS)) GUI_TIMING=1 open_5_4_eco_placed.odb \
+	  > $(ECO_ATTEMPT_LOG) 2>&1; status=$$?; \
+	grep -h "^ECO\|Number of violations\|DRT-1231" $(ECO_ATTEMPT_LOG); \
+	test $$status -eq 0 && test -s $(ECO_ATTEMPT_RESULTS)/5_4_eco.odb
 
 # Final layout pictures: cells by unit with the macros, keep-out and context fence, and M2 to M4 of the final GDS
 layout_picture: final

@@ -23,7 +23,8 @@ set setup_margin 5
 set hold_margin 9
 
 # Repair is on unless BATKEN_ECO_REPAIR=0. eco-3 routed its repair to 0 violations in this form and then stopped on a
-# missing report folder, so the steps after detailed routing have not yet run to their end (runs/route.rst).
+# missing report folder, which the line below creates. eco-5 and eco-8 to eco-11 ran to their end; eco-6 and eco-7
+# stopped in routing (route step, below; runs/route.rst).
 set repair [expr {![info exists ::env(BATKEN_ECO_REPAIR)] || $::env(BATKEN_ECO_REPAIR)}]
 file mkdir $::env(REPORTS_DIR)
 
