@@ -793,3 +793,35 @@ of which the ECO took 75 minutes. The two intermediate files of synthesis (the c
 database) differ from signoff-7's by their checksums only, since they carry the clone's path in their source attributes; with
 the path replaced they are the same.
 
+
+The ECO stage again after a comment change (eco-12)
+---------------------------------------------------
+
+Commit c02da06 changed one comment of ``flow/eco.tcl``, which had said that no ECO had yet run to its end. The file is an
+input of the ECO stage's content key, so the key changed. In the release build's folder (the clone of signoff-10, pulled to
+c02da06), ``make final`` found the keys of synthesis to routing unchanged and redid the ECO and final stages only, at the pinned
+eight threads, from 21:51 to 22:44:
+
+::
+
+  eco: inputs changed
+  final: inputs changed
+  ECO before slow: worst setup 20.4 ps, worst hold 10.0 ps
+  ECO before fast: worst setup 160.8 ps, worst hold 6.2 ps
+  ECO: 12 new or resized cells, 21 nets routed again
+  [INFO DRT-0199]   Number of violations = 533.
+  [INFO DRT-0199]   Number of violations = 383.
+  [INFO DRT-0199]   Number of violations = 379.
+  [INFO DRT-0199]   Number of violations = 7.
+  [INFO DRT-0199]   Number of violations = 1.
+  [INFO DRT-0199]   Number of violations = 1.
+  [INFO DRT-0199]   Number of violations = 0.
+  ECO after slow: worst setup 20.2 ps, worst hold 10.4 ps
+  ECO after fast: worst setup 160.7 ps, worst hold 9.7 ps
+  Elapsed (wall clock) time (h:mm:ss or m:ss): 53:03.07
+  Maximum resident set size (kbytes): 32212972
+
+The repaired database before routing (``5_4_eco_placed.odb``), the routed one (``5_4_eco.odb``) and the final database have
+the same SHA-1 as eco-11's (final ``90ab73765eda376ba14b79c49868aeb200889f65``), and so do the final netlist, DEF and SDC. The
+final SPEF and GDS differ only in the time at which they were written. The route step took 45 minutes (eco-11: 68 minutes,
+with other runs beside it), 31.5 GB at its peak.

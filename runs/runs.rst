@@ -481,3 +481,24 @@ with ideal clocks and placement parasitics. Area is standard-cell area without t
      - 0
      - 11,747
      - signoff.rst
+   * - eco-12
+     - the ECO and final stages again in the release build's folder at commit c02da06, whose flow/eco.tcl changed in one
+       comment: the same 12 cells and 21 nets, routed in the first attempt (533 to 0 violations in seven passes, 45 minutes),
+       and the final database of eco-11 to the byte
+     - +20.4 before and +20.2 after the ECO (flow's extraction)
+     -
+     - +6.2 before and +9.7 after the ECO at FF
+     - 0
+     - 0 (router)
+     - 11,747
+     - route.rst
+   * - signoff-13
+     - release run from the project folder at commit c02da06 on eco-12's database: passes every check, figures equal
+       signoff-12's
+     - +20.2 (func SS)
+     -
+     - +9.6 at FF
+     - 0
+     - 0
+     - 11,747
+     - signoff.rst

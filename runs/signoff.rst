@@ -435,3 +435,23 @@ The release run of release 1.0, ``signoff run signoff/batken_rdo.toml -j 8 --rel
 
 report.json gives ``release: true`` and nothing not run. Of its 100 figures, all but the RTL simulation's run time equal
 signoff-10's and signoff-11's.
+
+signoff-13
+----------
+
+A release run, ``signoff run signoff/batken_rdo.toml -j 8 --release``, from the project folder at commit c02da06, on the final
+database that ``make final`` wrote again at that commit (eco-12 in runs/route.rst, the same bytes as signoff-10's), with the
+lock and signoff-11's record compared (23:01 to 23:17, 10.8 GB for its largest process):
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  slack        36 of 36 items passed, 155 s
+  PASS  mutants      2 of 2 items passed, 876 s
+  PASS  rtl          7 of 7 items passed, 954 s
+  PASS  clocks       16 of 16 items passed, 960 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS batken_rdo: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+report.json gives ``release: true`` and nothing not run. Of its 100 figures, all but the RTL simulation's run time equal
+signoff-12's.

@@ -19,8 +19,11 @@ folder (signoff-10). It rebuilt the layout from the committed files and ended in
 (xprop, probe, scan_sim through all 8 chains, check_floorplan, check_layout). Its final database has the same SHA-1 as that of
 the earlier build at d5d5a91 (eco-10, runs/route.rst), so the flow repeats to the byte. From this project folder, a whole run
 with `--record` (signoff-11) re-recorded runs/signoff.csv on that database, and the release run with lock and record judged
-(signoff-12) ended in **SIGNOFF PASS** with nothing open. signoff/pending is empty. The files that build the layout (RTL,
-constraints, flow, Makefile, sign-off configuration) have not changed since 70f156c.
+(signoff-12) ended in **SIGNOFF PASS** with nothing open. signoff/pending is empty. Since 70f156c the files that build the
+layout (RTL, constraints, flow, Makefile, sign-off configuration) have changed in one comment of flow/eco.tcl and in a test
+target of the Makefile (commit c02da06). The comment is an input of the ECO stage's key, so `make final` in the release build's
+folder at c02da06 redid the ECO and final stages (eco-12) and wrote the same final database to the byte, and a whole release run
+on it from this project folder at c02da06 (signoff-13) passes again.
 
 Closed on this database:
 
@@ -85,7 +88,8 @@ the runs named above, all on the database built at commit 70f156c, and are writt
 
 **Release 1.0** is the final database that `make signoff` built and signed off at commit 70f156c (signoff-10, runs/signoff.rst),
 and the views written from it (views-3, runs/views.rst). The release run signoff-12 (`signoff run signoff/batken_rdo.toml
---release`, from this project folder with lock and record judged) passes it with nothing open. `make write_views` wrote the
+--release`, from this project folder with lock and record judged) passes it with nothing open, and so does signoff-13 at
+commit c02da06, on the same database as `make final` wrote it again there (eco-12). `make write_views` wrote the
 views from that database, `make check_views` opened each in a reader other than its writer, and `make view_sums` printed the
 sizes and checksums below. The GDS and the SPEF carry the time at which they were written, so a rebuild gives the same layout
 and parasitics under other checksums for these two files; the other eleven are the same to the byte as those of the earlier
@@ -139,10 +143,11 @@ as signed off.
 | `make layout_picture` | the final layout's picture: cells by unit, macros, keep-out and context fence |
 | `make metal_picture` | M2 to M4 of the final GDS |
 | `make hold_census` | hold buffers by unit and by kind of endpoint, on the routed database or `HOLD_CENSUS_ODB` |
+| `make eco_attempt` | the ECO stage's third route attempt (`ECO_ATTEMPT=3`, every wire taken off) or its second (`ECO_ATTEMPT=2` with `ECO_ACCESS_PINS`) for real, on a copy of the repaired database, under `build/eco_attempt_N` |
 | `make views` | hand-off views under `build/views`: GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, and the SDC of each mode and corner |
 | `make check_views` | opens every view with a reader other than its writer, and times the netlist with the delivered SDC against the project's |
 | `make view_sums` | size and SHA-256 of each view |
 | `make signoff` | every stage from a clean checkout to GDS, the full sign-off run, then the own scripts (xprop, probe, scan_sim, check_floorplan, check_layout) |
 
 `.ci/run` installs what it needs and calls `make test`, which runs the function checks beside the flow through placement; the
-last landing's CI (commit 70f156c) passed in 1,144 s with the two side by side.
+last landing's CI (commit d3bb382) passed in 854 s with the two side by side.
