@@ -106,7 +106,23 @@ if {$::batken_eco_step eq "route"} {
   }
   set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  # A route that ends with violations left is not passed on: the attempt fails without a database, and the stage goes to
+  # the next attempt or stops. The third attempt, run for real in eco-13, left one M2 spacing violation at a snapshot macro's
+  # pin after its 64 iterations (runs/route.rst). The router writes its report empty when nothing is left; a missing report
+  # fails the attempt too.
+  set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  file delete -force $drc_report
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  if {![file exists $drc_report]} {
+    error "ECO route attempt $attempt: the router wrote no report ($drc_report)"
+  }
+  set listed [open $drc_report]
+  set left [regexp -all -line {^violation type:} [read $listed]]
+  close $listed
+  puts "ECO route attempt $attempt: $left violations left"
+  if {$left > 0} {
+    error "ECO route attempt $attempt: $left violations left after detailed routing ($drc_report)"
+  }
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
