@@ -32,7 +32,7 @@ ROUTE_INPUTS = flow/pre_global_route.tcl flow/fence_members.tcl
 ECO_INPUTS = flow/eco.tcl flow/cross_hold.tcl flow/fence_members.tcl constraints/batken_rdo_func.sdc
 FINAL_INPUTS = flow/pre_final_report.tcl
 
-.PHONY: synth floorplan place cts route eco final views write_views check_views check_view_sdc view_sums clean check_floorplan check_layout place_report hold_census eco_attempt layout_picture metal_picture FORCE
+.PHONY: synth floorplan place cts route eco final views write_views check_views check_view_sdc view_sums clean check_floorplan check_layout place_report hold_census eco_attempt eco_route_check layout_picture metal_picture FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -169,6 +169,22 @@ eco_attempt:
 	  > $(ECO_ATTEMPT_LOG) 2>&1; status=$$?; \
 	grep -h "^ECO\|Number of violations\|DRT-1231" $(ECO_ATTEMPT_LOG); \
 	test $$status -eq 0 && test -s $(ECO_ATTEMPT_RESULTS)/5_4_eco.odb
+
+# The route step's verdict on what the router left, with the router stubbed out (tests/eco/route_check.tcl), on a copy of the
+# repaired database. ECO_TCL names the route step's file.
+ECO_TCL ?= $(CURDIR)/flow/eco.tcl
+ECO_CHECK_HOME ?= $(CURDIR)/build/eco_route_check
+ECO_CHECK_RESULTS = $(ECO_CHECK_HOME)/results/asap7/batken_rdo/$(FLOW_VARIANT)
+eco_route_check:
+	test -s $(RESULTS)/5_4_eco_placed.odb
+	rm -rf $(ECO_CHECK_RESULTS) $(ECO_CHECK_HOME)/route_check.log
+	mkdir -p $(ECO_CHECK_RESULTS)
+	cp $(RESULTS)/5_4_eco_placed.odb $(RESULTS)/5_1_grt.sdc $(ECO_CHECK_RESULTS)/
+	echo 'set ::batken_eco_tcl $(ECO_TCL); source $(CURDIR)/tests/eco/route_check.tcl' \
+	  | $(subst WORK_HOME=$(WORK_HOME),WORK_HOME=$(ECO_CHECK_HOME),$(ORFS)) GUI_TIMING=1 open_5_4_eco_placed.odb \
+	  > $(ECO_CHECK_HOME)/route_check.log 2>&1; status=$$?; \
+	grep -h "^ECO" $(ECO_CHECK_HOME)/route_check.log; \
+	grep -q "^ECO route check: PASS" $(ECO_CHECK_HOME)/route_check.log && test $$status -eq 0
 
 # Final layout pictures: cells by unit with the macros, keep-out and context fence, and M2 to M4 of the final GDS
 layout_picture: final
