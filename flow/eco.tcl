@@ -108,8 +108,8 @@ if {$::batken_eco_step eq "route"} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   # A route that ends with violations left is not passed on: the attempt fails without a database, and the stage goes to
   # the next attempt or stops. The third attempt, run for real in eco-13, left one M2 spacing violation at a snapshot macro's
-  # pin after its 64 iterations (runs/route.rst). The router writes its report empty when nothing is left; a missing report
-  # fails the attempt too.
+  # pin, unchanged over the last 42 of its 48 passes (runs/route.rst). The router writes its report empty when nothing is
+  # left; a missing report fails the attempt too.
   set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
   file delete -force $drc_report
   detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
