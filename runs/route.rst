@@ -825,3 +825,92 @@ The repaired database before routing (``5_4_eco_placed.odb``), the routed one (`
 the same SHA-1 as eco-11's (final ``90ab73765eda376ba14b79c49868aeb200889f65``), and so do the final netlist, DEF and SDC. The
 final SPEF and GDS differ only in the time at which they were written. The route step took 45 minutes (eco-11: 68 minutes,
 with other runs beside it), 31.5 GB at its peak.
+
+The third route attempt for real (eco-13)
+-----------------------------------------
+
+Until now the ECO's third route attempt, which takes the wires off every signal and clock net and routes the block again along
+the stored guides, had run only with the router stubbed out. ``make eco_attempt ECO_ATTEMPT=3`` (commit c02da06) ran it for real
+on a copy of the release build's repaired database (``5_4_eco_placed.odb`` of eco-11 and eco-12), at the pinned eight threads,
+from 23:23 to 00:25:
+
+::
+
+  ECO route attempt 3: wires taken off all 88789 routed nets, guides kept
+  [INFO DRT-0199]   Number of violations = 24147.
+  [INFO DRT-0199]   Number of violations = 3102.
+  [INFO DRT-0199]   Number of violations = 2484.
+  [INFO DRT-0199]   Number of violations = 45.
+  [INFO DRT-0199]   Number of violations = 9.
+  [INFO DRT-0199]   Number of violations = 9.
+  [INFO DRT-0199]   Number of violations = 1.
+  ... (the same line 42 times in all)
+  ECO after slow: worst setup 24.0 ps, worst hold 9.2 ps
+  ECO after fast: worst setup 156.0 ps, worst hold 7.5 ps
+  Elapsed (wall clock) time (h:mm:ss or m:ss): 1:02:17
+  Maximum resident set size (kbytes): 32238636
+
+The router took 57 minutes and 48 passes, and left one violation that no pass after the seventh removed. Its report names an
+M2 wire of ``snap_wdata[399]`` at the west edge of the east snapshot macro (``u_snap_hi``, placed at x = 115.166 um in the
+final DEF), with the macro as the other party:
+
+::
+
+  violation type: Metal Spacing
+  	srcs: net:snap_wdata\[399\] inst:u_snap_hi/u_macro
+  	bbox = (115.1510, 180.6660) - (115.1660, 180.6840) on Layer M2
+
+The route step nevertheless wrote its database and the target passed, because the step did not read what the router left: had
+the first attempt ever ended this way, the stage would have passed a layout with a router violation on to the final stage. Two
+further points from the run: the whole route again gave setup at SS of +24.0 ps, better than the first attempt's +20.2 ps,
+but hold at FF of +7.5 ps, under the ECO's 9 ps margin, since the repair is not run again after routing; and the wire length,
+655,514 um, is that of the incremental route (655,572 um) within 0.01%.
+
+What changed (commit 4a0da56): the route step deletes the router's report before routing, counts its violations afterwards, and
+fails the attempt without a database when the count is not zero or the report is missing. The stage then goes to the next
+attempt, and after the third it stops. So a third attempt like eco-13's now stops the stage rather than passing the violation
+on. What it does not change: the third attempt itself still leaves that violation on this database, so it is not yet a way
+out of a stop of the first attempt here; a fourth step that routes again the nets that the report names is the next thing to
+try, and has not been written.
+
+``make eco_route_check`` checks the new verdict with the router stubbed out (``tests/eco/route_check.tcl``): a stub that writes
+one violation, one that writes no report and one that writes an empty report, on a copy of the repaired database. On the
+current route step (4e405ef) all three come out as expected, and on the route step of c02da06 the first two are wrong, as they
+should be, since that step read no report:
+
+::
+
+  ECO route check, report violation: as expected (ECO route attempt 1: 1 violations left after detailed routing (...))
+  ECO route check, report none: as expected (ECO route attempt 1: the router wrote no report (...))
+  ECO route check, report clean: as expected (the step reached the fillers)
+  ECO route check: PASS, 3 of 3 cases as expected
+
+  (c02da06's route step)
+  ECO route check, report violation: WRONG, expected '1 violations left after detailed routing', got 'the step reached the fillers'
+  ECO route check, report none: WRONG, expected 'the router wrote no report', got 'the step reached the fillers'
+  ECO route check: FAIL, 2 of 3 cases wrong
+
+The ECO stage with the route step's check (eco-14)
+--------------------------------------------------
+
+Commits 4a0da56 and 4e405ef changed the route step of ``flow/eco.tcl`` (the check above and its comment), so ``make final`` in
+the release build's folder, pulled to 4e405ef, redid the ECO and final stages again, at the pinned eight threads, from 00:53 to
+01:43. A first start at 4a0da56 was stopped after four minutes, in the measuring session, to correct the comment's pass count;
+the whole stage then ran again from its start.
+
+::
+
+  ECO: 12 new or resized cells, 21 nets routed again
+  [INFO DRT-0199]   Number of violations = 533.
+  ...
+  [INFO DRT-0199]   Number of violations = 0.
+  ECO route attempt 1: 0 violations left
+  ECO after slow: worst setup 20.2 ps, worst hold 10.4 ps
+  ECO after fast: worst setup 160.7 ps, worst hold 9.7 ps
+  Elapsed (wall clock) time (h:mm:ss or m:ss): 50:11.13
+  Maximum resident set size (kbytes): 32037052
+
+The same seven passes as eco-11 and eco-12, and the same databases to the byte: repaired ``9c9c51f5…``, routed ``dedc16be…``
+and final ``90ab73765eda376ba14b79c49868aeb200889f65``, with the same final netlist, DEF and SDC. The final GDS and SPEF differ
+from eco-11's only in the time at which they were written (the GDS compared record by record with the dates of its library and
+structure headers left out, the SPEF line by line without its ``*DATE``). The route step took 43 minutes.

@@ -502,3 +502,24 @@ with ideal clocks and placement parasitics. Area is standard-cell area without t
      - 0
      - 11,747
      - signoff.rst
+   * - eco-13
+     - the ECO's third route attempt for real (make eco_attempt at c02da06) on a copy of the release build's repaired
+       database: all 88,789 nets routed again in 48 passes and 57 minutes, one M2 spacing violation left at the east snapshot
+       macro; the step still wrote its database, which led to the route step's check
+     - +24.0 (flow's extraction)
+     -
+     - +7.5 at FF
+     - 0
+     - 1 (router)
+     - 11,747
+     - route.rst
+   * - eco-14
+     - the ECO and final stages again at commit 4e405ef, with the route step's check: 0 violations left in the first attempt,
+       and the final database of eco-11 to the byte
+     - +20.4 before and +20.2 after the ECO (flow's extraction)
+     -
+     - +6.2 before and +9.7 after the ECO at FF
+     - 0
+     - 0 (router)
+     - 11,747
+     - route.rst

@@ -32,7 +32,8 @@ Closed on this database:
 - Hold margin: the ECO stage keeps 9 ps at FF by the flow's extraction, and sign-off reads +9.6 ps at FF, above the 5 ps that the
   SoC's flat timing needs inside the block (doc/integration.rst, Hold margin).
 - The ECO stage routes to the end as a scripted step, in up to three attempts, the later ones with the nets of pins that the
-  router reports without an access point (DRT-1231). eco-10 and its rebuild eco-11 routed their 21 nets in the first attempt.
+  router reports without an access point (DRT-1231). An attempt that leaves router violations writes no database. eco-10 and
+  its rebuilds eco-11, eco-12 and eco-14 routed their 21 nets in the first attempt, to 0 violations.
 - Margins carried into routing (10 ps setup after the tree; 10 ps setup, 16 ps hold and 20% slew and capacitance at global
   route) took route-6 to the ECO at +20.4 ps of setup, so the ECO changed 12 cells.
 - The outline is frozen at core 172.962 x 216.27 um and die 175.122 x 218.970 um. The goal on `die_area_um2` (38,347 um²)
@@ -47,8 +48,11 @@ Open and weak points:
 
 - The port-register skew of `core_clk` is 43.0 ps at SS against 45.45 ps, the closest margin of the layout.
 - Even a repair of a few cells costs the ECO's incremental routing about an hour, because every pass goes over the whole die.
-- The ECO's second attempt has routed for real only with eco-7's stopped pin seeded by hand (eco-8), and its third attempt
-  (every net routed again) only in a harness with the router stubbed out.
+- The ECO's third route attempt (every net routed again), run for real on the release build's repaired database (eco-13,
+  `make eco_attempt`), left one M2 spacing violation at the east snapshot macro after 48 passes, so it is no way out of a stop
+  of the first attempt on this layout. The route step now fails an attempt that leaves violations, so such a result stops the
+  stage instead of reaching the final layout (before commit 4a0da56 it would have been passed on; `make eco_route_check`). The
+  second attempt has routed for real only with eco-7's stopped pin seeded by hand (eco-8).
 - DRC runs on 80 of the die's 396 windows, which is the command's own sampling.
 - Every figure that involves the SRAMs rests on their typical-only Liberty view and is an estimate.
 - The working plane's own reset term can't be seen at the ports (doc/verification.rst).
@@ -143,6 +147,7 @@ as signed off.
 | `make layout_picture` | the final layout's picture: cells by unit, macros, keep-out and context fence |
 | `make metal_picture` | M2 to M4 of the final GDS |
 | `make hold_census` | hold buffers by unit and by kind of endpoint, on the routed database or `HOLD_CENSUS_ODB` |
+| `make eco_route_check` | the ECO route step's verdict on the router's report (one violation, none written, empty) with the router stubbed out, on a copy of the repaired database |
 | `make eco_attempt` | the ECO stage's third route attempt (`ECO_ATTEMPT=3`, every wire taken off) or its second (`ECO_ATTEMPT=2` with `ECO_ACCESS_PINS`) for real, on a copy of the repaired database, under `build/eco_attempt_N` |
 | `make views` | hand-off views under `build/views`: GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, and the SDC of each mode and corner |
 | `make check_views` | opens every view with a reader other than its writer, and times the netlist with the delivered SDC against the project's |
