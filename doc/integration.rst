@@ -5,9 +5,9 @@ Batken-RDO is delivered as a hard macro, ``batken_rdo``, with its GDS, abstract 
 corners, the gate-level netlist, its parasitics and the constraints of both modes. The SoC places one instance per encoder core.
 
 The figures below come from the final database of release 1.0, which ``make signoff`` built at commit 70f156c (signoff-10)
-and which the release runs signoff-12 and, at commit c02da06, signoff-13 pass (runs/signoff.rst). That database has the same
-SHA-1 as eco-10's, which the earlier build at d5d5a91 made (signoff-7), so the figures first read from eco-10's database in
-signoff-8, signoff-9 and views-2 hold for it as they stand. Each figure names the command that prints it.
+and which the release runs signoff-12, signoff-13 (at c02da06) and signoff-14 (at f7500ce) pass (runs/signoff.rst). That
+database has the same SHA-1 as eco-10's, which the earlier build at d5d5a91 made (signoff-7), so the figures first read from
+eco-10's database in signoff-8, signoff-9 and views-2 hold for it as they stand. Each figure names the command that prints it.
 
 Views
 -----

@@ -523,3 +523,13 @@ with ideal clocks and placement parasitics. Area is standard-cell area without t
      - 0 (router)
      - 11,747
      - route.rst
+   * - signoff-14
+     - release run from the project folder at commit f7500ce on eco-14's database: passes every check, figures equal
+       signoff-12's
+     - +20.2 (func SS)
+     -
+     - +9.6 at FF
+     - 0
+     - 0
+     - 11,747
+     - signoff.rst

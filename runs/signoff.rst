@@ -455,3 +455,23 @@ lock and signoff-11's record compared (23:01 to 23:17, 10.8 GB for its largest p
 
 report.json gives ``release: true`` and nothing not run. Of its 100 figures, all but the RTL simulation's run time equal
 signoff-12's.
+
+signoff-14
+----------
+
+A release run, ``signoff run signoff/batken_rdo.toml -j 8 --release``, from the project folder at commit f7500ce, on the final
+database that ``make final`` wrote again at 4e405ef with the ECO route step's check (eco-14 in runs/route.rst, the same bytes
+as signoff-10's), with the lock and signoff-11's record compared (01:45 to 02:02):
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  slack        36 of 36 items passed, 132 s
+  PASS  mutants      2 of 2 items passed, 830 s
+  PASS  rtl          7 of 7 items passed, 902 s
+  PASS  clocks       16 of 16 items passed, 953 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS batken_rdo: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+report.json gives ``release: true`` and nothing not run. Of its 100 figures, all but the RTL simulation's run time equal
+signoff-12's.

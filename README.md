@@ -19,11 +19,14 @@ folder (signoff-10). It rebuilt the layout from the committed files and ended in
 (xprop, probe, scan_sim through all 8 chains, check_floorplan, check_layout). Its final database has the same SHA-1 as that of
 the earlier build at d5d5a91 (eco-10, runs/route.rst), so the flow repeats to the byte. From this project folder, a whole run
 with `--record` (signoff-11) re-recorded runs/signoff.csv on that database, and the release run with lock and record judged
-(signoff-12) ended in **SIGNOFF PASS** with nothing open. signoff/pending is empty. Since 70f156c the files that build the
-layout (RTL, constraints, flow, Makefile, sign-off configuration) have changed in one comment of flow/eco.tcl and in a test
-target of the Makefile (commit c02da06). The comment is an input of the ECO stage's key, so `make final` in the release build's
-folder at c02da06 redid the ECO and final stages (eco-12) and wrote the same final database to the byte, and a whole release run
-on it from this project folder at c02da06 (signoff-13) passes again.
+(signoff-12) ended in **SIGNOFF PASS** with nothing open. signoff/pending is empty.
+
+Since 70f156c the files that build the layout (RTL, constraints, flow, Makefile, sign-off configuration) have changed only in
+the ECO's route step, flow/eco.tcl (a corrected comment at c02da06; at 4a0da56 and 4e405ef a check that fails a route attempt
+which leaves router violations, found needed by eco-13), and in test targets of the Makefile. flow/eco.tcl is an input of the
+ECO stage's key, so `make final` in the release build's folder redid the ECO and final stages at c02da06 (eco-12) and at
+4e405ef (eco-14). Both wrote release 1.0's final database again to the byte, and the release runs on it from this project
+folder at c02da06 (signoff-13) and at f7500ce (signoff-14) end in **SIGNOFF PASS** with nothing open.
 
 Closed on this database:
 
@@ -58,7 +61,8 @@ Open and weak points:
 - The working plane's own reset term can't be seen at the ports (doc/verification.rst).
 
 The table is from signoff-12, the release run on the database of signoff-10's `make signoff` at commit 70f156c, except where a
-row names another run. The own scripts' rows come from signoff-10, on the same database.
+row names another run. The own scripts' rows come from signoff-10, on the same database. The later release runs signoff-13 and
+signoff-14, on the same database again, give the same figures.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -92,12 +96,12 @@ the runs named above, all on the database built at commit 70f156c, and are writt
 
 **Release 1.0** is the final database that `make signoff` built and signed off at commit 70f156c (signoff-10, runs/signoff.rst),
 and the views written from it (views-3, runs/views.rst). The release run signoff-12 (`signoff run signoff/batken_rdo.toml
---release`, from this project folder with lock and record judged) passes it with nothing open, and so does signoff-13 at
-commit c02da06, on the same database as `make final` wrote it again there (eco-12). `make write_views` wrote the
-views from that database, `make check_views` opened each in a reader other than its writer, and `make view_sums` printed the
-sizes and checksums below. The GDS and the SPEF carry the time at which they were written, so a rebuild gives the same layout
-and parasitics under other checksums for these two files; the other eleven are the same to the byte as those of the earlier
-build at d5d5a91.
+--release`, from this project folder with lock and record judged) passes it with nothing open, and so do signoff-13 at
+commit c02da06 and signoff-14 at f7500ce, on the same database as `make final` wrote it again there (eco-12, eco-14).
+`make write_views` wrote the views from that database, `make check_views` opened each in a reader other than its writer, and
+`make view_sums` printed the sizes and checksums below. The GDS and the SPEF carry the time at which they were written, so a
+rebuild gives the same layout and parasitics under other checksums for these two files; the other eleven are the same to the
+byte as those of the earlier build at d5d5a91.
 
 | View | Bytes | SHA-256 |
 |---|---|---|
