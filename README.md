@@ -127,7 +127,7 @@ byte as those of the earlier build at d5d5a91.
 | `tb/` | top-level self-checking bench and the behavioural models of the SRAM and clock-gate cells |
 | `model/` | bit-exact Python reference model |
 | `tests/cases/` | bench cases written by `scripts/gen_cases.py` from the model |
-| `tests/xprop/`, `tests/probe/`, `tests/scan/` | four-state reset check, context-update probe, scan shift bench |
+| `tests/xprop/`, `tests/probe/`, `tests/scan/`, `tests/eco/` | four-state reset check, context-update probe, scan shift bench, ECO route step check |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | OpenROAD-flow-scripts configuration, Tcl hooks and the Python floorplan generator |
 | `signoff/` | sign-off configuration, the specification's limits and the list of open items |
