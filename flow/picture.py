@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placement picture: cells coloured by unit, macros, keep-out and fence, as a PNG (fillers and taps left out).
+"""Placement picture as a PNG: cells coloured by unit (fillers and taps left out), macros, keep-out, fence and a legend.
 
     python3 flow/picture.py DATABASE.odb PICTURE.png
 
@@ -79,22 +79,48 @@ def draw(shapes_path, png_path):
     for values in shapes["fences"]:
         rect(fences, values)
 
+    # Legend right of the die
+    die = pya.DBox(*shapes["die"])
+    entries = list(zip(units, UNITS)) + [(other, "other cells"), (macros, "SRAM macro"), (blockages, "keep-out"),
+                                         (fences, "fence")]
+    pitch = die.height() / (len(entries) + 1)
+    left = die.right + pitch
+    labels = layer(6, "#000000", "#000000")
+    for row, (target, name) in enumerate(entries):
+        bottom = die.top - (row + 1) * pitch
+        rect(target, [left, bottom, left + 1.5 * pitch, bottom + 0.7 * pitch])
+        top.shapes(labels).insert(pya.DText(name, left + 2 * pitch, bottom))
+    longest = max(len(name) for _, name in entries)
+    extent = die + pya.DBox(left, die.bottom, left + (2 + 0.45 * longest) * pitch, die.top)
+
     with tempfile.NamedTemporaryFile(suffix=".oas") as stream:
         layout.write(stream.name)
         view = pya.LayoutView()
         view.load_layout(stream.name, True)
         view.max_hier()
+
+        # The label layer is drawn without a frame, which would mark each text's origin with a dot.
+        widths = {1: 2, 5: 2, 6: 0}
         for node in view.each_layer():
             fill, frame, pattern = styles[node.source_layer]
             node.fill_color = int(fill[1:], 16)
             node.frame_color = int(frame[1:], 16)
             node.dither_pattern = pattern
-            node.width = 2 if node.source_layer in (1, 5) else 1
+            node.width = widths.get(node.source_layer, 1)
         view.set_config("background-color", "#ffffff")
         view.set_config("grid-visible", "false")
-        view.zoom_box(pya.DBox(*shapes["die"]).enlarged(2, 2))
+
+        # Labels
+        # OASIS keeps no text size, so the size is set for the view.
+        view.set_config("text-color", "#000000")
+        view.set_config("text-font", "2")
+        view.set_config("default-text-size", str(0.5 * pitch))
+        view.set_config("apply-text-trans", "true")
+        view.set_config("text-lazy-rendering", "false")
+        extent = extent.enlarged(2, 2)
+        view.zoom_box(extent)
         width = int(os.environ.get("PICTURE_WIDTH", "800"))
-        height = int(width * (shapes["die"][3] - shapes["die"][1] + 4) / (shapes["die"][2] - shapes["die"][0] + 4))
+        height = int(width * extent.height() / extent.width())
         view.save_image(png_path, width, height)
 
 
