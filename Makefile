@@ -25,9 +25,9 @@ RESULTS = $(WORK_HOME)/results/asap7/batken_rdo/$(FLOW_VARIANT)
 SYNTH_INPUTS = $(VERILOG_FILES) constraints/batken_rdo_func.sdc
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/floorplan.py flow/post_floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/pins.tcl flow/lift_blockages.tcl flow/restore_blockages.tcl flow/post_skip_io.tcl flow/scan_stitch.tcl \
-               flow/scan_enable_tree.tcl flow/fence_members.tcl flow/pre_detail_place.tcl flow/lift_fence.tcl \
+               flow/scan_settled_end.tcl flow/scan_enable_tree.tcl flow/fence_members.tcl flow/pre_detail_place.tcl flow/lift_fence.tcl \
                flow/restore_fence.tcl flow/fence_settle.tcl flow/post_detail_place.tcl
-CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/fence_members.tcl flow/lift_fence.tcl flow/restore_fence.tcl flow/fence_settle.tcl flow/fence_strays.tcl flow/cross_hold.tcl constraints/batken_rdo_func.sdc constraints/batken_rdo_shift.sdc
+CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/scan_restitch.tcl flow/scan_settled_end.tcl flow/fence_members.tcl flow/lift_fence.tcl flow/restore_fence.tcl flow/fence_settle.tcl flow/fence_strays.tcl flow/cross_hold.tcl constraints/batken_rdo_func.sdc constraints/batken_rdo_shift.sdc
 ROUTE_INPUTS = flow/pre_global_route.tcl flow/fence_members.tcl
 ECO_INPUTS = flow/eco.tcl flow/cross_hold.tcl flow/fence_members.tcl constraints/batken_rdo_func.sdc
 FINAL_INPUTS = flow/pre_final_report.tcl
@@ -44,11 +44,14 @@ final: $(STAMPS)/final.done
 
 # Content keys
 # Each key file is rewritten only when its hash changes, so its date marks the last change of content. A key covers
-# the stage's own files, its section of flow/config.mk and the key of the stage before.
+# the dont-use lists, the RTL file names, the stage's own files, its section of flow/config.mk and the key of the stage
+# before. RTL names inside the checkout are hashed relative to it, so a checkout at another path keeps its keys.
+KEY_VERILOG_FILES = $(patsubst $(CURDIR)/%,%,$(VERILOG_FILES))
+
 define stage_key
 $(STAMPS)/$(1).key: FORCE $(3)
 	@mkdir -p $$(@D)
-	@{ echo "$(SYNTH_DONT_USE) $(DONT_USE) $(VERILOG_FILES)"; sed -n '$(4)' flow/config.mk; cat $(2) /dev/null; cat $(3) 2>/dev/null; } \
+	@{ echo "$(SYNTH_DONT_USE) $(DONT_USE) $(KEY_VERILOG_FILES)"; sed -n '$(4)' flow/config.mk; cat $(2) /dev/null; cat $(3) 2>/dev/null; } \
 	  | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef

@@ -273,12 +273,17 @@ prints them from the abstract.
 Scan
 ----
 
-The block has eight scan chains, ``scan_in[k]`` to ``scan_out[k]`` for k = 0 to 7 (``flow/scan_stitch.tcl``). The flow stitches
-them after the first global placement. It takes the scan flops in horizontal bands of alternating direction and cuts them into
-eight runs whose lengths differ by at most one flop. The APB flops form the tail of chain 7 behind a lockup latch
-(``scan_lockup``, DLLx1 on ``core_clk``), so chain 7 is the one that crosses into ``apb_pclk``. No chain ends in the first stage of
-a synchronizer. ``make scan_sim`` traces every chain on the final netlist, prints its length and shifts a flush and a pattern
-through it.
+The block has eight scan chains, ``scan_in[k]`` to ``scan_out[k]`` for k = 0 to 7. The flow stitches them twice. After the first
+global placement it takes the scan flops in horizontal bands of alternating direction (``flow/scan_stitch.tcl``), so that
+placement sees chains of neighbours. Once the clock tree stands it stitches them again in the tree's depth-first order
+(``flow/scan_restitch.tcl``): a leaf's flops nearest first, then its sibling leaves nearest first, so that consecutive flops
+share a leaf and a chain changes leaf only between siblings. Each hop is then timed for hold within one leaf, with little skew
+and no derate on an unshared part of the tree. Stitching at placement by clock gate would not do this, because the builder cuts
+each gate's branch into leaves of its own choosing, and the ungated flops (4,680 of them) are one group there. The order is cut
+into eight runs whose lengths differ by at most one flop. The APB flops form the tail of chain 7 behind a lockup latch
+(``scan_lockup``, DLLx1 on ``core_clk``), which moves to chain 7's last core flop and joins that flop's leaf, so chain 7 is the
+one that crosses into ``apb_pclk``. No chain ends in the first stage of a synchronizer. ``make scan_sim`` traces every chain on
+the final netlist, prints its length and shifts a flush and a pattern through it.
 
 .. list-table::
    :header-rows: 1

@@ -86,6 +86,13 @@ export SETUP_SLACK_MARGIN     = 0
 # The repair after the tree keeps 10 ps of setup over sign-off's zero: cts-11 repaired to 0 and route-4 reached the
 # ECO at +1.1 ps. The floorplan step's repair keeps the platform's zero (SETUP_SLACK_MARGIN).
 export CTS_SETUP_SLACK_MARGIN = 10
+# The tree is balanced from the timer's arrivals at the slow corner (flow/clock_balance.tcl): pads of this cell, of about
+# this delay each, bring every leaf up to this percentile of the flops' arrival. Registers that capture from data
+# inputs are kept this much ahead.
+export CLOCK_PAD_CELL            = BUFx12f_ASAP7_75t_L
+export CLOCK_PAD_STEP_PS         = 20
+export CLOCK_BALANCE_PERCENTILE  = 90
+export CLOCK_PORT_INPUT_LEAD_PS  = 25
 # Leaf sinks farther than this from their leaf driver get a buffer of their own after the tree (flow/post_cts.tcl).
 export STRAY_SINK_UM          = 40
 
@@ -97,9 +104,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL  = $(BATKEN_ROOT)/flow/pre_global_route.tcl
 # Repair margins at global route (ps, and percent of the limits). route-4 lost 9 ps of hold at FF and 1.3 ps of setup
 # at SS from global route to the extracted wires, and two pins went over the slew limit, so the ECO had work left on
-# nearly every run. These margins leave the routed block above the ECO's own 5 ps (runs/route.rst).
+# nearly every run (runs/route.rst). The hold margin stays at the tree step's 10 ps: at 16 ps it would buffer about 1,300
+# scan hops within one leaf and 1,200 data pins that the tree step left between 10 and 16 ps (runs/tree.rst, cts-16), and
+# the ECO repairs what routing takes below its own 5 ps.
 export GRT_SETUP_SLACK_MARGIN = 10
-export GRT_HOLD_SLACK_MARGIN  = 16
+export GRT_HOLD_SLACK_MARGIN  = 10
 export GRT_SLEW_MARGIN        = 20
 export GRT_CAP_MARGIN         = 20
 

@@ -1,4 +1,4 @@
-# After the clock tree: latency trim, SRAM clocks, then timing repair on the built tree
+# After the clock tree: balance, SRAM clocks, scan order, then timing repair on the built tree
 set block [ord::get_db_block]
 
 # The fence was lifted for the tree step's own legalization (flow/pre_cts.tcl). It comes back first, on the legal
@@ -33,20 +33,6 @@ proc batken_root {net} {
   return $net
 }
 
-proc batken_output {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { return "[$inst getName]/[[$iterm getMTerm] getName]" }
-  }
-}
-
-proc batken_gated {root_name} {
-  # Whether a root net is the output of a clock gate on core_clk
-  set net [[ord::get_db_block] findNet $root_name]
-  set driver [batken_driver $net]
-  if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} { return 0 }
-  return [expr {[[batken_root [[$driver findITerm CLK] getNet]] getName] eq "core_clk"}]
-}
-
 proc batken_arrival {pin_name} {
   return [get_property [get_pins $pin_name] arrival_max_rise]
 }
@@ -56,77 +42,7 @@ proc batken_mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Leaf nets of the tree, each with its flops' centre and clock arrival at the slow corner
-proc batken_leaves {block} {
-  set leaves {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set arrivals {}
-    set sum_x 0
-    set sum_y 0
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![string match SDFH* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} continue
-      lassign [$inst getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      lappend arrivals [batken_arrival "[$inst getName]/CLK"]
-    }
-    if {[llength $arrivals]} {
-      set count [llength $arrivals]
-      lappend leaves [dict create net $net x [expr {$sum_x / $count}] y [expr {$sum_y / $count}] \
-        root [[batken_root $net] getName] arrival [batken_mean $arrivals] count $count]
-    }
-  }
-  return $leaves
-}
-
-# Register-tree delay chain
-# The builder delays the tree of the ungated registers to match the gated branches, but by its own estimate; at
-# placement parasitics the ungated registers came out 50 to 60 ps after the gated ones at the fast corner, which
-# costs hold buffers on every scan hop and port path between the two. We take delay buffers out of that chain, one
-# at a time, while the ungated registers still arrive later than the gated ones by more than half a buffer.
-set removed 0
-while {1} {
-  set ungated {}
-  set gated {}
-  set chain {}
-  foreach leaf [batken_leaves $block] {
-    if {[dict get $leaf root] eq "core_clk"} {
-      lappend ungated {*}[lrepeat [dict get $leaf count] [dict get $leaf arrival]]
-      if {![llength $chain]} {
-        set net [dict get $leaf net]
-        while {[set parent [batken_parent $net]] ne ""} {
-          set driver [batken_driver $net]
-          if {[string match delaybuf_* [$driver getName]]} { lappend chain $driver }
-          set net $parent
-        }
-      }
-    } elseif {[batken_gated [dict get $leaf root]]} {
-      lappend gated {*}[lrepeat [dict get $leaf count] [dict get $leaf arrival]]
-    }
-  }
-  set offset [expr {[batken_mean $ungated] - [batken_mean $gated]}]
-  puts [format "Ungated registers %.1f ps after gated ones (slow corner), %d delay buffers in their chain" $offset [llength $chain]]
-  if {![llength $chain] || ![llength $gated] || $offset < 12.0} break
-  set buffer [lindex $chain 0]
-  set input {}
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} { set input [$iterm getNet] }
-  }
-  set output [[$buffer findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $buffer} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
-  incr removed
-  estimate_parasitics -placement
-}
-puts "Delay buffers removed from the register tree: $removed"
+source $::env(BATKEN_ROOT)/flow/clock_balance.tcl
 
 # SRAM clocks
 # Each SRAM gets a clock buffer of its own, fed from the branch of the tree that clocks the registers driving its
@@ -298,6 +214,8 @@ foreach net [$block getNets] {
 }
 puts "Stray leaf sinks: $strays leaves given a buffer at their far sinks"
 estimate_parasitics -placement
+
+source $::env(BATKEN_ROOT)/flow/scan_restitch.tcl
 
 # APB clock delay
 # In shift the tester drives apb_pclk and core_clk in phase, and the APB staging writes the snapshot SRAMs through

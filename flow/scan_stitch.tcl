@@ -33,14 +33,7 @@ foreach entry [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 
   lappend apb_order [lindex $entry 3]
 }
 
-# A synchronizer's first stage never ends a chain, since its output may be metastable in capture.
-proc settled_end {flops} {
-  set last [expr {[llength $flops] - 1}]
-  for {set index $last} {$index >= 0} {incr index -1} {
-    if {![regexp {/meta} [[lindex $flops $index] getName]]} break
-  }
-  return [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
-}
+source $::env(BATKEN_ROOT)/flow/scan_settled_end.tcl
 set apb_order [settled_end $apb_order]
 
 set total [expr {[llength $order] + [llength $apb_order]}]

@@ -1,0 +1,210 @@
+Clock tree and scan order for release 1.1
+=========================================
+
+Release 1.0 signs off with 11,939 hold buffers, 13.8% of its cells, and a port-register skew of 43.0 ps at SS against
+45.45 ps. The runs below read where those buffers come from on release 1.0's own database, and then rebuild the scan order
+and the tree's balance so that the repair has less to do. ``scripts/tree_report.tcl`` gives every figure here: the clock
+arrival of the scan flops by branch of the tree (a branch is the clock gate above a flop, or the clock port for ungated
+flops), the scan hops by the branches they join and by the skew across them, and the hold buffers and hold shortfall on
+the worst short path to every register data pin, SRAM pin and output port.
+
+tree-1: the cause on release 1.0
+--------------------------------
+
+tree-1 ran the report on release 1.0's final database with sign-off's extracted parasitics (signoff-14) at FF and SS.
+
+Arrival by branch
+~~~~~~~~~~~~~~~~~
+
+The builder hangs each clock gate at a tap of a chain of delay buffers (``delaybuf_*``), chosen from its own delay estimate.
+The gated branches come out up to 50 ps apart, and the residual port 1 holding registers sit 45 ps after the ungated ones at
+SS. Late-edge arrival in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Flops
+     - FF mean
+     - FF min to max
+     - SS mean
+     - SS min to max
+   * - ungated (``core_clk``)
+     - 4,680
+     - 197.2
+     - 181.0 to 245.3
+     - 322.6
+     - 299.7 to 383.8
+   * - ``u_intake`` holding 0, 1, 2, 3
+     - 4 x 256
+     - 198.0, 226.5, 194.7, 187.1
+     - 178.0 to 231.0
+     - 316.1, 367.2, 316.6, 298.4
+     - 289.6 to 371.3
+   * - ``u_readout`` output, select, skid
+     - 1,537
+     - 201.8, 207.4, 197.7
+     - 175.2 to 245.0
+     - 311.8, 316.1, 305.2
+     - 281.8 to 366.8
+   * - ``u_ctx_file`` base, store
+     - 2 x 448
+     - 214.1, 203.7
+     - 197.6 to 218.5
+     - 351.5, 334.5
+     - 328.7 to 356.0
+   * - ``u_ctx_file`` entries (64 gates of 7)
+     - 448
+     - 201.1 to 248.9
+     -
+     - 326.8 to 411.0
+     -
+   * - ``apb_pclk``
+     - 543
+     - 255.8
+     - 237.5 to 265.4
+     - 386.0
+     - 370.2 to 395.5
+
+Scan hops
+~~~~~~~~~
+
+The chains of release 1.0 run in horizontal bands, so 5,608 of the 10,104 hops join flops on different leaves. Hold on such a
+hop is judged across the skew of the two leaves and across the 5% derate on the part of the tree that the two do not share,
+so even a hop with no skew at all gets buffers, while within one leaf it seldom does. At FF:
+
+::
+
+  Scan hops by capture-minus-launch clock arrival, FF: hops, hops with hold buffers, hold buffers (within one leaf / across leaves)
+   -1000 to    -20 ps       0     0     0   /    167    14    18
+     -20 to    -10 ps       0     0     0   /    377   147   189
+     -10 to     -5 ps       0     0     0   /    408   188   254
+      -5 to      0 ps    2377   312   312   /   1847  1044  1402
+       0 to      5 ps    2118   338   338   /   1836  1177  1726
+       5 to     10 ps       0     0     0   /    441   349   781
+      10 to     15 ps       0     0     0   /    270   248   682
+      15 to     20 ps       0     0     0   /     98    90   287
+      20 to     30 ps       0     0     0   /     88    87   326
+      30 to     40 ps       0     0     0   /     56    55   224
+      40 to   1000 ps       0     0     0   /     21    20    91
+
+The 6,630 scan-input buffers sit on 650 of the 4,495 hops within a leaf (one each) and on 3,419 of the 5,608 hops across
+leaves (5,980). By branch pair, the read-out's three gated stages lead (1,485 buffers on hops between them), then the context
+file's store to base plane (440).
+
+Port inputs
+~~~~~~~~~~~
+
+The inputs' minimum delay of zero counts from the reference register's early arrival, and the capture register is timed
+at its late arrival, with no common path to take back. At FF that 10% between early and late alone is about 20 ps of a
+200 ps tree. A residual port 1 input, at FF:
+
+::
+
+     1    9.6   12.8  185.9 v resid1_data[255] (in)
+     1    0.6   14.8  200.7 v hold17486/Y (BUFx2_ASAP7_75t_L)
+     ...   seven hold buffers and the input buffer in all
+                 0.0  269.2 v u_intake/g_holding[1].block[255]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                 2.1  231.0 ^ u_intake/g_holding[1].block[255]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+The reference register is clocked at 173.1 ps and holding register 1 at 231.0 ps. Holding gate 1 hangs after four of the
+builder's delay buffers and adds three levels of its own, so port 1 needs 58 ps more than the others. By path, at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst short path
+     - Endpoints
+     - With buffers
+     - Hold buffers
+   * - ``resid0_data`` to holding 0
+     - 256
+     - 256
+     - 853
+   * - ``resid1_data`` to holding 1
+     - 256
+     - 256
+     - 1,456
+   * - ``resid2_data`` to holding 2
+     - 256
+     - 256
+     - 677
+   * - ``resid3_data`` to holding 3
+     - 244
+     - 244
+     - 576
+   * - ``desc_data`` to ungated registers
+     - 80
+     - 51
+     - 170
+   * - holding 1 to SRAM write data
+     - 256
+     - 228
+     - 635
+   * - holding 3 to SRAM write data
+     - 256
+     - 175
+     - 450
+   * - read-out select to skid
+     - 512
+     - 247
+     - 405
+   * - read-out skid to output
+     - 477
+     - 259
+     - 322
+
+SRAM write data
+~~~~~~~~~~~~~~~
+
+The SRAM's write data holds for 50 ps after its clock in the typical-only model, which the SDC derates by 10%. The flow clocks
+each SRAM from a level of its writers' branch about 70 ps ahead of them at SS, through a buffer of its own. The residual banks
+are written from the holding registers, and bank 1's writers are holding register 1, the latest branch of the tree, so bank 1
+came out at 297.4 ps against writers at 367.2 ps and bank 3 at 249.6 ps against 298.4 ps. The 1,181 write-data buffers sit
+almost all on banks 1 and 3 (1,085 of them), where the level chosen at placement lost its lead once routed.
+
+tree-2 to tree-4: trials on the builder's tree
+----------------------------------------------
+
+The trials ran ``flow/post_cts.tcl`` without its repair on the tree that the builder leaves before the flow's own steps. That
+tree is the release build's (the tree step at commit 142000a repeated cts-15's database to the byte). Each trial was judged
+with ``scripts/tree_report.tcl`` at FF with placement parasitics, by the hold slack that the repair would have to find at its
+10 ps margin, in steps of 10 ps (about one hold buffer each).
+
+tree-2 took the builder's delay buffers out and balanced the tree with pads alone. The flops then spread from 271 ps to 530 ps
+at SS, because each delay buffer also drives two to five leaves, so their loads fell on one net. The delay buffers stay.
+
+tree-3 kept them, padded every early branch up to the 90th percentile of the flops' arrival at SS, and stitched the chains
+again in the tree's depth-first order (``flow/scan_restitch.tcl``). tree-4 added two things. Registers that capture straight
+from a data input (through the input buffer only) are balanced to 30 ps ahead of the target, since their hold counts from the
+reference register's early edge with nothing shared to take back. A branch more than half a pad step late is moved up past the
+builder's delay buffer that feeds it, which took the latest flops at SS from 436 ps to 406 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Steps short on scan inputs
+     - Steps short on data pins
+     - Worst port input at FF
+     - Pads
+   * - builder's tree
+     - 3,790 (2,323 pins)
+     - 2,370 (1,192 pins)
+     - -33.1 ps (port 1)
+     -
+   * - tree-3
+     - 87 (76 pins)
+     - 3,966 (1,406 pins)
+     - -34.1 ps (port 3)
+     - 133
+   * - tree-4
+     - 86 (76 pins)
+     - 2,119 (1,277 pins)
+     - -26.7 ps (port 3)
+     - 127
+
+The builder's tree has its SRAM clock pins still held out, so its data-pin figure leaves out the SRAMs. Stitching by the tree
+takes 97% of the shortfall off the scan inputs: 9,333 of the 10,103 hops now stay within one leaf. Balancing alone moved the
+shortfall between branches more than it removed it. The residual ports' inputs carry most of what is left, and the read-out's
+select-to-skid paths most of the rest.
