@@ -191,7 +191,7 @@ eco_route_check:
 
 # Final layout pictures: cells by unit with the macros, keep-out and context fence, and M2 to M4 of the final GDS
 layout_picture: final
-	PICTURE_WIDTH=500 $(PYTHON) flow/picture.py $(RESULTS)/6_final.odb $(CURDIR)/build/layout.png
+	PICTURE_WIDTH=740 $(PYTHON) flow/picture.py $(RESULTS)/6_final.odb $(CURDIR)/build/layout.png
 
 metal_picture: final
 	klayout -zz -r flow/layout_picture.py -rd gds=$(RESULTS)/6_final.gds -rd png=$(CURDIR)/build/metal.png

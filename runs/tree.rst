@@ -208,3 +208,55 @@ The builder's tree has its SRAM clock pins still held out, so its data-pin figur
 takes 97% of the shortfall off the scan inputs: 9,333 of the 10,103 hops now stay within one leaf. Balancing alone moved the
 shortfall between branches more than it removed it. The residual ports' inputs carry most of what is left, and the read-out's
 select-to-skid paths most of the rest.
+
+cts-16 and cts-17: the tree step with the new order and balance
+---------------------------------------------------------------
+
+cts-16 ran the whole tree step (``make cts``'s own step, with its repair) on place-14's database with tree-4's scripts, and
+cts-17 again with the port input registers 25 ps ahead instead of 30 ps. ``make hold_census`` on each tree database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Hold buffers
+     - Data pins
+     - Scan inputs
+     - SRAM write data
+     - ``u_intake``
+     - Setup, hold after the repair
+     - Port registers off the mean at SS (estimate)
+   * - cts-15 (release 1.0)
+     - 7,698
+     -
+     -
+     -
+     -
+     - +23.3 ps, +7.9 ps
+     -
+   * - cts-16, lead 30 ps
+     - 2,703
+     - 2,445
+     - 86
+     - 247
+     - 1,871
+     - +23.7 ps, +8.5 ps
+     - -34.3 ps
+   * - cts-17, lead 25 ps
+     - 3,050
+     - 2,807
+     - 83
+     - 231
+     - 2,063
+     - +21.5 ps, +8.5 ps
+     - -32.6 ps
+
+cts-15's count is its log's, before the census existed. The skew column is ``tree_report.tcl``'s late-edge figure with placement
+parasitics, the holding register farthest from the mean of all core registers. Sign-off takes the midpoint of the early and
+late edges on extracted wires, so the column only ranks the runs. cts-16's holding registers reached 34 ps ahead of the mean,
+too close to the 35 ps aim, so cts-17 takes 5 ps of the lead back at the cost of 347 buffers on the residual ports.
+
+At global route the flow used to repair hold with 16 ps. On cts-16's tree that margin would have caught 1,338 scan inputs and
+1,211 data pins that the tree step had left between 10 ps and 16 ps, nearly all scan hops within one leaf, whose skew routing
+hardly changes. Global route now keeps the tree step's 10 ps, and the ECO stage repairs whatever routing takes below its own
+margin.

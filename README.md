@@ -8,61 +8,44 @@ four SATD lanes, a 64-context CABAC context file and six `fakeram7_64x256` macro
 ![layout](runs/layout.png)
 
 The picture is the final layout of release 1.0 (eco-11, which repeats eco-10 to the byte; runs/route.rst), with the cells
-coloured by unit. Hatched: the four residual banks in a column on the west edge, the snapshot pair on the north edge, and the
-keep-out below the middle, free of cells. Outlined: the context fence, with the context file (red) and the bit estimator (pink)
-inside it. `make layout_picture` draws it from the final database, and `make metal_picture` draws M2 to M4 of the final GDS.
+coloured by unit as the legend names them. Hatched: the four residual banks in a column on the west edge, the snapshot pair on
+the north edge, and the keep-out below the middle, free of cells. Outlined: the context fence, with the context file and the bit
+estimator inside it. `make layout_picture` draws it from the final database, and `make metal_picture` draws M2 to M4 of the
+final GDS.
 
 ## Status
 
-**Signed off; release 1.0 is made.** `make signoff` ran uninterrupted in a fresh clone at commit 70f156c with an empty build
-folder (signoff-10). It rebuilt the layout from the committed files and ended in **SIGNOFF PASS**, with every own script passing
-(xprop, probe, scan_sim through all 8 chains, check_floorplan, check_layout). Its final database has the same SHA-1 as that of
-the earlier build at d5d5a91 (eco-10, runs/route.rst), so the flow repeats to the byte. From this project folder, a whole run
-with `--record` (signoff-11) re-recorded runs/signoff.csv on that database, and the release run with lock and record judged
-(signoff-12) ended in **SIGNOFF PASS** with nothing open. signoff/pending is empty.
+**Release 1.0 is signed off.** `make signoff` ran uninterrupted in a fresh clone at commit 70f156c with an empty build folder
+(signoff-10) and ended in **SIGNOFF PASS** with every own script passing (xprop, probe, scan_sim, check_floorplan,
+check_layout). The release run from this project folder (signoff-12, `--release`, lock and record judged) passed it with nothing
+open. The table below is that release's. The runs since then that rebuilt it (eco-12, eco-14, signoff-13, signoff-14) are in
+runs/route.rst and runs/signoff.rst.
 
-Since 70f156c the files that build the layout (RTL, constraints, flow, Makefile, sign-off configuration) have changed only in
-the ECO's route step, flow/eco.tcl (a corrected comment at c02da06; at 4a0da56 and 4e405ef a check that fails a route attempt
-which leaves router violations, found needed by eco-13), and in test targets of the Makefile. flow/eco.tcl is an input of the
-ECO stage's key, so `make final` in the release build's folder redid the ECO and final stages at c02da06 (eco-12) and at
-4e405ef (eco-14). Both wrote release 1.0's final database again to the byte, and the release runs on it from this project
-folder at c02da06 (signoff-13) and at f7500ce (signoff-14) end in **SIGNOFF PASS** with nothing open.
-
-Closed on this database:
-
-- Clock-pin slew: after the tree, a register or lockup latch more than 40 um from its leaf's driver gets a clock buffer of its
-  own (flow/post_cts.tcl). The worst clock pin at TT now has 26.4 ps against 60 ps (signoff-5: 71.6 ps).
-- Hold margin: the ECO stage keeps 9 ps at FF by the flow's extraction, and sign-off reads +9.6 ps at FF, above the 5 ps that the
-  SoC's flat timing needs inside the block (doc/integration.rst, Hold margin).
-- The ECO stage routes to the end as a scripted step, in up to three attempts, the later ones with the nets of pins that the
-  router reports without an access point (DRT-1231). An attempt that leaves router violations writes no database. eco-10 and
-  its rebuilds eco-11, eco-12 and eco-14 routed their 21 nets in the first attempt, to 0 violations.
-- Margins carried into routing (10 ps setup after the tree; 10 ps setup, 16 ps hold and 20% slew and capacitance at global
-  route) took route-6 to the ECO at +20.4 ps of setup, so the ECO changed 12 cells.
-- The outline is frozen at core 172.962 x 216.27 um and die 175.122 x 218.970 um. The goal on `die_area_um2` (38,347 um²)
-  passes at 38,346 um².
-- Every mutant that survived earlier benches is caught: 30 of 30 and 20 of 20 (signoff-12). The last one, `hold_count` resetting
-  to 1, is caught by faults one core cycle apart right after an APB reset (doc/verification.rst).
-- Hold buffers are counted by unit and endpoint kind (`make hold_census`): 11,939 on the final database, 13.8% of the cells.
-- The hand-off views stand alone, with an SDC for each mode and corner, an abstract with the keep-out open on M1 to M4, and
-  `make check_views` (runs/views.rst).
+**Release 1.1 is not made yet.** Its work rebuilds the clock tree's balance and the scan order to cut the hold buffers and the
+port-register skew, with the RTL, outline, regions, port budgets and limits unchanged (runs/tree.rst). At commit 7966ffc the
+flow stitches the chains again in the tree's order after the tree step and balances the tree from the timer's own arrivals.
+On the same placement as release 1.0, the tree step puts in 3,050 hold buffers (cts-17, against 7,698 in cts-15) and global
+route 309 more (grt-15), 3,359 of 78,278 cells, against 11,939 in release 1.0's final database. These are figures of the
+flow before routing, not signed off.
 
 Open and weak points:
 
-- The port-register skew of `core_clk` is 43.0 ps at SS against 45.45 ps, the closest margin of the layout.
+- Release 1.1 has no signed-off database yet. Its targets (at most 4,000 hold buffers, port-register skew at most 35 ps at
+  SS, area and power below release 1.0's, setup at least +10 ps, hold at FF at least +5 ps) are judged only on the database of
+  an uninterrupted `make signoff`, and none has run at 7966ffc.
+- The port-register skew with placement parasitics is 32.6 ps at SS on cts-17's tree, close to the 35 ps aim, because the
+  residual ports' holding registers are kept 25 ps ahead of the others to save hold buffers on their inputs. Release 1.0's
+  signed-off figure is 43.0 ps against the 45.45 ps limit.
 - Even a repair of a few cells costs the ECO's incremental routing about an hour, because every pass goes over the whole die.
-- The ECO's third route attempt (every net routed again), run for real on the release build's repaired database (eco-13,
-  `make eco_attempt`), left one M2 spacing violation at the east snapshot macro after 48 passes, so it is no way out of a stop
-  of the first attempt on this layout. The route step now fails an attempt that leaves violations, so such a result stops the
-  stage instead of reaching the final layout (before commit 4a0da56 it would have been passed on; `make eco_route_check`). The
-  second attempt has routed for real only with eco-7's stopped pin seeded by hand (eco-8).
+- The ECO's third route attempt (every net routed again) left one M2 spacing violation on release 1.0's layout (eco-13), so it
+  is no way out of a stop of the first attempt there. The second attempt has routed for real only with a pin seeded by hand
+  (eco-8). An attempt that leaves violations writes no database.
 - DRC runs on 80 of the die's 396 windows, which is the command's own sampling.
 - Every figure that involves the SRAMs rests on their typical-only Liberty view and is an estimate.
 - The working plane's own reset term can't be seen at the ports (doc/verification.rst).
 
-The table is from signoff-12, the release run on the database of signoff-10's `make signoff` at commit 70f156c, except where a
-row names another run. The own scripts' rows come from signoff-10, on the same database. The later release runs signoff-13 and
-signoff-14, on the same database again, give the same figures.
+The table is release 1.0's: signoff-12, the release run on the database of signoff-10's `make signoff` at commit 70f156c, except
+where a row names another run. The own scripts' rows come from signoff-10, on the same database.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -88,6 +71,8 @@ signoff-14, on the same database again, give the same figures.
 | Routing, DRC and LVS | clean | clean (0 router violations, 0 DRC violations, no open or short) | sign-off `routing`, `drc`, `lvs` |
 | Scan chains | 8, balanced within one flop | 8 of 1,263 flops, flush and pattern through each on the final netlist | `make scan_sim`, signoff-10 |
 | Power on the sustained workload | figure only | 64.4 mW at TT, 42.8 mW of it in the macros | sign-off `power` (estimate) |
+| Standard-cell area | figure only | 11,747 um² | sign-off figures |
+| Hold buffers | figure only | 11,939 of 86,779 cells (13.8%) | `make hold_census`, eco-10's database (the same to the byte) |
 
 Figures that involve the SRAMs rest on their typical-only Liberty view and are estimates. The figures in this README come from
 the runs named above, all on the database built at commit 70f156c, and are written down in the commits after it.
