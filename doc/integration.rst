@@ -370,10 +370,12 @@ block's pins on top of the block's figure. The block's figure assumes 4 mW per S
 Hold margin
 -----------
 
-The flow repairs hold at FF with margins over the 8 ps hold uncertainty: 10 ps after the clock tree, 16 ps at global route and
-9 ps in the ECO stage on the extracted wires. The extracted wires took up to 10 ps of the global-route margin on scan hops into
-``u_intake`` (route-6, runs/route.rst), so the ECO stage brings the last few endpoints back up. On eco-10's database sign-off
-read the worst hold at FF 0.1 ps under the flow's extraction (signoff-8 to signoff-12):
+The flow repairs hold at FF with margins over the 8 ps hold uncertainty: 10 ps after the clock tree and at global route, and
+9 ps in the ECO stage on the extracted wires, so the ECO stage brings back up whatever routing takes. Release 1.0 was built
+with 16 ps at global route, because its extracted wires took up to 10 ps of that margin on scan hops into ``u_intake`` that
+crossed between leaves of the tree (route-6, runs/route.rst). Its scan hops now stay within one leaf (Scan, above), and the
+16 ps margin would only have buffered hops whose skew routing hardly changes (runs/tree.rst, cts-16). On release 1.0's
+database (eco-10's) sign-off read the worst hold at FF 0.1 ps under the flow's extraction (signoff-8 to signoff-12):
 
 .. list-table::
    :header-rows: 1

@@ -533,3 +533,43 @@ with ideal clocks and placement parasitics. Area is standard-cell area without t
      - 0
      - 11,747
      - signoff.rst
+   * - tree-1
+     - release 1.0's final database read by ``scripts/tree_report.tcl`` with signoff-14's parasitics at FF and SS: clock
+       arrival by branch, scan hops by branch pair and skew, and the hold buffers on each short path
+     -
+     -
+     -
+     -
+     -
+     - 11,747
+     - tree.rst
+   * - tree-2 to tree-4
+     - ``flow/post_cts.tcl`` without its repair on the builder's tree of place-14: the builder's delay buffers taken out
+       (tree-2, abandoned), pads and the scan order by the tree (tree-3), the port input registers kept ahead and late
+       branches moved up (tree-4); scan-input shortfall from 3,790 to 86 steps of 10 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - tree.rst
+   * - cts-16, cts-17
+     - the tree step with the scan order by the tree and the balance, port input registers 30 ps (cts-16) and 25 ps (cts-17)
+       ahead: 2,703 and 3,050 hold buffers against cts-15's 7,698
+     - +23.7, +21.5 (tree)
+     -
+     - +8.5 at FF (tree)
+     -
+     -
+     -
+     - tree.rst
+   * - grt-15
+     - global route of cts-17 with a 10 ps hold margin: no overflow, 309 hold buffers more, 3,359 of 78,278 cells in all
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - tree.rst

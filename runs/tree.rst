@@ -90,7 +90,20 @@ so even a hop with no skew at all gets buffers, while within one leaf it seldom 
 
 The 6,630 scan-input buffers sit on 650 of the 4,495 hops within a leaf (one each) and on 3,419 of the 5,608 hops across
 leaves (5,980). By branch pair, the read-out's three gated stages lead (1,485 buffers on hops between them), then the context
-file's store to base plane (440).
+file's store to base plane (440). The first rows at FF (hops, hops with buffers, buffers, hops within one leaf, mean skew):
+
+::
+
+  core_clk                         -> core_clk                          4505   674   715  2786    -0.0
+  u_ctx_file/u_store_gate/u_icg    -> u_ctx_file/u_base_gate/u_icg       175   175   440     0    10.3
+  u_readout/u_skid_gate/u_icg      -> u_readout/u_output_gate/u_icg      167   166   392     0     4.3
+  u_readout/u_skid_gate/u_icg      -> u_readout/u_select_gate/u_icg      119   119   325     0     7.3
+  u_readout/u_select_gate/u_icg    -> u_readout/u_output_gate/u_icg      112    91   214     0    -3.0
+  u_readout/u_output_gate/u_icg    -> u_readout/u_select_gate/u_icg      118    91   197     0     3.9
+  u_readout/u_select_gate/u_icg    -> u_readout/u_skid_gate/u_icg        129    99   190     0    -7.8
+  u_readout/u_output_gate/u_icg    -> u_readout/u_skid_gate/u_icg        165   115   167     0    -4.8
+  u_intake/g_holding[3]            -> u_intake/g_holding[3]              238   148   150   162     0.0
+  apb_pclk                         -> apb_pclk                           542   125   128   362    -0.0
 
 Port inputs
 ~~~~~~~~~~~
@@ -260,3 +273,25 @@ At global route the flow used to repair hold with 16 ps. On cts-16's tree that m
 1,211 data pins that the tree step had left between 10 ps and 16 ps, nearly all scan hops within one leaf, whose skew routing
 hardly changes. Global route now keeps the tree step's 10 ps, and the ECO stage repairs whatever routing takes below its own
 margin.
+
+grt-15: global route of cts-17
+------------------------------
+
+Global route found no overflow on any layer (M2 and M3 at 39% of their resources, 773,162 um of wire), and its repair with the
+10 ps hold margin added 309 hold buffers for 331 endpoints. The whole step took 6 minutes, against 43 minutes for grt-14, whose
+16 ps margin kept its repair busy. ``make hold_census`` on grt-15's database:
+
+::
+
+  Hold buffers
+    3359 of 78278 standard cells (4.3%), 244.9 um2
+    BUFx2_ASAP7_75t_L          3359
+  By kind of endpoint             buffers       um2  endpoints
+    flop D                           3107     226.5       2278
+    flop SI                            97       7.1         82
+    SRAM write data                   231      16.8        177
+    clock-gate enable                   1       0.1          2
+
+Most of what is left is on the residual ports' inputs (``u_intake``, 2,063 buffers after the tree step), where each bit needs
+one to three buffers even with its holding register 25 ps ahead. The SRAM clocking of release 1.0 (each SRAM on a buffer of its
+own, about 70 ps ahead of its writers at SS) stays, because its write data now needs 231 buffers against 1,181 in release 1.0.
