@@ -222,8 +222,14 @@ straight through so that the tester controls reset in capture cycles.
 
 The clock trees are built of BUFx12f on M4 and above, where the wire has 19 to 20 ohm/um against the 51 ohm/um that the
 platform assumes for clocks, so the builder spaces its buffers for M5's figures. The builder balances the ungated registers
-against the gated branches by its own estimate. After the tree, the flow measures both at placement parasitics and takes delay
-buffers out of the ungated registers' chain while they arrive later than the gated ones on average (one buffer in cts-3).
+against the gated branches with chains of delay buffers sized by its own estimate, which left the gated branches up to 50 ps
+apart in release 1.0. After the tree the flow balances it again from the timer's arrivals at the slow corner with placement
+parasitics (``flow/clock_balance.tcl``). A branch whose flops arrive on average more than 10 ps after the target (the 90th
+percentile of all core flops) is moved up past the delay buffer that feeds it. Then every branch whose leaves are all early
+gets a chain of BUFx12f pads (about 20 ps each) at its root, at the highest node that serves only early leaves. The residual
+ports' holding registers, which capture straight from an input, are balanced to 25 ps ahead of the others: their inputs' hold
+counts from the reference register's early edge to their own late one, with no shared part of the tree to take back, and each
+picosecond ahead saves hold delay on 1,024 inputs (runs/tree.rst).
 
 The SRAMs are held out of the builder, which would clock them on a macro tree of their own ahead of everything else. Each SRAM
 gets its own BUFx12f, fed from the branch that clocks the registers writing it, at the level whose arrival comes closest to 70 ps
