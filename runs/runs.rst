@@ -573,3 +573,14 @@ with ideal clocks and placement parasitics. Area is standard-cell area without t
      -
      -
      - tree.rst
+   * - route-8, eco-15
+     - the clean ``make signoff`` at commit b90b80d: synthesis to global route repeat place-14, cts-17 and grt-15; detailed
+       routing in 1 hour 55 minutes leaves one M2 spacing violation at ``u_snap_hi``'s west edge; before the ECO, setup +27.2 ps at
+       SS and hold -1.0 ps at FF on extracted wires, 3,359 hold buffers; the ECO's repair adds 220 for its 9 ps margin
+     - +27.2 (SS, extracted, before the ECO)
+     -
+     - -1.0 at FF (before the ECO)
+     - 0
+     - 1
+     -
+     - tree.rst

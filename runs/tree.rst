@@ -295,3 +295,84 @@ Global route found no overflow on any layer (M2 and M3 at 39% of their resources
 Most of what is left is on the residual ports' inputs (``u_intake``, 2,063 buffers after the tree step), where each bit needs
 one to three buffers even with its holding register 25 ps ahead. The SRAM clocking of release 1.0 (each SRAM on a buffer of its
 own, about 70 ps ahead of its writers at SS) stays, because its write data now needs 231 buffers against 1,181 in release 1.0.
+
+route-8 and eco-15: the clean build at b90b80d
+----------------------------------------------
+
+``make signoff`` in a fresh clone at commit b90b80d with an empty build folder, started at 11:21. Synthesis, floorplan and
+placement gave the same placement as release 1.0, and the tree step and global route repeated cts-17 and grt-15 to their
+counts (3,050 and 309 hold buffers). Global route ended at 12:13.
+
+Detailed routing (route-8) took 1 hour 55 minutes, 1 hour 49 minutes of it in the router's own passes at eight threads, and
+left one violation, which stayed through its last passes (``5_route_drc.rpt``):
+
+::
+
+  violation type: Metal Spacing
+          srcs: net:snap_wdata\[335\] inst:u_snap_hi/u_macro
+          bbox = (115.1510, 184.0860) - (115.1660, 184.1040) on Layer M2
+
+It lies at a write-data pin of the upper snapshot SRAM. The ECO stage routes the nets of its repair again and writes no
+database while its router reports a violation (flow/eco.tcl), so the stage's verdict on this one is taken there.
+
+The ECO stage's measure step (eco-15) extracted the routed wires and read, before any repair:
+
+::
+
+  ECO before slow: worst setup 27.2 ps, worst hold 18.8 ps
+  ECO before fast: worst setup 166.3 ps, worst hold -1.0 ps
+
+Its repair step put in 220 hold buffers for the 9 ps margin (226 new or resized cells, 450 nets to route again). The worst
+endpoint before it was ``u_intake/g_holding[2].block[158]``, a residual-port input.
+
+``make hold_census`` on route-8's database, before the ECO, counts what the tree step and global route left:
+
+::
+
+  Hold buffers
+    3359 of 78278 standard cells (4.3%), 244.9 um2
+  By kind of endpoint             buffers       um2  endpoints
+    flop D                           3107     226.5       2278
+    flop SI                            97       7.1         82
+    SRAM write data                   231      16.8        177
+    clock-gate enable                   1       0.1          2
+
+With the ECO's 220, the final database would hold 3,579, against 11,939 in release 1.0 and the 4,000 aimed at; the census on
+the final database is the figure that counts.
+
+``scripts/tree_report.tcl`` on route-8's database with the ECO's extracted wires (5_4_eco_before.spef) at SS and FF, late
+edges, mean over the scan flops of each branch (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - SS
+     - FF
+   * - ungated ``core_clk`` registers (4,680)
+     - 348.4 (337.7 to 404.7)
+     - 213.2 (204.1 to 258.9)
+   * - residual holding registers, ports 0 to 3 (256 each)
+     - 330.4, 330.1, 333.5, 332.8
+     - 206.4, 208.5, 205.1, 207.3
+   * - read-out select, skid, output (512 each)
+     - 348.1, 356.9, 360.8
+     - 226.7, 229.3, 231.8
+   * - context store and base (448 each)
+     - 362.3, 360.5
+     - 218.0, 219.0
+   * - ``apb_pclk`` (543)
+     - 401.5
+     - 265.0
+
+::
+
+  Core port registers, SS: 1780, mean of all core registers 349.9 ps, farthest u_intake/g_holding[1].block[145]$_DFF_P_ at -25.5 ps
+  Core port registers, FF: 1780, mean of all core registers 216.6 ps, farthest u_readout/winres_data[503]$_DFF_P_ at +23.7 ps
+
+On release 1.0's final database the same measure read +46.4 ps at SS where sign-off read 43.0 ps (tree-1), so the 25.5 ps here
+points to a sign-off figure well inside the 35 ps aim; sign-off's own figure is the one that counts. The scan hops: 9,332 of
+10,104 stay within one leaf, all with their capture within 5 ps of their launch, and 8 scan inputs are short of the 10 ps
+margin at FF before the ECO. What is short of the margin at FF is on functional D pins (297 endpoints), mostly the residual
+ports' inputs (resid1 75 steps of 10 ps, resid2 59, resid3 28) and the read-out's skid-to-output paths (70). The SRAMs'
+clock pins are reached at 162 to 189 ps at FF, ahead of the registers' 216.6 ps mean, as in release 1.0.

@@ -24,18 +24,29 @@ runs/route.rst and runs/signoff.rst.
 **Release 1.1 is not made yet.** Its work rebuilds the clock tree's balance and the scan order to cut the hold buffers and the
 port-register skew, with the RTL, outline, regions, port budgets and limits unchanged (runs/tree.rst). At commit 7966ffc the
 flow stitches the chains again in the tree's order after the tree step and balances the tree from the timer's own arrivals.
-On the same placement as release 1.0, the tree step puts in 3,050 hold buffers (cts-17, against 7,698 in cts-15) and global
-route 309 more (grt-15), 3,359 of 78,278 cells, against 11,939 in release 1.0's final database. These are figures of the
-flow before routing, not signed off.
+The first clean `make signoff` of this flow, at commit b90b80d (route-8 and eco-15 in runs/tree.rst), repeated the tree step
+and global route of cts-17 and grt-15 and routed in detail, but its router left one M2 spacing violation at the west edge of
+the snapshot SRAM `u_snap_hi`, and the run had reached the ECO stage's route step when this commit was written; it has no
+sign-off figures. On its routed database, before the ECO: 3,359 hold buffers of 78,278 cells (`make hold_census`), against
+11,939 in release 1.0's final database, and 220 more from the ECO's repair; setup +27.2 ps at SS and hold -1.0 ps at FF
+before repair, on the ECO's extraction; the port registers at most 25.5 ps from the registers' mean arrival at SS by
+`scripts/tree_report.tcl`'s late-edge measure (that measure read 46.4 ps on release 1.0 where sign-off read 43.0 ps). These
+are figures of the flow, not signed off.
 
 Open and weak points:
 
 - Release 1.1 has no signed-off database yet. Its targets (at most 4,000 hold buffers, port-register skew at most 35 ps at
   SS, area and power below release 1.0's, setup at least +10 ps, hold at FF at least +5 ps) are judged only on the database of
-  an uninterrupted `make signoff`, and none has run at 7966ffc.
-- The port-register skew with placement parasitics is 32.6 ps at SS on cts-17's tree, close to the 35 ps aim, because the
-  residual ports' holding registers are kept 25 ps ahead of the others to save hold buffers on their inputs. Release 1.0's
-  signed-off figure is 43.0 ps against the 45.45 ps limit.
+  an uninterrupted `make signoff`, and none has ended at b90b80d or later.
+- Detailed routing of this flow leaves one M2 spacing violation between a wire of `snap_wdata[335]` and the west edge of
+  `u_snap_hi` (route-8). A violation of the same kind, at the same macro edge on `snap_wdata[399]`, was left by the ECO's third
+  route attempt on release 1.0 (eco-13). The ECO stage writes no database while its router leaves a violation, so unless the
+  ECO's incremental route removes it, the stage goes on to its later attempts or stops. The edge has no routing keep-out of its
+  own yet.
+- The sign-off `record` check compares a run with runs/signoff.csv, which holds release 1.0's figures. Release 1.1 takes some
+  8,000 hold buffers (about 600 um²) out of the standard-cell area, more than the check's 2%, so the first whole run of release
+  1.1's database fails `record` until that database's figures are recorded (`--record`) and committed, and the `make signoff` of
+  the release runs at that commit.
 - Even a repair of a few cells costs the ECO's incremental routing about an hour, because every pass goes over the whole die.
 - The ECO's third route attempt (every net routed again) left one M2 spacing violation on release 1.0's layout (eco-13), so it
   is no way out of a stop of the first attempt there. The second attempt has routed for real only with a pin seeded by hand
