@@ -312,8 +312,14 @@ left one violation, which stayed through its last passes (``5_route_drc.rpt``):
           srcs: net:snap_wdata\[335\] inst:u_snap_hi/u_macro
           bbox = (115.1510, 184.0860) - (115.1660, 184.1040) on Layer M2
 
-It lies at a write-data pin of the upper snapshot SRAM. The ECO stage routes the nets of its repair again and writes no
-database while its router reports a violation (flow/eco.tcl), so the stage's verdict on this one is taken there.
+The net runs from ``u_snapshot/_0907_`` (an AO21x2 at 112.6, 183.3 um) to ``wd_in[79]`` of ``u_snap_hi``, an M4 pin of
+36 by 24 nm at the macro's west edge (115.166, 193.968 um). The violation is an M2 line end 15 nm from the macro's M2
+obstruction, 10 um below that pin; eco-13's, on ``snap_wdata[399]``, was at the same edge. The nearest M3 track outside the
+edge is 29 nm from it. The same distance is 23 nm at the residual banks' pin edges and 35 nm at ``u_snap_lo``'s, and neither
+has had a violation, so the track offset alone does not explain it; this was read from the database and not tried. An M2
+routing obstruction along each macro's pin edge, which the router would have to keep its line ends out of, is the candidate
+for the next route and has not been run. The ECO stage routes the nets of its repair again and writes no database while its
+router reports a violation (flow/eco.tcl), so the stage's verdict on this one is taken there.
 
 The ECO stage's measure step (eco-15) extracted the routed wires and read, before any repair:
 
