@@ -319,7 +319,9 @@ edge is 29 nm from it. The same distance is 23 nm at the residual banks' pin edg
 has had a violation, so the track offset alone does not explain it; this was read from the database and not tried. An M2
 routing obstruction along each macro's pin edge, which the router would have to keep its line ends out of, is the candidate
 for the next route and has not been run. The ECO stage routes the nets of its repair again and writes no database while its
-router reports a violation (flow/eco.tcl), so the stage's verdict on this one is taken there.
+router reports a violation (flow/eco.tcl), so the stage's verdict on this one is taken there. Its first route attempt
+started at 14:16; by 15:12 its passes had left 1,024, 460 and 437 violations. No later state of the run is recorded
+here.
 
 The ECO stage's measure step (eco-15) extracted the routed wires and read, before any repair:
 

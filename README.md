@@ -23,15 +23,15 @@ runs/route.rst and runs/signoff.rst.
 
 **Release 1.1 is not made yet.** Its work rebuilds the clock tree's balance and the scan order to cut the hold buffers and the
 port-register skew, with the RTL, outline, regions, port budgets and limits unchanged (runs/tree.rst). At commit 7966ffc the
-flow stitches the chains again in the tree's order after the tree step and balances the tree from the timer's own arrivals.
-The first clean `make signoff` of this flow, at commit b90b80d (route-8 and eco-15 in runs/tree.rst), repeated the tree step
-and global route of cts-17 and grt-15 and routed in detail, but its router left one M2 spacing violation at the west edge of
-the snapshot SRAM `u_snap_hi`, and the run had reached the ECO stage's route step when this commit was written; it has no
-sign-off figures. On its routed database, before the ECO: 3,359 hold buffers of 78,278 cells (`make hold_census`), against
-11,939 in release 1.0's final database, and 220 more from the ECO's repair; setup +27.2 ps at SS and hold -1.0 ps at FF
-before repair, on the ECO's extraction; the port registers at most 25.5 ps from the registers' mean arrival at SS by
-`scripts/tree_report.tcl`'s late-edge measure (that measure read 46.4 ps on release 1.0 where sign-off read 43.0 ps). These
-are figures of the flow, not signed off.
+flow stitches the chains again in the tree's order after the tree step and balances the tree from the timer's own arrivals. The
+first clean `make signoff` of this flow, at commit b90b80d (route-8 and eco-15 in runs/tree.rst), repeated the tree step and
+global route of cts-17 and grt-15 and routed in detail, but its router left one M2 spacing violation at the west edge of the
+snapshot SRAM `u_snap_hi`, and at 15:12 its ECO stage's first route attempt had 437 violations left after its third pass (1,024
+after the first); it has no sign-off figures. On its routed database, before the ECO: 3,359 hold buffers of 78,278 cells
+(`make hold_census`), against 11,939 in release 1.0's final database, and 220 more from the ECO's repair; setup +27.2 ps at SS
+and hold -1.0 ps at FF before repair, on the ECO's extraction; the port registers at most 25.5 ps from the registers' mean
+arrival at SS by `scripts/tree_report.tcl`'s late-edge measure (that measure read 46.4 ps on release 1.0 where sign-off read
+43.0 ps). These are figures of the flow, not signed off.
 
 Open and weak points:
 
