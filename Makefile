@@ -28,7 +28,7 @@ PLACE_INPUTS = flow/pins.tcl flow/lift_blockages.tcl flow/restore_blockages.tcl 
                flow/scan_settled_end.tcl flow/scan_enable_tree.tcl flow/fence_members.tcl flow/pre_detail_place.tcl flow/lift_fence.tcl \
                flow/restore_fence.tcl flow/fence_settle.tcl flow/post_detail_place.tcl
 CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/scan_restitch.tcl flow/scan_settled_end.tcl flow/fence_members.tcl flow/lift_fence.tcl flow/restore_fence.tcl flow/fence_settle.tcl flow/fence_strays.tcl flow/cross_hold.tcl constraints/batken_rdo_func.sdc constraints/batken_rdo_shift.sdc
-ROUTE_INPUTS = flow/pre_global_route.tcl flow/fence_members.tcl
+ROUTE_INPUTS = flow/pre_global_route.tcl flow/fence_members.tcl flow/macro_edge_tracks.tcl
 ECO_INPUTS = flow/eco.tcl flow/cross_hold.tcl flow/fence_members.tcl constraints/batken_rdo_func.sdc
 FINAL_INPUTS = flow/pre_final_report.tcl
 

@@ -20,3 +20,10 @@ set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_SLACK_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
 set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
 set ::env(CAP_MARGIN) $::env(GRT_CAP_MARGIN)
+
+# The first M3 track outside each SRAM's vertical edges is taken out of routing before the global router counts its
+# capacity (flow/macro_edge_tracks.tcl).
+if {![info exists ::batken_macro_edge_tracks]} {
+  set ::batken_macro_edge_tracks 1
+  source $::env(BATKEN_ROOT)/flow/macro_edge_tracks.tcl
+}
