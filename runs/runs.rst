@@ -584,3 +584,26 @@ with ideal clocks and placement parasitics. Area is standard-cell area without t
      - 1
      -
      - tree.rst
+   * - route-9, eco-16
+     - clean build folder, synthesis to the tree step at 76948bb and ``make final`` at 3f10144, which takes the first M3 track
+       outside each SRAM edge out of routing: global route has no overflow and 318 hold buffers more; detailed routing in
+       2 hours 2 minutes leaves no violation; the ECO's repair (226 cells) routes clean in its first attempt; 3,589 hold
+       buffers of 78,512 cells on the final database
+     - +20.6 (SS, extracted, after the ECO)
+     -
+     - +7.6 at FF (after the ECO)
+     - 0
+     - 0
+     -
+     - tree.rst
+   * - signoff-15
+     - whole run with ``--record`` from the project folder at 3f10144 on eco-16's database: 27 checks pass, ``electrical``
+       fails on one net's slew at SS (353.6 ps against 320); port-register skew 25.7 ps at SS, power 64.41 mW at TT
+       (estimate); runs/signoff.csv recorded
+     - +22.6 (func SS)
+     -
+     - +7.5 at FF
+     - 0
+     - 0
+     - 11,164
+     - signoff.rst

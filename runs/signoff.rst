@@ -475,3 +475,65 @@ as signoff-10's), with the lock and signoff-11's record compared (01:45 to 02:02
 
 report.json gives ``release: true`` and nothing not run. Of its 100 figures, all but the RTL simulation's run time equal
 signoff-12's.
+
+signoff-15
+----------
+
+The whole run with ``--record`` from this project folder, at commit 3f10144 with the run records of route-9 and eco-16 not yet
+committed, on the final database of the record build (route-9, eco-16 in runs/tree.rst; SHA-1 ``bceab9f6…``), from 20:57 to
+21:42 at ``-j 8``. It is not release 1.1's run: the build was not one uninterrupted ``make signoff``.
+
+::
+
+  FAIL  electrical   11 of 13 items passed, 306 s
+          fail slew/func/SS: 2 pins over; worst place7333/A 0.3536 ns (at most 0.32), u_apb/_2822_/Y 0.3418 ns (at most 0.32)
+          fail slew/shift/SS: 2 pins over; worst place7333/A 0.3536 ns (at most 0.32), u_apb/_2822_/Y 0.3418 ns (at most 0.32)
+  PASS  slack        36 of 36 items passed, 313 s
+  PASS  clocks       16 of 16 items passed, 2453 s
+  PASS  drc          3 of 3 items passed, 1987 s
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL batken_rdo (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures (report.json), with release 1.0's (signoff-12) beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - signoff-15
+   * - Port-register skew of ``core_clk`` at SS
+     - 43.0 ps
+     - 25.7 ps
+   * - Standard-cell area
+     - 11,747.4 um²
+     - 11,164.4 um²
+   * - Setup, func SS
+     - +20.2 ps
+     - +22.6 ps
+   * - Hold at FF
+     - +9.6 ps
+     - +7.5 ps
+   * - Power at TT (estimate)
+     - 64.39 mW
+     - 64.41 mW
+   * - of it clock, sequential, combinational
+     - 7.6, 8.7, 5.2 mW
+     - 7.97, 8.72, 4.89 mW
+   * - of it macros, leakage
+     - 42.8, 1.0 mW
+     - 42.83, 1.00 mW
+   * - Wire length
+     - 655,573 um
+     - 644,618 um
+   * - Clock-pin slew at TT
+     - 26.4 ps
+     - 24.7 ps
+
+The slew failure is one net, 115 um long from ``u_apb/_2822_`` (INVx1 at 108.8, 179.3 um) down to ``place7333`` (BUFx3 at 108.8,
+63.7 um), which passes the keep-out. Read in OpenROAD on the final database: 25.9 fF of wire with sign-off's SS parasitics
+(slew 353.6 ps at the load), and 17.9 fF (241.5 ps) with the ECO's extraction before its repair. The ECO's slew repair, with
+its 10% margin, judged the earlier wire; its incremental route then laid the net again longer, and the ECO reads only setup and
+hold after its route. Power is 0.02 mW above release 1.0's: the clock part rose by 0.37 mW and the combinational part
+fell by 0.31 mW. The clock part's rise has not been broken down by cell; the tree's pads (BUFx12f at the leaves,
+flow/clock_balance.tcl) are the first suspect and have not been measured. runs/signoff.csv now holds this run's figures.

@@ -384,3 +384,99 @@ points to a sign-off figure well inside the 35 ps aim; sign-off's own figure is 
 margin at FF before the ECO. What is short of the margin at FF is on functional D pins (297 endpoints), mostly the residual
 ports' inputs (resid1 75 steps of 10 ps, resid2 59, resid3 28) and the read-out's skid-to-output paths (70). The SRAMs'
 clock pins are reached at 162 to 189 ps at FF, ahead of the registers' 216.6 ps mean, as in release 1.0.
+
+route-9 and eco-16: the first M3 track at the SRAM edges taken out
+------------------------------------------------------------------
+
+route-8's violation is the pattern of OpenROAD-flow-scripts issue 2382 (asap7/swerv_wrapper): the global router counts the one
+M3 track just outside a macro's edge as capacity in the GCell that straddles the edge, and the detailed router then has no legal
+M2-M3 via on it, since the via's M2 landing (9 nm half width plus its extension for the minimum area) reaches into the 18 nm
+M2 spacing of the macro's obstruction. Commit 3f10144 puts an M3 routing obstruction over that first outside track along each
+vertical edge of the six SRAMs, over the macro's height, before global route (``flow/macro_edge_tracks.tcl``, sourced from
+``flow/pre_global_route.tcl``); the second track keeps the 18 nm M3 spacing to it, so one track per edge is lost. The macros'
+M4 pins are reached on M4 and are not covered. The step prints the distance of the track it takes out at each edge:
+
+::
+
+  Macro edge tracks: u_resid_bank0/u_macro, M3 tracks at 0.027 um west and 0.023 um east of its edges taken out
+  ... (the same for u_resid_bank1 to 3)
+  Macro edge tracks: u_snap_hi/u_macro, M3 tracks at 0.029 um west and 0.021 um east of its edges taken out
+  Macro edge tracks: u_snap_lo/u_macro, M3 tracks at 0.015 um west and 0.035 um east of its edges taken out
+  Macro edge tracks: 12 M3 obstructions
+
+The build ran in a fresh clone with an empty build folder: synthesis to the tree step at 76948bb (whose inputs to those stages
+are the same as 3f10144's), then ``make final`` at 3f10144 in the same folder, so it is not the release's uninterrupted run;
+its final database is what ``--record`` reads. The tree step repeated cts-17 (3,050 hold buffers). Global route, with the
+obstructions, had no overflow on any layer, 772,927 um of wire (grt-15: 773,162 um) and put in 318 hold buffers (grt-15: 309).
+
+Detailed routing (route-9) took 2 hours 2 minutes, 1 hour 54 minutes of it in the router's passes at eight threads, peak
+memory 30.1 GB, and left no violation:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 23758.
+  [INFO DRT-0199]   Number of violations = 2884.
+  [INFO DRT-0199]   Number of violations = 2113.
+  [INFO DRT-0199]   Number of violations = 73.
+  [INFO DRT-0199]   Number of violations = 1.
+  [INFO DRT-0199]   Number of violations = 1.
+  [INFO DRT-0199]   Number of violations = 0.
+  Total wire length = 644191 um.
+
+``make hold_census`` on route-9's database, before the ECO:
+
+::
+
+  Hold buffers
+    3368 of 78288 standard cells (4.3%), 245.5 um2
+  By kind of endpoint             buffers       um2  endpoints
+    flop D                           3113     226.9       2281
+    flop SI                           100       7.3         85
+    SRAM write data                   231      16.8        177
+    clock-gate enable                   1       0.1          2
+
+The ECO stage's measure step (eco-16) on the extracted wires, before repair:
+
+::
+
+  ECO before slow: worst setup 21.6 ps, worst hold 18.9 ps
+  ECO before fast: worst setup 158.2 ps, worst hold -0.0 ps
+  ECO read: 19 pins over their slew limit
+  ECO: 226 new or resized cells, 450 nets routed again
+
+The ECO's first route attempt left no violation, in seven passes and about 1 hour 25 minutes (the first two passes, over the
+whole die, took 24 and 28 minutes):
+
+::
+
+  [INFO DRT-0199]   Number of violations = 858.
+  [INFO DRT-0199]   Number of violations = 444.
+  [INFO DRT-0199]   Number of violations = 435.
+  [INFO DRT-0199]   Number of violations = 7.
+  [INFO DRT-0199]   Number of violations = 2.
+  [INFO DRT-0199]   Number of violations = 2.
+  [INFO DRT-0199]   Number of violations = 0.
+  ECO route attempt 1: 0 violations left
+  ECO after slow: worst setup 20.6 ps, worst hold 18.7 ps
+  ECO after fast: worst setup 157.5 ps, worst hold 7.6 ps
+
+``make final`` ended at 20:57 with the final database (SHA-1 ``bceab9f660648bb925eb38d6d35bbd51be6d8789``). On it,
+``make hold_census`` counts 3,589 hold buffers of 78,512 cells (4.6%), 261.6 um², against 11,939 of 86,779 (13.8%) in release
+1.0:
+
+::
+
+  Hold buffers
+    3589 of 78512 standard cells (4.6%), 261.6 um2
+  By kind of endpoint             buffers       um2  endpoints
+    flop D                           3333     243.0       2303
+    flop SI                           101       7.4         86
+    SRAM write data                   231      16.8        177
+    clock-gate enable                   1       0.1          2
+
+``scripts/tree_report.tcl`` on the final database with the ECO's extracted wires (5_4_eco_after.spef), late edges:
+
+::
+
+  Core port registers, SS: 1780, mean of all core registers 350.3 ps, farthest u_intake/g_holding[1].block[145]$_DFF_P_ at -27.4 ps
+  Core port registers, FF: 1780, mean of all core registers 217.1 ps, farthest u_readout/winres_data[503]$_DFF_P_ at +23.9 ps

@@ -22,35 +22,27 @@ open. The table below is that release's. The runs since then that rebuilt it (ec
 runs/route.rst and runs/signoff.rst.
 
 **Release 1.1 is not made yet.** Its work rebuilds the clock tree's balance and the scan order to cut the hold buffers and the
-port-register skew, with the RTL, outline, regions, port budgets and limits unchanged (runs/tree.rst). At commit 7966ffc the
-flow stitches the chains again in the tree's order after the tree step and balances the tree from the timer's own arrivals. The
-first clean `make signoff` of this flow, at commit b90b80d (route-8 and eco-15 in runs/tree.rst), repeated the tree step and
-global route of cts-17 and grt-15 and routed in detail, but its router left one M2 spacing violation at the west edge of the
-snapshot SRAM `u_snap_hi`, and at 15:12 its ECO stage's first route attempt had 437 violations left after its third pass (1,024
-after the first); it has no sign-off figures. On its routed database, before the ECO: 3,359 hold buffers of 78,278 cells
-(`make hold_census`), against 11,939 in release 1.0's final database, and 220 more from the ECO's repair; setup +27.2 ps at SS
-and hold -1.0 ps at FF before repair, on the ECO's extraction; the port registers at most 25.5 ps from the registers' mean
-arrival at SS by `scripts/tree_report.tcl`'s late-edge measure (that measure read 46.4 ps on release 1.0 where sign-off read
-43.0 ps). These are figures of the flow, not signed off.
+port-register skew, with the RTL, outline, regions, port budgets and limits unchanged (runs/tree.rst). The record build
+(route-9 and eco-16 in runs/tree.rst: synthesis to the tree step at 76948bb, then `make final` at 3f10144 in the same clean
+folder) routed without a violation once the first M3 track outside each SRAM edge was taken out of routing (commit 3f10144),
+and its whole sign-off run with `--record` (signoff-15, runs/signoff.rst) passes 27 checks and fails `electrical` on one net's
+slew. On that database, against release 1.0: port-register skew 25.7 ps at SS (43.0), standard-cell area 11,164.4 um²
+(11,747.4), setup +22.6 ps at func SS (+20.2), hold +7.5 ps at FF (+9.6), 3,589 hold buffers of 78,512 cells (11,939 of
+86,779; `make hold_census`), and power 64.41 mW at TT (64.39; estimate), with clock 7.97, sequential 8.72 and combinational
+4.89 mW (7.6, 8.7 and 5.2). runs/signoff.csv holds signoff-15's figures. These figures are not signed off.
 
 Open and weak points:
 
-- Release 1.1 has no signed-off database yet. Its targets (at most 4,000 hold buffers, port-register skew at most 35 ps at
-  SS, area and power below release 1.0's, setup at least +10 ps, hold at FF at least +5 ps) are judged only on the database of
-  an uninterrupted `make signoff`, and none has ended at b90b80d or later.
-- Detailed routing of this flow leaves one M2 spacing violation between a wire of `snap_wdata[335]` and the west edge of
-  `u_snap_hi` (route-8). A violation of the same kind, at the same macro edge on `snap_wdata[399]`, was left by the ECO's third
-  route attempt on release 1.0 (eco-13). The ECO stage writes no database while its router leaves a violation, so unless the
-  ECO's incremental route removes it, the stage goes on to its later attempts or stops. The edge has no routing keep-out of its
-  own yet.
-- The sign-off `record` check compares a run with runs/signoff.csv, which holds release 1.0's figures. Release 1.1 takes some
-  8,000 hold buffers (about 600 um²) out of the standard-cell area, more than the check's 2%, so the first whole run of release
-  1.1's database fails `record` until that database's figures are recorded (`--record`) and committed, and the `make signoff` of
-  the release runs at that commit.
-- Even a repair of a few cells costs the ECO's incremental routing about an hour, because every pass goes over the whole die.
-- The ECO's third route attempt (every net routed again) left one M2 spacing violation on release 1.0's layout (eco-13), so it
-  is no way out of a stop of the first attempt there. The second attempt has routed for real only with a pin seeded by hand
-  (eco-8). An attempt that leaves violations writes no database.
+- Release 1.1 has no signed-off database: no uninterrupted `make signoff` has ended at 3f10144 or later.
+- Slew at SS (signoff/pending): one net, `u_apb/_2822_/Y` to `place7333/A`, 353.6 ps against 320 ps. The ECO judged its slew
+  on the wires before its incremental route (241.5 ps) and the route laid it again 45% longer; the ECO does not judge slew
+  after its route. Not fixed yet.
+- Power at TT is 0.02 mW above release 1.0's, so the aim of release 1.1 to lower it is not met: the clock part rose by
+  0.37 mW and its cause is not measured yet.
+- The macro-edge track fix has been through one route (route-9) and one ECO route; it is not yet in a signed-off database.
+- The ECO's incremental route takes about 1 hour 25 minutes even for a repair of 226 cells, because its first passes go over
+  the whole die.
+- The ECO's later route attempts (every net routed again) have not run on this flow's database.
 - DRC runs on 80 of the die's 396 windows, which is the command's own sampling.
 - Every figure that involves the SRAMs rests on their typical-only Liberty view and is an estimate.
 - The working plane's own reset term can't be seen at the ports (doc/verification.rst).
@@ -86,7 +78,8 @@ where a row names another run. The own scripts' rows come from signoff-10, on th
 | Hold buffers | figure only | 11,939 of 86,779 cells (13.8%) | `make hold_census`, eco-10's database (the same to the byte) |
 
 Figures that involve the SRAMs rest on their typical-only Liberty view and are estimates. The figures in this README come from
-the runs named above, all on the database built at commit 70f156c, and are written down in the commits after it.
+the runs named above: the table's from the database built at commit 70f156c, the release 1.1 paragraph's from the record
+build's database (route-9 and eco-16, flow at 3f10144) and signoff-15 on it, all written down in the commits after them.
 
 ## Release
 
