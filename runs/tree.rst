@@ -480,3 +480,19 @@ whole die, took 24 and 28 minutes):
 
   Core port registers, SS: 1780, mean of all core registers 350.3 ps, farthest u_intake/g_holding[1].block[145]$_DFF_P_ at -27.4 ps
   Core port registers, FF: 1780, mean of all core registers 217.1 ps, farthest u_readout/winres_data[503]$_DFF_P_ at +23.9 ps
+
+The own scripts on that database, run after signoff-15 with its parasitics (``make -k xprop probe scan_sim check_floorplan
+check_layout``), all passed: XPROP PASS, PROBE PASS (4 cycles from decision to first bin), SCAN SHIFT PASS (8 chains of 1,263
+flops), FLOORPLAN PASS and LAYOUT PASS (SLVT 13.71% of 78,512 cells, keep-out free of cells and of M1 to M4 shapes, fence
+holding 18,018 of 18,018 cells). ``make views`` wrote the views from it (21:20) and printed the clock insertion delay at the
+``core_clk`` port registers, mean of early and late with the earliest and latest in brackets (ps), against release 1.0's
+(views-3):
+
+::
+
+  SS  317.8 [274.9, 375.2]   (1.0: 297.2 [243.5, 371.3])
+  TT  242.3 [209.6, 286.8]   (1.0: 226.4 [185.1, 280.9])
+  FF  200.9 [173.8, 241.0]   (1.0: 187.6 [153.1, 231.0])
+
+These views are of a database that is not signed off and are not release views; ``make check_views`` on them had not ended
+when this was written.
