@@ -536,4 +536,5 @@ The slew failure is one net, 115 um long from ``u_apb/_2822_`` (INVx1 at 108.8, 
 its 10% margin, judged the earlier wire; its incremental route then laid the net again longer, and the ECO reads only setup and
 hold after its route. Power is 0.02 mW above release 1.0's: the clock part rose by 0.37 mW and the combinational part
 fell by 0.31 mW. The clock part's rise has not been broken down by cell; the tree's pads (BUFx12f at the leaves,
-flow/clock_balance.tcl) are the first suspect and have not been measured. runs/signoff.csv now holds this run's figures.
+flow/clock_balance.tcl) are the first suspect. The final database holds 1,684 BUFx12f cells (the tree's buffer and the
+pads' cell, counted by master in OpenROAD); release 1.0's count has not been read, so the pads' share is not known yet. runs/signoff.csv now holds this run's figures.
