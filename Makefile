@@ -85,9 +85,15 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done
 	$(ORFS) do-cts
 	touch $@
 
+# Detailed routing, and the ECO's sessions that route, run on ROUTE_NUM_CORES threads (flow/config.mk); the other
+# steps keep NUM_CORES.
+ROUTE_CORES = $(shell sed -n 's/^export ROUTE_NUM_CORES *= *//p' flow/config.mk)
+
 $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
 	$(ORFS) clean_route
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # The ECO reads the routed and filled database and leaves its result as the routed database that the final stage reads.
@@ -95,6 +101,19 @@ $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
 # go to the next attempt (flow/eco.tcl, route step).
 ECO_LOGS = $(WORK_HOME)/logs/asap7/batken_rdo/$(FLOW_VARIANT)
 ECO_STEP = if {[catch {source $(CURDIR)/flow/eco.tcl} message]} {puts "ECO failed: $$message"; exit 1}; exit 0
+
+# The route attempts on the repaired and unrouted database, as one shell command
+ECO_ROUTE = if test -s $(RESULTS)/5_4_eco_placed.odb; then \
+	  touch $(RESULTS)/5_4_eco_access.txt; \
+	  for attempt in 1 2 3; do \
+	    log=$(ECO_LOGS)/5_4_eco_route_$$attempt.log; \
+	    echo "set ::batken_eco_step route; set ::batken_eco_attempt $$attempt; "'$(ECO_STEP)' \
+	      | $(ORFS) NUM_CORES=$(ROUTE_CORES) GUI_TIMING=1 open_5_4_eco_placed.odb > $$log 2>&1; \
+	    grep -h "^ECO\|Number of violations\|DRT-1231" $$log; \
+	    test -s $(RESULTS)/5_4_eco.odb && break; \
+	    sed -n 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $$log >> $(RESULTS)/5_4_eco_access.txt; \
+	  done; \
+	fi
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
 	rm -f $(RESULTS)/5_4_eco*.odb $(RESULTS)/5_4_eco_*.spef $(RESULTS)/5_4_eco_access.txt $(RESULTS)/5_4_eco_nets.txt
@@ -104,17 +123,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
 	    > $(ECO_LOGS)/5_4_eco_$$step.log 2>&1 || { tail -40 $(ECO_LOGS)/5_4_eco_$$step.log; exit 1; }; \
 	  grep -h "^ECO" $(ECO_LOGS)/5_4_eco_$$step.log; \
 	done
-	if test -s $(RESULTS)/5_4_eco_placed.odb; then \
-	  touch $(RESULTS)/5_4_eco_access.txt; \
-	  for attempt in 1 2 3; do \
-	    log=$(ECO_LOGS)/5_4_eco_route_$$attempt.log; \
-	    echo "set ::batken_eco_step route; set ::batken_eco_attempt $$attempt; "'$(ECO_STEP)' \
-	      | $(ORFS) GUI_TIMING=1 open_5_4_eco_placed.odb > $$log 2>&1; \
-	    grep -h "^ECO\|Number of violations\|DRT-1231" $$log; \
-	    test -s $(RESULTS)/5_4_eco.odb && break; \
-	    sed -n 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $$log >> $(RESULTS)/5_4_eco_access.txt; \
-	  done; \
-	fi
+	$(ECO_ROUTE)
 	test -s $(RESULTS)/5_4_eco.odb
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	touch $@
@@ -168,7 +177,7 @@ eco_attempt:
 	cp $(RESULTS)/5_4_eco_placed.odb $(RESULTS)/5_1_grt.sdc $(ECO_ATTEMPT_RESULTS)/
 	$(if $(ECO_ACCESS_PINS),cp $(ECO_ACCESS_PINS),touch) $(ECO_ATTEMPT_RESULTS)/5_4_eco_access.txt
 	echo "set ::batken_eco_step route; set ::batken_eco_attempt $(ECO_ATTEMPT); "'$(ECO_STEP)' \
-	  | $(subst WORK_HOME=$(WORK_HOME),WORK_HOME=$(ECO_ATTEMPT_HOME),$(ORFS)) GUI_TIMING=1 open_5_4_eco_placed.odb \
+	  | $(subst WORK_HOME=$(WORK_HOME),WORK_HOME=$(ECO_ATTEMPT_HOME),$(ORFS)) NUM_CORES=$(ROUTE_CORES) GUI_TIMING=1 open_5_4_eco_placed.odb \
 	  > $(ECO_ATTEMPT_LOG) 2>&1; status=$$?; \
 	grep -h "^ECO\|Number of violations\|DRT-1231" $(ECO_ATTEMPT_LOG); \
 	test $$status -eq 0 && test -s $(ECO_ATTEMPT_RESULTS)/5_4_eco.odb
@@ -256,7 +265,9 @@ scan_sim:
 	$(PYTHON) scripts/scan_shift_sim.py $(NETLIST)
 
 # Sign-off
-SIGNOFF = signoff run signoff/batken_rdo.toml -j 8
+# Sign-off runs up to 12 of its checks at a time (-j) on this 15-core machine.
+SIGNOFF_JOBS ?= 12
+SIGNOFF = signoff run signoff/batken_rdo.toml -j $(SIGNOFF_JOBS)
 
 function_checks:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/function

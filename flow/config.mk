@@ -97,6 +97,9 @@ export CLOCK_PORT_INPUT_LEAD_PS  = 25
 export STRAY_SINK_UM          = 40
 
 # Routing
+# Detailed routing, and the ECO's routing of its repair, run on this many threads (route-9 took 2 h 2 min on 8 at 710% of
+# one core, eco-16's route 1 h 13 min). Results repeat at a fixed count; the steps up to global route keep NUM_CORES.
+export ROUTE_NUM_CORES = 14
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4

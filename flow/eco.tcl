@@ -131,6 +131,9 @@ if {$::batken_eco_step eq "route"} {
   define_process_corner -ext_model_index 0 X
   batken_extract 5_4_eco_after
   batken_slack "ECO after"
+  # The router may lay nets that the repair never touched longer while it clears the repair's violations: in signoff-15 one
+  # such net went from 241.5 ps to 353.6 ps of slew at SS against 320 ps (runs/signoff.rst). The count goes in the log.
+  puts "ECO after: [sta::max_slew_violation_count] pins over their slew limit"
   return
 }
 
