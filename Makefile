@@ -98,7 +98,8 @@ $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
 
 # The ECO reads the routed and filled database and leaves its result as the routed database that the final stage reads.
 # Detailed routing of the repair gets three attempts, each logged; the pins that the router finds without access point
-# go to the next attempt (flow/eco.tcl, route step).
+# go to the next attempt (flow/eco.tcl, route step). A second round repairs slew alone when the first one's routed result
+# has a pin over its slew limit (flow/eco.tcl, head).
 ECO_LOGS = $(WORK_HOME)/logs/asap7/batken_rdo/$(FLOW_VARIANT)
 ECO_STEP = if {[catch {source $(CURDIR)/flow/eco.tcl} message]} {puts "ECO failed: $$message"; exit 1}; exit 0
 
@@ -116,7 +117,8 @@ ECO_ROUTE = if test -s $(RESULTS)/5_4_eco_placed.odb; then \
 	fi
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
-	rm -f $(RESULTS)/5_4_eco*.odb $(RESULTS)/5_4_eco_*.spef $(RESULTS)/5_4_eco_access.txt $(RESULTS)/5_4_eco_nets.txt
+	rm -f $(RESULTS)/5_4_eco*.odb $(RESULTS)/5_4_eco_*.spef $(RESULTS)/5_4_eco_access.txt $(RESULTS)/5_4_eco_nets.txt \
+	  $(RESULTS)/5_4_eco_slew.txt
 	mkdir -p $(ECO_LOGS)
 	for step in measure repair; do \
 	  echo "set ::batken_eco_step $$step; "'$(ECO_STEP)' | $(ORFS) GUI_TIMING=1 open_5_3_fillcell.odb \
@@ -125,6 +127,23 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
 	done
 	$(ECO_ROUTE)
 	test -s $(RESULTS)/5_4_eco.odb
+	if test -s $(RESULTS)/5_4_eco_slew.txt && test "$$(cat $(RESULTS)/5_4_eco_slew.txt)" != 0; then \
+	  mv $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_round1.odb; \
+	  mv $(RESULTS)/5_4_eco_after.spef $(RESULTS)/5_4_eco_round1.spef; \
+	  rm -f $(RESULTS)/5_4_eco_placed.odb $(RESULTS)/5_4_eco_access.txt $(RESULTS)/5_4_eco_slew.txt; \
+	  if echo "set ::batken_eco_step unfill; set ::batken_eco_round 2; "'$(ECO_STEP)' \
+	      | $(ORFS) open_5_4_eco_round1.odb > $(ECO_LOGS)/5_4_eco_unfill_2.log 2>&1 \
+	    && echo "set ::batken_eco_step repair; set ::batken_eco_round 2; "'$(ECO_STEP)' \
+	      | $(ORFS) GUI_TIMING=1 open_5_4_eco_round1_unfilled.odb > $(ECO_LOGS)/5_4_eco_repair_2.log 2>&1; then \
+	    grep -h "^ECO" $(ECO_LOGS)/5_4_eco_unfill_2.log $(ECO_LOGS)/5_4_eco_repair_2.log; \
+	    $(subst _route_,_route_2_,$(ECO_ROUTE)); \
+	  else \
+	    tail -20 $(ECO_LOGS)/5_4_eco_unfill_2.log $(ECO_LOGS)/5_4_eco_repair_2.log; \
+	  fi; \
+	  test -s $(RESULTS)/5_4_eco.odb || { echo "ECO round 2: no routed result; round 1's database passes on"; \
+	    cp $(RESULTS)/5_4_eco_round1.odb $(RESULTS)/5_4_eco.odb; }; \
+	  test -s $(RESULTS)/5_4_eco_after.spef || cp $(RESULTS)/5_4_eco_round1.spef $(RESULTS)/5_4_eco_after.spef; \
+	fi
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	touch $@
 

@@ -8,6 +8,19 @@
 # router's patches from its session's database, which in eco-1 left the incremental routing with 1.7 million violations
 # (runs/route.rst), so routing and extraction never share a session before the database is written. With nothing to
 # repair, or repair off (below), the routed database passes on as it was read.
+#
+# A second round (::batken_eco_round 2) runs only when the first round's routed result has a pin over its slew limit with
+# the extracted wires. In signoff-15 the router had laid one net, which the repair had not touched and which it had
+# judged at 241.5 ps with the routed wires before the ECO, 45% longer while it cleared the repair's violations, and the
+# pin went to 353.6 ps against 320 ps (runs/signoff.rst). Round 2 repairs slew and capacitance alone, on round 1's routed
+# database (5_4_eco_round1.odb) and its extracted wires (5_4_eco_round1.spef), and its result is routed as round 1's was;
+# when round 2 leaves no routed result, round 1's database passes on (Makefile).
+# It repairs no setup or hold, so that the few nets it touches are all that the router has to lay again. Its unfill step
+# first takes the fillers out and routes the block globally again, in a session of its own without timing: fillers that the
+# route step had tied to the supplies, taken out in the repair's session, left the estimator with parasitics it could not
+# renew (EST-0104, inconsistent parasitics state), and the guides that round 1's database kept did not reach every pin of its
+# new cells (RSZ-0074, EST-0026), in trials on the record build's database (runs/tree.rst).
+set round [expr {[info exists ::batken_eco_round] ? $::batken_eco_round : 1}]
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 set ::clock_tree_built 1
@@ -53,6 +66,18 @@ if {$::batken_eco_step eq "measure"} {
   define_process_corner -ext_model_index 0 X
   batken_extract 5_4_eco_before
   batken_slack "ECO before"
+  return
+}
+
+# Unfill step (round 2 only; see the head of this file)
+if {$::batken_eco_step eq "unfill"} {
+  remove_fillers
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route -allow_congestion -verbose
+  write_db $results/5_4_eco_round1_unfilled.odb
+  puts "ECO round 2: fillers out and guides laid again on round 1's database"
   return
 }
 
@@ -131,21 +156,30 @@ if {$::batken_eco_step eq "route"} {
   define_process_corner -ext_model_index 0 X
   batken_extract 5_4_eco_after
   batken_slack "ECO after"
-  # The router may lay nets that the repair never touched longer while it clears the repair's violations: in signoff-15 one
-  # such net went from 241.5 ps to 353.6 ps of slew at SS against 320 ps (runs/signoff.rst). The count goes in the log.
-  puts "ECO after: [sta::max_slew_violation_count] pins over their slew limit"
+  set slews [sta::max_slew_violation_count]
+  puts "ECO after: $slews pins over their slew limit"
+  # The count, for the stage's decision on a second round (Makefile)
+  set listed [open $results/5_4_eco_slew.txt w]
+  puts $listed $slews
+  close $listed
   return
 }
 
 # Repair step
+set spef [expr {$round == 1 ? "$results/5_4_eco_before.spef" : "$results/5_4_eco_round1.spef"}]
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $results/5_4_eco_before.spef
+  read_spef -corner $corner $spef
 }
 batken_slack "ECO read"
 set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
 set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
 set slews [sta::max_slew_violation_count]
 puts "ECO read: $slews pins over their slew limit"
+if {$round == 2} {
+  # Round 2 judges slew alone (above): setup and hold count as met.
+  set setup $setup_margin
+  set hold $hold_margin
+}
 
 if {!$repair} {
   puts [format "ECO: repair off; worst setup %.1f ps, worst hold %.1f ps over both corners" $setup $hold]
@@ -154,12 +188,24 @@ if {!$repair} {
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
   set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  remove_fillers
+  if {$round == 1} {
+    remove_fillers
+  }
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
+  if {$round == 2} {
+    # Nets that the repair changes are estimated along Steiner trees rather than the global router's guides, which stopped
+    # repair_design with RSZ-0074 on a resized flop's net in a trial on the record build's database; every other net keeps
+    # its extracted wires, read again over the estimate.
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+    puts "ECO round 2: [sta::max_slew_violation_count] pins over their slew limit after the incremental start"
+  }
   set rerouted {}
 
   # APB clock delay trim
@@ -176,7 +222,7 @@ if {!$repair} {
     return [get_property [lindex $paths 0] slack]
   }
   set trimmed 0
-  while {1} {
+  while {$round == 1} {
     set reset_setup [batken_worst -path_delay max -from [get_ports apb_presetn]]
     set into_hold [batken_worst -path_delay min -from [get_clocks apb_pclk] -to [get_clocks core_clk]]
     puts [format "ECO: APB delay chain less %d buffers: reset pin setup %.1f ps, hold into the core %.1f ps" \
@@ -227,8 +273,10 @@ if {!$repair} {
   # The session has no dont-use list of its own; without it eco-9's hold repair chose an HB4xp67.
   set_dont_use $::env(DONT_USE_CELLS)
   repair_design -slew_margin 10 -cap_margin 10 -verbose
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin $hold_margin -verbose
+  if {$round == 1} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin $hold_margin -verbose
+  }
 
   # Unchanged cells stay where they are: only new and resized ones move in legalization.
   set changed {}
@@ -266,7 +314,7 @@ if {!$repair} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "ECO: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
+  puts "ECO round $round: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
   global_route -end_incremental
   write_db $results/5_4_eco_placed.odb
   set listed [open $results/5_4_eco_nets.txt w]
@@ -276,6 +324,6 @@ if {!$repair} {
 }
 if {![file exists $results/5_4_eco_placed.odb]} {
   # Nothing repaired: the routed database passes on as it was read.
-  file copy -force $results/5_3_fillcell.odb $results/5_4_eco.odb
+  file copy -force [expr {$round == 1 ? "$results/5_3_fillcell.odb" : "$results/5_4_eco_round1.odb"}] $results/5_4_eco.odb
   puts "ECO: database passed on unchanged"
 }

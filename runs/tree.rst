@@ -496,3 +496,40 @@ holding 18,018 of 18,018 cells). ``make views`` wrote the views from it (21:20) 
 
 These views are of a database that is not signed off and are not release views; ``make check_views`` on them had not ended
 when this was written.
+
+The clock tree's pads and the clock power
+-----------------------------------------
+
+signoff-15 read the clock part of the power at TT 0.37 mW above release 1.0's. The final database of route-9 and eco-16 holds
+1,686 ``BUFx12f`` cells: 94 are the balancing pads of ``flow/clock_balance.tcl`` (``clkpad_*``), the other 1,592 the builder's
+tree and delay buffers and the flow's leaf buffers. OpenROAD's ``report_power`` on that database at SS, with its SPEF and the
+tool's default activity (not sign-off's workload), puts the 94 pads at about 0.7 uW each, 0.07 mW in all, against 8.6 mW in
+the clock group; so the pads are not where the clock power rose, and a smaller pad cell would not bring it back. Release 1.0's
+database was not read here, so the rise is not yet split by cell.
+
+eco-17t: a second ECO round for slew, tried on the record build's database
+---------------------------------------------------------------------------
+
+signoff-15's slew miss came from a net that the ECO's repair had not touched: its router laid it again while it cleared the
+repair's own violations, and nothing judged slew after that. The route step now counts the pins over their slew limit on the
+extracted wires after it routes (commit 164786b). A second round, which repairs slew alone on the routed result and routes that
+again, was tried step by step on a copy of eco-16's final database and its extracted wires (``5_4_eco_after.spef``), on which
+the flow's extraction counts 2 pins over the limit (sign-off's counted the same net):
+
+- Repair in one session, fillers taken out after the SPEF was read: ``repair_design`` stopped with ``[ERROR EST-0104]
+  inconsistent parasitics state``. The route step had tied the fillers to the supplies, and taking them out left the
+  estimator with parasitics on those nets to renew. Renewing the estimate with the global router's guides before
+  ``repair_design`` did not clear it.
+- Fillers taken out in a session of their own first, then the repair: ``[ERROR RSZ-0074] Failed to build tree from global
+  routes`` on the net of a flop it had resized; the guides that the database kept did not reach every pin of round 1's new
+  cells (``EST-0026`` missing route to pin, 59 pins). Laying the guides again (``global_route``) in that first session did not
+  change it.
+- The same, with the repair's changed nets estimated along Steiner trees (``estimate_parasitics -placement`` and the SPEF read
+  again over it): the repair ran, found 1 slew violation, resized 1 cell and put in 1 buffer, 3 nets to route again.
+
+``flow/eco.tcl`` and the Makefile carry the third form as round 2; it runs only when round 1's result has a pin over the limit,
+and when it leaves no routed result, round 1's database passes on.
+
+Round 2's route step (the route step of round 1, unchanged) was started on that repaired result at four threads and stopped in
+its first pass over the die (10% done without a violation after 2 minutes 40 seconds), to leave the memory to the clean build's
+router; so round 2 has not yet routed a result to the end.
