@@ -501,11 +501,27 @@ The clock tree's pads and the clock power
 -----------------------------------------
 
 signoff-15 read the clock part of the power at TT 0.37 mW above release 1.0's. The final database of route-9 and eco-16 holds
-1,686 ``BUFx12f`` cells: 94 are the balancing pads of ``flow/clock_balance.tcl`` (``clkpad_*``), the other 1,592 the builder's
-tree and delay buffers and the flow's leaf buffers. OpenROAD's ``report_power`` on that database at SS, with its SPEF and the
-tool's default activity (not sign-off's workload), puts the 94 pads at about 0.7 uW each, 0.07 mW in all, against 8.6 mW in
-the clock group; so the pads are not where the clock power rose, and a smaller pad cell would not bring it back. Release 1.0's
-database was not read here, so the rise is not yet split by cell.
+1,686 ``BUFx12f`` cells: 94 are the balancing pads of ``flow/clock_balance.tcl`` (``clkpad_*``), which release 1.0 did not
+have, and the other 1,592 the builder's tree and delay buffers and the flow's own clock buffers. OpenROAD's power of each cell
+that drives a clock net, on that database at SS with its SPEF and the tool's default activity (not sign-off's workload, nor
+TT), summed by the cell's name (``/var/cache`` probe, not committed; mW):
+
+::
+
+  total over 1,854 clock cells                          8.634
+  clkbuf_leaf_*_core_clk_regs   BUFx12f    278 cells    3.091
+  g_entry[*].entry_clk          BUFx12f    272          1.242
+  clkbuf_*_*_*_core_clk_regs    BUFx12f     46          0.799
+  output_clk                    BUFx12f     48          0.514
+  clkpad_* (balancing pads)     BUFx12f     94          0.386
+  select_clk                    BUFx12f     46          0.364
+  base_clk                      BUFx12f     25          0.280
+  delaybuf_*_core_clk           BUFx12f     32          0.272
+
+The pads take about as much as the clock part rose (0.39 mW here, 0.37 mW in sign-off's figure at TT), so they are the likely
+cause. A pad is there for its delay, which a smaller buffer gives at a fraction of a ``BUFx12f``'s internal power, as long as
+the branch it drives keeps its clock slew; that is the next attempt at the power target (``CLOCK_PAD_CELL``), to be judged at
+the tree step. Release 1.0's database was not read here, so the rise is not split by cell against it.
 
 eco-17t: a second ECO round for slew, tried on the record build's database
 ---------------------------------------------------------------------------
