@@ -32,7 +32,7 @@ ROUTE_INPUTS = flow/pre_global_route.tcl flow/fence_members.tcl flow/macro_edge_
 ECO_INPUTS = flow/eco.tcl flow/cross_hold.tcl flow/fence_members.tcl constraints/batken_rdo_func.sdc
 FINAL_INPUTS = flow/pre_final_report.tcl
 
-.PHONY: synth floorplan place cts route eco final views write_views check_views check_view_sdc view_sums clean check_floorplan check_layout place_report hold_census eco_attempt eco_route_check layout_picture metal_picture FORCE
+.PHONY: synth floorplan place cts route eco final views write_views check_views check_view_sdc view_sums clean check_floorplan check_layout place_report hold_census clock_power eco_attempt eco_route_check layout_picture metal_picture FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -178,6 +178,16 @@ hold_census: $(if $(filter $(RESULTS)/5_route.odb,$(HOLD_CENSUS_ODB)),route)
 	echo 'if {[catch {source $(CURDIR)/scripts/hold_census.tcl} message]} {puts "Hold census failed: $$message"; exit 1}; exit 0' \
 	  | $(ORFS) GUI_TIMING=0 RESULTS_DIR=$(abspath $(dir $(HOLD_CENSUS_ODB))) open_$(notdir $(HOLD_CENSUS_ODB)) \
 	  > $(HOLD_CENSUS_REPORT); status=$$?; cat $(HOLD_CENSUS_REPORT); exit $$status
+
+# Power of the clock cells by kind, on the final database unless CLOCK_POWER_ODB names another (scripts/clock_power.tcl)
+CLOCK_POWER_ODB ?= $(RESULTS)/6_final.odb
+CLOCK_POWER_REPORT = $(WORK_HOME)/reports/asap7/batken_rdo/$(FLOW_VARIANT)/clock_power.txt
+clock_power: $(if $(filter $(RESULTS)/6_final.odb,$(CLOCK_POWER_ODB)),final)
+	mkdir -p $(dir $(CLOCK_POWER_REPORT))
+	echo 'if {[catch {source $(CURDIR)/scripts/clock_power.tcl} message]} {puts "Clock power failed: $$message"; exit 1}; exit 0' \
+	  | $(ORFS) GUI_TIMING=1 RESULTS_DIR=$(abspath $(dir $(CLOCK_POWER_ODB))) open_$(notdir $(CLOCK_POWER_ODB)) \
+	  > $(CLOCK_POWER_REPORT).log 2>&1; status=$$?; sed -n '/^Clock cells\|^  \|^Clock power failed/p' $(CLOCK_POWER_REPORT).log \
+	  > $(CLOCK_POWER_REPORT); cat $(CLOCK_POWER_REPORT); exit $$status
 
 # A real run of one of the ECO stage's later route attempts (flow/eco.tcl, route step) on a copy of the repaired and
 # unrouted database that the ECO stage left (5_4_eco_placed.odb), in a work folder of its own. The stage takes these

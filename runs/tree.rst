@@ -502,21 +502,25 @@ The clock tree's pads and the clock power
 
 signoff-15 read the clock part of the power at TT 0.37 mW above release 1.0's. The final database of route-9 and eco-16 holds
 1,686 ``BUFx12f`` cells: 94 are the balancing pads of ``flow/clock_balance.tcl`` (``clkpad_*``), which release 1.0 did not
-have, and the other 1,592 the builder's tree and delay buffers and the flow's own clock buffers. OpenROAD's power of each cell
-that drives a clock net, on that database at SS with its SPEF and the tool's default activity (not sign-off's workload, nor
-TT), summed by the cell's name (``/var/cache`` probe, not committed; mW):
+have, and the other 1,592 the builder's tree and delay buffers and the flow's own clock buffers. ``make clock_power``
+(``scripts/clock_power.tcl``, written for this) sums the power of each cell that drives a clock net, on that database at SS with
+its SPEF and the tool's default activity (not sign-off's workload, nor TT), by the cell's name and master (clock-power-1, first
+rows; mW):
 
 ::
 
-  total over 1,854 clock cells                          8.634
-  clkbuf_leaf_*_core_clk_regs   BUFx12f    278 cells    3.091
-  g_entry[*].entry_clk          BUFx12f    272          1.242
-  clkbuf_*_*_*_core_clk_regs    BUFx12f     46          0.799
-  output_clk                    BUFx12f     48          0.514
-  clkpad_* (balancing pads)     BUFx12f     94          0.386
-  select_clk                    BUFx12f     46          0.364
-  base_clk                      BUFx12f     25          0.280
-  delaybuf_*_core_clk           BUFx12f     32          0.272
+  Clock cells: 1854, 8.634 mW at the slow corner, default activity
+    kind                                 master        cells        mW  share
+    clkbuf_leaf_#_core_clk_regs          BUFx12f         278     3.091  35.8%
+    g_entry\[#\].entry_clk               BUFx12f         272     1.242  14.4%
+    clkbuf_#_#_#_core_clk_regs           BUFx12f          46     0.799   9.3%
+    output_clk                           BUFx12f          48     0.514   6.0%
+    clkpad_#                             BUFx12f          94     0.386   4.5%
+    select_clk                           BUFx12f          46     0.364   4.2%
+    base_clk                             BUFx12f          25     0.280   3.2%
+    delaybuf_#_core_clk                  BUFx12f          32     0.272   3.1%
+
+The report stops with an error when it can't open the database; that was seen once, on a path with no database.
 
 The pads take about as much as the clock part rose (0.39 mW here, 0.37 mW in sign-off's figure at TT), so they are the likely
 cause. A pad is there for its delay, which a smaller buffer gives at a fraction of a ``BUFx12f``'s internal power, as long as
