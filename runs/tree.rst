@@ -553,3 +553,38 @@ and when it leaves no routed result, round 1's database passes on.
 Round 2's route step (the route step of round 1, unchanged) was started on that repaired result at four threads and stopped in
 its first pass over the die (10% done without a violation after 2 minutes 40 seconds), to leave the memory to the clean build's
 router; so round 2 has not yet routed a result to the end.
+
+cts-18t: smaller balancing pads, judged at the tree step
+--------------------------------------------------------
+
+The tree step ran again on the record build's placement (the same to the byte as release 1.0's and rel-12's) in a folder of its
+own with ``CLOCK_PAD_CELL`` set to ``BUFx4f`` instead of ``BUFx12f`` and nothing else changed, at one thread. Each figure below is
+read on the tree step's database (4_cts.odb) with placement parasitics: the pads and hold buffers from the step's log,
+``make clock_power`` and OpenROAD's ``report_power`` at SS with the default activity, ``scripts/tree_report.tcl`` at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pad cell
+     - Pads
+     - Hold buffers
+     - Clock cells, mW
+     - Pads, mW
+     - Farthest core port register from the mean, SS
+   * - ``BUFx12f`` (cts-17, as built)
+     - 94
+     - 3,050
+     - 8.761
+     - 0.419
+     - -32.6 ps (``g_holding[1].block[145]``)
+   * - ``BUFx4f``
+     - 103
+     - 3,397
+     - 8.483
+     - 0.190
+     - -33.1 ps (``g_holding[3].block[101]``)
+
+``BUFx4f`` pads take 0.28 mW off the clock cells, and ``report_power``'s sequential and combinational groups read the same to
+its three digits (25.5 and 165 mW), but the tree step puts in 347 more hold buffers: a weaker pad's delay depends more on its
+load than the 20 ps step that the balance counts with, so the branches land less evenly. On the record build's counts
+(3,589 on the final database) that would leave about 3,940 against the 4,000 aimed at.
