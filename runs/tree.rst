@@ -588,3 +588,29 @@ read on the tree step's database (4_cts.odb) with placement parasitics: the pads
 its three digits (25.5 and 165 mW), but the tree step puts in 347 more hold buffers: a weaker pad's delay depends more on its
 load than the 20 ps step that the balance counts with, so the branches land less evenly. On the record build's counts
 (3,589 on the final database) that would leave about 3,940 against the 4,000 aimed at.
+
+rel-12: the clean build at 164786b, stopped in the ECO
+------------------------------------------------------
+
+``make signoff`` in a fresh clone at commit 164786b (detailed routing and the ECO's route on 14 threads, the steps before on 8)
+with an empty build folder, started at 22:56. Synthesis, floorplan, placement and the tree step gave the same databases to the
+byte as the record build's (SHA-1 of 1_synth, 2_floorplan, 3_place and 4_cts equal); global route put in the same 318 hold
+buffers. Detailed routing took 1 hour 21 minutes at 14 threads (1,086% of one core, peak 32.3 GB) against 2 hours 2 minutes at
+8, and went through the same passes to the same wire length:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 23758.     (pass time 19 min 25 s; route-9 at 8 threads: 31 min)
+  [INFO DRT-0199]   Number of violations = 2884.      (24 min 26 s; 36 min)
+  [INFO DRT-0199]   Number of violations = 2113.      (15 min 56 s; 25 min)
+  [INFO DRT-0199]   Number of violations = 73.
+  [INFO DRT-0199]   Number of violations = 1.
+  [INFO DRT-0199]   Number of violations = 1.
+  [INFO DRT-0199]   Number of violations = 0.
+  Total wire length = 644191 um.
+
+The ECO's measure and repair steps then printed eco-16's lines to the digit (setup +21.6 ps at SS, hold -0.0 ps at FF, 19 pins
+over the slew limit, 226 new or resized cells, 450 nets routed again). With every step so far repeating the record build, its
+route would have given eco-16's database again, whose slew sign-off fails (signoff-15), because this commit has no second
+round. The build was stopped at 01:28 in the ECO's route, so that the machine could route the second round on that same
+database instead (eco-17, below). Release 1.1 was therefore not made at this commit.
