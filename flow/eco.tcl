@@ -19,7 +19,8 @@
 # first takes the fillers out and routes the block globally again, in a session of its own without timing: fillers that the
 # route step had tied to the supplies, taken out in the repair's session, left the estimator with parasitics it could not
 # renew (EST-0104, inconsistent parasitics state), and the guides that round 1's database kept did not reach every pin of its
-# new cells (RSZ-0074, EST-0026), in trials on the record build's database (runs/tree.rst).
+# new cells (RSZ-0074, EST-0026), in trials on the record build's database. On that database round 2 took the 2 pins over
+# the limit to none and routed clean in 41 minutes at 14 threads (eco-17, runs/tree.rst).
 set round [expr {[info exists ::batken_eco_round] ? $::batken_eco_round : 1}]
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)

@@ -550,9 +550,37 @@ the flow's extraction counts 2 pins over the limit (sign-off's counted the same 
 ``flow/eco.tcl`` and the Makefile carry the third form as round 2; it runs only when round 1's result has a pin over the limit,
 and when it leaves no routed result, round 1's database passes on.
 
-Round 2's route step (the route step of round 1, unchanged) was started on that repaired result at four threads and stopped in
-its first pass over the die (10% done without a violation after 2 minutes 40 seconds), to leave the memory to the clean build's
-router; so round 2 has not yet routed a result to the end.
+Round 2's route step (the route step of round 1, unchanged) was first started on that repaired result at four threads and
+stopped in its first pass to leave the memory to rel-12's router (below).
+
+eco-17: round 2 run through the stage's own commands on the record build's database
+-------------------------------------------------------------------------------------
+
+A clone at ed037dc with a copy of the record build's folder (route-9 and eco-16, whose round 1 is what rel-12 was repeating)
+ran the ECO stage's round-2 commands as ``make -n`` prints them from the Makefile, with the round-1 count that eco-16's extracted
+wires give (2 pins) in ``5_4_eco_slew.txt``, from 01:31:
+
+::
+
+  ECO round 2: fillers out and guides laid again on round 1's database
+  ECO read slow: worst setup 20.6 ps, worst hold 18.7 ps
+  ECO read fast: worst setup 157.5 ps, worst hold 7.6 ps
+  ECO read: 2 pins over their slew limit
+  ECO round 2: 2 pins over their slew limit after the incremental start
+  ECO round 2: 2 new or resized cells, 3 nets routed again
+  [INFO DRT-0199]   Number of violations = 326.
+  [INFO DRT-0199]   Number of violations = 314.
+  [INFO DRT-0199]   Number of violations = 314.
+  [INFO DRT-0199]   Number of violations = 4.
+  [INFO DRT-0199]   Number of violations = 0.
+  ECO route attempt 1: 0 violations left
+  ECO after slow: worst setup 20.5 ps, worst hold 18.9 ps
+  ECO after fast: worst setup 157.4 ps, worst hold 7.6 ps
+  ECO after: 0 pins over their slew limit
+
+The repair resized one cell and put in one buffer. Its route took 40 minutes 53 seconds at 14 threads (peak 33.5 GB), most of
+it in the first pass over the whole die; the 326 violations of that pass are where the router met the guides that the unfill
+step laid again. So round 2 adds about 55 minutes to the ECO stage when it runs. Setup and hold are unchanged to 0.1 ps.
 
 cts-18t: smaller balancing pads, judged at the tree step
 --------------------------------------------------------
