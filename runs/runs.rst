@@ -607,3 +607,35 @@ with ideal clocks and placement parasitics. Area is standard-cell area without t
      - 0
      - 11,164
      - signoff.rst
+   * - rel-12
+     - clean ``make signoff`` at 164786b, detailed routing and the ECO's route on 14 threads: every stage repeats the record
+       build (route-9's passes and 644,191 um in 1 hour 21 minutes); stopped in the ECO's route, whose result would have been
+       eco-16's
+     - +21.6 (SS, extracted, before the ECO)
+     -
+     - -0.0 at FF (before the ECO)
+     - 0
+     - 0
+     -
+     - tree.rst
+   * - eco-17
+     - the ECO's second round (commit 8d798c9) run through the stage's commands on the record build's database: 2 pins over
+       the slew limit to none, 1 cell resized and 1 buffer put in, routed clean in 41 minutes at 14 threads
+     - +20.5 (SS, extracted, after the ECO)
+     -
+     - +7.6 at FF (after the ECO)
+     - 0
+     - 0
+     -
+     - tree.rst
+   * - cts-18t
+     - tree step with smaller balancing pads on the record build's placement: ``BUFx4f`` 0.28 mW less clock power at SS and
+       347 more hold buffers; ``BUFx6f`` 0.21 mW less and 3,048 hold buffers (cts-17: 3,050); global route on the ``BUFx6f``
+       tree without overflow
+     -
+     -
+     - 3,048 hold buffers (``BUFx6f``)
+     - 0 (``BUFx6f``)
+     -
+     -
+     - tree.rst

@@ -611,11 +611,22 @@ read on the tree step's database (4_cts.odb) with placement parasitics: the pads
      - 8.483
      - 0.190
      - -33.1 ps (``g_holding[3].block[101]``)
+   * - ``BUFx6f``
+     - 113
+     - 3,048
+     - 8.556
+     - 0.256
+     - -36.3 ps (``g_holding[3].block[101]``)
 
 ``BUFx4f`` pads take 0.28 mW off the clock cells, and ``report_power``'s sequential and combinational groups read the same to
 its three digits (25.5 and 165 mW), but the tree step puts in 347 more hold buffers: a weaker pad's delay depends more on its
 load than the 20 ps step that the balance counts with, so the branches land less evenly. On the record build's counts
 (3,589 on the final database) that would leave about 3,940 against the 4,000 aimed at.
+
+``BUFx6f`` pads (the same folder again, from the same placement) take 0.21 mW off the clock cells with the hold count of
+``BUFx12f`` (3,048), and the farthest port register reads 3.7 ps further from the mean by this estimate, which read 32.6 ps for
+a tree that sign-off measured at 25.7 ps. Global route on that tree (at 8 threads) had no overflow on any layer, 773,299 um of
+wire (grt-15 on the record build: 772,927 um) and put in 277 hold buffers (318).
 
 rel-12: the clean build at 164786b, stopped in the ECO
 ------------------------------------------------------

@@ -21,27 +21,32 @@ check_layout). The release run from this project folder (signoff-12, `--release`
 open. The table below is that release's. The runs since then that rebuilt it (eco-12, eco-14, signoff-13, signoff-14) are in
 runs/route.rst and runs/signoff.rst.
 
-**Release 1.1 is not made yet.** Its work rebuilds the clock tree's balance and the scan order to cut the hold buffers and the
-port-register skew, with the RTL, outline, regions, port budgets and limits unchanged (runs/tree.rst). The record build
-(route-9 and eco-16 in runs/tree.rst: synthesis to the tree step at 76948bb, then `make final` at 3f10144 in the same clean
-folder) routed without a violation once the first M3 track outside each SRAM edge was taken out of routing (commit 3f10144),
-and its whole sign-off run with `--record` (signoff-15, runs/signoff.rst) passes 27 checks and fails `electrical` on one net's
-slew. On that database, against release 1.0: port-register skew 25.7 ps at SS (43.0), standard-cell area 11,164.4 um²
-(11,747.4), setup +22.6 ps at func SS (+20.2), hold +7.5 ps at FF (+9.6), 3,589 hold buffers of 78,512 cells (11,939 of
-86,779; `make hold_census`), and power 64.41 mW at TT (64.39; estimate), with clock 7.97, sequential 8.72 and combinational
-4.89 mW (7.6, 8.7 and 5.2). runs/signoff.csv holds signoff-15's figures. These figures are not signed off.
+**Release 1.1 is not made yet.** It rebuilds the clock tree's balance and the scan order to cut the hold buffers and the
+port-register skew, with the RTL, outline, regions, port budgets and limits unchanged (runs/tree.rst). Its last whole sign-off
+run, signoff-15 (`--record`, runs/signoff.rst), read the record build's database (route-9 and eco-16: synthesis to the tree step
+at 76948bb, `make final` at 3f10144): 27 checks pass and `electrical` fails on one net's slew. Against release 1.0 it gave
+port-register skew 25.7 ps at SS (43.0), standard-cell area 11,164.4 um² (11,747.4), setup +22.6 ps at func SS (+20.2), hold
++7.5 ps at FF (+9.6), 3,589 hold buffers of 78,512 cells (11,939 of 86,779; `make hold_census`), and power 64.41 mW at TT
+(64.39; estimate) with clock 7.97, sequential 8.72 and combinational 4.89 mW (7.6, 8.7 and 5.2). runs/signoff.csv holds these
+figures. They are not signed off.
+
+Since then (runs/tree.rst): a clean `make signoff` at 164786b (rel-12) repeated the record build step for step up to the ECO's
+repair, with detailed routing on 14 threads in 1 hour 21 minutes, and was stopped in the ECO's route, whose result would have
+been eco-16's. The ECO now has a second round that repairs slew alone after its route (commit 8d798c9); run through the stage's
+own commands on the record build's database (eco-17), it took the 2 pins over the slew limit to none and routed clean. No
+sign-off run has read a database with the second round yet.
 
 Open and weak points:
 
-- Release 1.1 has no signed-off database: no uninterrupted `make signoff` has ended at 3f10144 or later.
-- Slew at SS (signoff/pending): one net, `u_apb/_2822_/Y` to `place7333/A`, 353.6 ps against 320 ps. The ECO judged its slew
-  on the wires before its incremental route (241.5 ps) and the route laid it again 45% longer; the ECO does not judge slew
-  after its route. Not fixed yet.
-- Power at TT is 0.02 mW above release 1.0's, so the aim of release 1.1 to lower it is not met: the clock part rose by
-  0.37 mW and its cause is not measured yet.
-- The macro-edge track fix has been through one route (route-9) and one ECO route; it is not yet in a signed-off database.
-- The ECO's incremental route takes about 1 hour 25 minutes even for a repair of 226 cells, because its first passes go over
-  the whole die.
+- Release 1.1 has no signed-off database: no uninterrupted `make signoff` has ended at 8d798c9 or later. One takes about
+  5 hours here (route 1 h 21 min, ECO about 2 h with its second round), then the sign-off run.
+- Slew at SS (signoff/pending, from signoff-15): one net, `u_apb/_2822_/Y` to `place7333/A`, 353.6 ps against 320 ps. The
+  ECO's router had laid it again, longer, while it cleared the repair's own violations; the second round (eco-17) mends it, but
+  not yet in a signed-off database.
+- Power at TT is 0.02 mW above release 1.0's, so the aim of release 1.1 to lower it is not met. The balancing pads
+  (`BUFx12f`, 94 of them) take about as much as the clock part rose (`make clock_power`, clock-power-1). Smaller pads were
+  tried at the tree step (cts-18t): `BUFx4f` cut 0.28 mW of clock power at SS but added 347 hold buffers; `BUFx6f` cut 0.21 mW
+  with the same hold count. Neither is in the flow yet.
 - The ECO's later route attempts (every net routed again) have not run on this flow's database.
 - DRC runs on 80 of the die's 396 windows, which is the command's own sampling.
 - Every figure that involves the SRAMs rests on their typical-only Liberty view and is an estimate.
@@ -78,8 +83,9 @@ where a row names another run. The own scripts' rows come from signoff-10, on th
 | Hold buffers | figure only | 11,939 of 86,779 cells (13.8%) | `make hold_census`, eco-10's database (the same to the byte) |
 
 Figures that involve the SRAMs rest on their typical-only Liberty view and are estimates. The figures in this README come from
-the runs named above: the table's from the database built at commit 70f156c, the release 1.1 paragraph's from the record
-build's database (route-9 and eco-16, flow at 3f10144) and signoff-15 on it, all written down in the commits after them.
+the runs named above: the table's from the database built at commit 70f156c, the release 1.1 paragraphs' from the record
+build's database (route-9 and eco-16, flow at 3f10144), signoff-15 on it, and rel-12, eco-17, cts-18t and clock-power-1
+(runs/tree.rst), all written down in the commits after them.
 
 ## Release
 
@@ -140,6 +146,7 @@ as signed off.
 | `make layout_picture` | the final layout's picture: cells by unit, macros, keep-out and context fence |
 | `make metal_picture` | M2 to M4 of the final GDS |
 | `make hold_census` | hold buffers by unit and by kind of endpoint, on the routed database or `HOLD_CENSUS_ODB` |
+| `make clock_power` | power of the clock cells by kind at the slow corner (default activity), on the final database or `CLOCK_POWER_ODB` |
 | `make eco_route_check` | the ECO route step's verdict on the router's report (one violation, none written, empty) with the router stubbed out, on a copy of the repaired database |
 | `make eco_attempt` | the ECO stage's third route attempt (`ECO_ATTEMPT=3`, every wire taken off) or its second (`ECO_ATTEMPT=2` with `ECO_ACCESS_PINS`) for real, on a copy of the repaired database, under `build/eco_attempt_N` |
 | `make views` | hand-off views under `build/views`: GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, and the SDC of each mode and corner |
