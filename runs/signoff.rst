@@ -538,3 +538,59 @@ hold after its route. Power is 0.02 mW above release 1.0's: the clock part rose 
 fell by 0.31 mW. The clock part's rise has not been broken down by cell; the tree's pads (BUFx12f at the leaves,
 flow/clock_balance.tcl) are the first suspect. The final database holds 1,684 BUFx12f cells (the tree's buffer and the
 pads' cell, counted by master in OpenROAD); release 1.0's count has not been read, so the pads' share is not known yet. runs/signoff.csv now holds this run's figures.
+
+signoff-16
+----------
+
+A whole run without ``--record``, from 02:53 to 03:26 at ``-j 12``, on eco-17's final database: the record build's database
+with the ECO's second round (runs/tree.rst), finished by the flow's final stage. It ran in the clone at ed037dc that holds that
+build folder, with ``signoff/pending`` emptied (as committed with this record). From that folder the locked copy that ``lock``
+compares with is out of reach, so ``lock`` is not applicable there; ``signoff lock`` in the project folder passes. It is not release 1.1's run: the database was
+not built by one uninterrupted ``make signoff``. An earlier run of ``electrical``, ``slack`` and ``clocks`` alone on the same
+database with signoff-15's pending rows failed only on those rows ("nothing fails under the pending row ... remove the row"), and
+was stopped in ``clocks`` when this one started.
+
+::
+
+  PASS  electrical   13 of 13 items passed, 284 s
+  PASS  slack        36 of 36 items passed, 289 s
+  PASS  clocks       16 of 16 items passed, 2010 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS batken_rdo: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its items and figures (report.json), with signoff-15's beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-15
+     - signoff-16
+   * - Slew at SS, worst pin
+     - 353.6 ps (``place7333/A``), 2 pins over 320
+     - 286.3 ps (``output1868/Y``), none over
+   * - Port-register skew of ``core_clk`` at SS
+     - 25.7 ps
+     - 25.6 ps (``u_intake/g_holding[1].block[145]``)
+   * - Standard-cell area
+     - 11,164.4 um²
+     - 11,164.6 um² (78,513 cells)
+   * - Setup, func SS
+     - +22.6 ps
+     - +24.7 ps
+   * - Hold at FF
+     - +7.5 ps
+     - +7.1 ps
+   * - Power at TT (estimate)
+     - 64.41 mW
+     - 64.41 mW: clock 7.97, sequential 8.72, combinational 4.89, macros 42.83, leakage 1.00
+   * - Wire length
+     - 644,618 um
+     - 644,619 um
+
+The record check compares these with runs/signoff.csv (signoff-15) and passes. Power stays 0.02 mW above release 1.0's.
+
+The own scripts on the same database after it, with its parasitics (``make -k xprop probe scan_sim check_floorplan check_layout
+SPEF_DIR=build/signoff/r2all/parasitics`` in that clone), all passed: XPROP PASS, PROBE PASS (4 cycles from decision to first
+bin over 141 groups), SCAN SHIFT PASS, FLOORPLAN PASS and LAYOUT PASS (SLVT 13.71% of 78,513 cells, keep-out free of cells,
+fence holding 18,018 of 18,018 cells).

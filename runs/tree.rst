@@ -626,7 +626,9 @@ load than the 20 ps step that the balance counts with, so the branches land less
 ``BUFx6f`` pads (the same folder again, from the same placement) take 0.21 mW off the clock cells with the hold count of
 ``BUFx12f`` (3,048), and the farthest port register reads 3.7 ps further from the mean by this estimate, which read 32.6 ps for
 a tree that sign-off measured at 25.7 ps. Global route on that tree (at 8 threads) had no overflow on any layer, 773,299 um of
-wire (grt-15 on the record build: 772,927 um) and put in 277 hold buffers (318).
+wire (grt-15 on the record build: 772,927 um) and put in 277 hold buffers (318). Its detailed routing, started at 12 threads,
+ended its first pass with 23,450 violations (route-9: 23,758) and was stopped there, to leave the machine's memory to the
+sign-off runs on eco-17's database; whether it routes clean is not known. ``CLOCK_PAD_CELL`` stays ``BUFx12f`` in the flow.
 
 rel-12: the clean build at 164786b, stopped in the ECO
 ------------------------------------------------------

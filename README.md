@@ -30,23 +30,25 @@ port-register skew 25.7 ps at SS (43.0), standard-cell area 11,164.4 um² (11,74
 (64.39; estimate) with clock 7.97, sequential 8.72 and combinational 4.89 mW (7.6, 8.7 and 5.2). runs/signoff.csv holds these
 figures. They are not signed off.
 
-Since then (runs/tree.rst): a clean `make signoff` at 164786b (rel-12) repeated the record build step for step up to the ECO's
-repair, with detailed routing on 14 threads in 1 hour 21 minutes, and was stopped in the ECO's route, whose result would have
-been eco-16's. The ECO now has a second round that repairs slew alone after its route (commit 8d798c9); run through the stage's
-own commands on the record build's database (eco-17), it took the 2 pins over the slew limit to none and routed clean. No
-sign-off run has read a database with the second round yet.
+Since then (runs/tree.rst, runs/signoff.rst): a clean `make signoff` at 164786b (rel-12) repeated the record build step for
+step up to the ECO's repair, with detailed routing on 14 threads in 1 hour 21 minutes, and was stopped in the ECO's route,
+whose result would have been eco-16's. The ECO now has a second round that repairs slew alone after its route (commit 8d798c9).
+Run through the stage's own commands on the record build's database (eco-17), it took the 2 pins over the slew limit to none
+and routed clean, and a whole sign-off run on that database (signoff-16, in a clone holding that build folder, so `lock` not
+applicable there) gave **SIGNOFF PASS** with 28 checks: worst slew 286.3 ps at SS, skew 25.6 ps, setup +24.7 ps, hold +7.1 ps
+at FF, area 11,164.6 um², power 64.41 mW, and every own script passed on it. That database was not built by one uninterrupted `make signoff`, so it is not
+release 1.1.
 
 Open and weak points:
 
 - Release 1.1 has no signed-off database: no uninterrupted `make signoff` has ended at 8d798c9 or later. One takes about
-  5 hours here (route 1 h 21 min, ECO about 2 h with its second round), then the sign-off run.
-- Slew at SS (signoff/pending, from signoff-15): one net, `u_apb/_2822_/Y` to `place7333/A`, 353.6 ps against 320 ps. The
-  ECO's router had laid it again, longer, while it cleared the repair's own violations; the second round (eco-17) mends it, but
-  not yet in a signed-off database.
-- Power at TT is 0.02 mW above release 1.0's, so the aim of release 1.1 to lower it is not met. The balancing pads
-  (`BUFx12f`, 94 of them) take about as much as the clock part rose (`make clock_power`, clock-power-1). Smaller pads were
-  tried at the tree step (cts-18t): `BUFx4f` cut 0.28 mW of clock power at SS but added 347 hold buffers; `BUFx6f` cut 0.21 mW
-  with the same hold count. Neither is in the flow yet.
+  5 hours here (route 1 h 21 min, ECO about 2 h with its second round), then the sign-off run (about 35 minutes at `-j 12`).
+- signoff/pending is empty: signoff-16 passed the two slew items that signoff-15 failed.
+- Power at TT is 0.02 mW above release 1.0's (64.41 against 64.39 mW in signoff-15 and signoff-16), so the aim of release 1.1
+  to lower it is not met. The balancing pads (`BUFx12f`, 94 of them) take about as much as the clock part rose
+  (`make clock_power`, clock-power-1). Smaller pads were tried at the tree step (cts-18t): `BUFx4f` cut 0.28 mW of clock power
+  at SS but added 347 hold buffers; `BUFx6f` cut 0.21 mW with the same hold count and routed globally without overflow, but
+  its detailed routing was stopped after one pass. Neither is in the flow.
 - The ECO's later route attempts (every net routed again) have not run on this flow's database.
 - DRC runs on 80 of the die's 396 windows, which is the command's own sampling.
 - Every figure that involves the SRAMs rests on their typical-only Liberty view and is an estimate.
@@ -85,7 +87,7 @@ where a row names another run. The own scripts' rows come from signoff-10, on th
 Figures that involve the SRAMs rest on their typical-only Liberty view and are estimates. The figures in this README come from
 the runs named above: the table's from the database built at commit 70f156c, the release 1.1 paragraphs' from the record
 build's database (route-9 and eco-16, flow at 3f10144), signoff-15 on it, and rel-12, eco-17, cts-18t and clock-power-1
-(runs/tree.rst), all written down in the commits after them.
+(runs/tree.rst) and signoff-16 (runs/signoff.rst), all written down in the commits after them.
 
 ## Release
 
