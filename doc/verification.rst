@@ -336,7 +336,9 @@ chains at once, with ``scan_en`` and ``scan_mode`` high and both clocks from one
 input delayed by the chain's length and inverted by its parity (SDFH has only QN). Cells are the kit's models renamed to the LVT
 and SLVT cells, without delays. By default only the cells that reach a chain through SI, SE, the clock or a clock gate's test
 enable are simulated, with the functional inputs left unknown, which is stricter than the chip. A copy of the netlist with one SI
-pin moved to another flop fails (``--damage``). The run is zero-delay, so shift hold is left to timing in the ``shift`` mode. On
+pin moved to another flop fails (``--damage``). The run is zero-delay, so shift hold is left to timing in the ``shift`` mode. The
+traced order goes to ``build/scan_sim/chain_order.txt`` for the SoC (doc/integration.rst, Scan); its mark of each flop that holds
+the complement comes from the traced parity, and the simulation confirms that parity only at each chain's end. On
 the final netlist of signoff-1 (82,398 cells) all eight chains passed both patterns in 2,572 shift cycles (73 s), the last one
 changing from ``core_clk`` to ``apb_pclk`` after flop 664 through the lockup latch (runs/signoff.rst). On the final netlist of
 signoff-2 (83,639 placed cells, chains of 1,261 and 1,262 flops) all eight passed again, the last one changing clock after flop

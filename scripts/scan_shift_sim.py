@@ -342,7 +342,7 @@ def clock_root(netlist, net):
 def trace_chains(netlist):
     chains, problems, owner = [], [], {}
     for k in range(CHAINS):
-        chain = {"name": f"chain {k}", "flops": [], "parity": 0, "crossings": [], "error": None}
+        chain = {"name": f"chain {k}", "flops": [], "parity": 0, "crossings": [], "error": None, "inverted": []}
         chains.append(chain)
         net, clock = f"scan_in[{k}]", None
         while True:
@@ -383,6 +383,7 @@ def trace_chains(netlist):
             clock = root or clock
 
             chain["flops"].append(target)
+            chain["inverted"].append(chain["parity"])
             chain["parity"] ^= 1
             net = cell["pins"].get("QN")
             if net is None:
@@ -602,6 +603,20 @@ def damage(netlist, chains, path):
     return f"SI of {victim['name']} moved to {source}, skipping one flop of chain 3"
 
 
+def write_order(netlist, chains, path):
+    """Each chain's flops in shift order, from scan_in to scan_out, one instance name a line, for the SoC's pattern tools."""
+    lines = ["# Scan chains of batken_rdo in shift order, written by scripts/scan_shift_sim.py from the netlist it traced.",
+             "# Position 1 is the flop nearest scan_in. 'inverted' marks a flop that holds the complement of the bit that",
+             "# entered at scan_in. Domain crossings name the flop after which the lockup latch sits."]
+    for k, chain in enumerate(chains):
+        lines.append(f"chain {k} scan_in[{k}] scan_out[{k}] {len(chain['flops'])} flops")
+        lines += [f"  # {crossing}" for crossing in chain["crossings"]]
+        lines += [f"  {position} {netlist.cells[cell]['name']}{' inverted' if inverted else ''}"
+                  for position, (cell, inverted) in enumerate(zip(chain["flops"], chain["inverted"]), 1)]
+    path.write_text("\n".join(lines) + "\n")
+    return path
+
+
 def check(args, out):
     began = time.time()
     target = Path(args.netlist)
@@ -621,6 +636,8 @@ def check(args, out):
 
     chains, problems, flops = trace_chains(netlist)
     print(f"traced {sum(len(chain['flops']) for chain in chains)} of {flops} scan flops")
+    order = write_order(netlist, chains, out / "chain_order.txt")
+    print(f"chain order: {order}")
 
     # Trimmed netlists
     # Each job simulates only the cells behind its own chains' outputs, so two jobs take half the time of one.
