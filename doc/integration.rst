@@ -4,10 +4,10 @@ Integration notes
 Batken-RDO is delivered as a hard macro, ``batken_rdo``, with its GDS, abstract LEF, Liberty timing models for the SS, TT and FF
 corners, the gate-level netlist, its parasitics and the constraints of both modes. The SoC places one instance per encoder core.
 
-The figures below come from the final database of release 1.0, which ``make signoff`` built at commit 70f156c (signoff-10)
-and which the release runs signoff-12, signoff-13 (at c02da06) and signoff-14 (at f7500ce) pass (runs/signoff.rst). That
-database has the same SHA-1 as eco-10's, which the earlier build at d5d5a91 made (signoff-7), so the figures first read from
-eco-10's database in signoff-8, signoff-9 and views-2 hold for it as they stand. Each figure names the command that prints it.
+The figures below come from the final database of release 1.1, which ``make signoff`` built at commit 057f080 in a fresh clone
+with an empty build folder (rel-13) and which its sign-off run, signoff-17 with ``--release``, passes (runs/signoff.rst). Where
+a figure changed from release 1.0 (commit 70f156c, signoff-10 and signoff-12), the text gives 1.0's beside it. Each figure names
+the command that prints it.
 
 Views
 -----
@@ -42,8 +42,8 @@ netlist and reads the SPEF onto it, times each Liberty model in a harness that i
 netlist. KLayout reads the LEF and the GDS. The check fails when a view is missing or unreadable, when a model's pins differ
 from the netlist's ports, when the clock-to-output and setup figures do not fall from SS to TT to FF, or when the abstract breaks
 one of the keep-out rules below. It then runs ``make check_view_sdc`` (see Constraints). ``make view_sums`` prints the size and
-SHA-256 of each view for the release notes. The table gives those of release 1.0 (views-3, runs/views.rst),
-with the checksums cut to 16 digits (the README gives them whole).
+SHA-256 of each view for the release notes. The table gives those of release 1.1 (views-4, runs/views.rst),
+with the checksums cut to 16 digits (the README gives them whole, and release 1.0's too).
 
 .. list-table::
    :header-rows: 1
@@ -52,44 +52,44 @@ with the checksums cut to 16 digits (the README gives them whole).
      - Bytes
      - SHA-256
    * - ``batken_rdo.gds``
-     - 116,816,434
-     - ``d126fc426fba2995...``
+     - 112,305,670
+     - ``62fade9ee853a288...``
    * - ``batken_rdo.lef``
-     - 309,559
-     - ``238fef4e13810d74...``
+     - 309,133
+     - ``df34109446105aae...``
    * - ``batken_rdo.spef``
-     - 136,104,555
-     - ``61d7fe83686d69f7...``
+     - 129,893,107
+     - ``47b928bb430f5fca...``
    * - ``batken_rdo.v``
-     - 13,225,120
-     - ``9efa05b392437c44...``
+     - 12,555,223
+     - ``a047f0e248b5e5db...``
    * - ``batken_rdo_fast.lib``
-     - 1,375,938
-     - ``78810de5615dd7a9...``
+     - 1,376,701
+     - ``b35c97f409cf174f...``
    * - ``batken_rdo_func_fast.sdc``
-     - 6,128
-     - ``5c0ee6b2de76c718...``
+     - 6,133
+     - ``f8bfdd0e7624f8df...``
    * - ``batken_rdo_func_slow.sdc``
-     - 6,115
-     - ``5c669108703b0abb...``
+     - 6,123
+     - ``8d38cca9bfa78dcf...``
    * - ``batken_rdo_func_typical.sdc``
-     - 6,124
-     - ``21d0134f15cce634...``
+     - 6,128
+     - ``2f5b148fd12515bf...``
    * - ``batken_rdo_shift_fast.sdc``
-     - 4,282
-     - ``85cbdd960d534b4f...``
+     - 4,279
+     - ``021bdcfc85878f01...``
    * - ``batken_rdo_shift_slow.sdc``
-     - 4,275
-     - ``66f603eb9c6842b6...``
+     - 4,280
+     - ``5f2b0161766388d3...``
    * - ``batken_rdo_shift_typical.sdc``
-     - 4,276
-     - ``71314d74fb0c24ed...``
+     - 4,284
+     - ``bef010d01505ed07...``
    * - ``batken_rdo_slow.lib``
-     - 1,379,016
-     - ``5bd8fbdd9f8feac7...``
+     - 1,379,039
+     - ``2d63582c23f4804a...``
    * - ``batken_rdo_typical.lib``
-     - 1,377,397
-     - ``431a7c8ecb4c6d2c...``
+     - 1,377,545
+     - ``b7bcef617fa3ee56...``
 
 Clocks and resets
 -----------------
@@ -109,10 +109,10 @@ The SoC balances its clock tree against the block's insertion delay. ``make view
 ``build/flow/reports/asap7/batken_rdo/base/clock_insertion_CORNER.txt`` (``scripts/clock_insertion.tcl``). Port registers are
 those that capture from a data input or launch to a data output. Scan and reset pins are left out.
 Each cell below gives the mean of the early and late arrival in ps, with the earliest and latest arrival in brackets, over
-1,780 ``core_clk`` port registers, the six SRAMs and 494 ``apb_pclk`` port registers (``make write_views`` on eco-10's database,
-views-2, and again on release 1.0's, views-3, with the same output).
+1,780 ``core_clk`` port registers, the six SRAMs and 494 ``apb_pclk`` port registers (``make write_views`` on release 1.1's
+database, views-4).
 
-.. list-table:: Clock insertion delay, from the clock pin to the sinks, with 5% OCV
+.. list-table:: Clock insertion delay of release 1.1, from the clock pin to the sinks, with 5% OCV
    :header-rows: 1
 
    * - Clock
@@ -122,19 +122,24 @@ views-2, and again on release 1.0's, views-3, with the same output).
      - FF
    * - ``core_clk``
      - port registers
-     - 297.2 [243.5, 371.3]
-     - 226.4 [185.1, 280.9]
-     - 187.6 [153.1, 231.0]
+     - 317.7 [274.9, 375.0]
+     - 242.2 [209.6, 286.7]
+     - 200.8 [173.8, 240.9]
    * - ``core_clk``
      - SRAM clock pins (estimate)
-     - 235.2 [195.1, 297.4]
-     - 184.7 [152.1, 238.8]
-     - 157.0 [128.5, 206.5]
+     - 239.2 [200.6, 272.5]
+     - 186.4 [162.5, 211.3]
+     - 157.6 [141.5, 178.2]
    * - ``apb_pclk``
      - port registers
-     - 360.3 [323.9, 395.5]
-     - 282.9 [251.3, 311.7]
-     - 240.2 [211.3, 265.4]
+     - 375.4 [338.5, 412.6]
+     - 294.3 [262.3, 324.5]
+     - 249.5 [220.3, 275.9]
+
+Release 1.1's tree is about 20 ps later at the ``core_clk`` port registers than release 1.0's (297.2 [243.5, 371.3] ps at SS,
+226.4 at TT, 187.6 at FF), because its early branches are padded up to the late ones rather than left early, and the spread
+between the earliest and latest of them is 100 ps at SS against 128 ps. The SoC balancing against 1.0's figures must take
+1.1's.
 
 Port budgets
 ------------
@@ -199,8 +204,9 @@ the mean differ from corner to corner. A file keeps the clocks, uncertainty, der
 of the project SDC with their comments, sets the clocks propagated, and states in a comment, for each clock, the registers' mean
 arrival and the register nearest it with its early and late arrival. Each input delay is its budget plus that arrival and each
 output delay its budget less it, the early arrival for ``-min`` and the late one for ``-max``, because OpenSTA takes the arrival at
-the reference register the same way. For example, on eco-10's database at SS ``core_clk`` reaches that register (``u_lane3/coef[188]``) at
-277.48 ps early and 324.14 ps late, so the residual inputs get ``-max`` 644.14 ps and ``-min`` 277.48 ps.
+the reference register the same way. For example, on release 1.1's database at SS ``core_clk`` reaches that register
+(``u_accum/g_entry[11].distortion[6]``) at 299.16 ps early and 349.79 ps late, so the residual inputs get ``-max`` 669.79 ps and
+``-min`` 299.16 ps (release 1.0: ``u_lane3/coef[188]``, 277.48 and 324.14 ps).
 
 ``make check_view_sdc`` reads the delivered netlist and SPEF in OpenROAD once with the project SDC and once with the delivered SDC
 for each mode and corner, and compares the worst setup and hold slack and the setup and hold slack of every port, to 0.1 ps
@@ -298,6 +304,41 @@ the final netlist, prints its length and shifts a flush and a pattern through it
      - ``scan_in[7]``, ``scan_out[7]``
      - 1,263 flops and the lockup latch
 
+``make scan_sim`` also writes each chain's order, flop by flop from ``scan_in`` to ``scan_out``, with the flops that hold the
+complement of the shifted bit marked and the lockup latch's place named, to ``build/scan_sim/chain_order.txt``. That file is the
+chain order for the SoC's pattern tools. In release 1.1's order (``make scan_sim`` at 61e4580 on eco-17's final netlist, whose netlist view has the same checksum as rel-13's) chains 0 to 3 run through
+leaves of the tree that mix units, and are given by count; chains 4 to 7 run through whole gated branches, and are given in
+order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops by unit
+   * - 0
+     - ``u_lane0`` 604, ``u_lane1`` 491, ``u_lane2`` 167, ``u_intake`` 1
+   * - 1
+     - ``u_lane2`` 348, ``u_lane1`` 238, ``u_bit_est`` 149, ``u_accum`` 145, ``u_lane0`` 125, ``u_lane3`` 124, ``u_intake`` 86
+       and 48 in five other units
+   * - 2
+     - ``u_decide`` 495, ``u_lane3`` 445, ``u_desc`` 201, ``u_status`` 49, ``u_seq`` 44, ``u_bit_est`` 22 and 7 in three
+       other units
+   * - 3
+     - ``u_intake`` 398, ``u_desc`` 331, ``u_lane2`` 214, ``u_lane3`` 160, ``u_bit_est`` 88, ``u_seq`` 55, ``u_ctx_file`` 17
+   * - 4
+     - ``u_intake`` 154, ``u_ctx_file`` 1,109
+   * - 5
+     - ``u_ctx_file`` 25, ``u_intake`` 256, ``u_readout`` 982
+   * - 6
+     - ``u_readout`` 555, ``u_intake`` 256, ``u_accum`` 452
+   * - 7
+     - ``u_accum`` 268, ``u_decide`` 256, ``u_ctx_file`` 196, the lockup latch, then ``u_apb`` 541 and ``u_apb_rst_sync`` 2
+
+On release 1.1's final database 9,332 of the 10,104 hops (the first flop of each chain from its port counted) join flops
+on one leaf, and none of them carries a hold buffer; of the 772 hops between leaves, 86 carry 101 hold buffers at FF
+(``scripts/tree_report.tcl`` with the ECO's extracted wires, rel-13 in runs/tree.rst). Release 1.0's band order had 5,608
+hops between leaves and 6,630 hold buffers on scan inputs.
+
 Shift conditions (``constraints/batken_rdo_shift.sdc``):
 
 - ``scan_en`` and ``scan_mode`` high for the whole shift, so every scan flop takes SI.
@@ -362,7 +403,7 @@ M9 pins. ``python3 scripts/pin_map.py build/views/batken_rdo.lef`` prints their 
    * - straps of each net on M9
      - 16 for ``VDD`` and 16 for ``VSS``, 1.6 um wide at a 10.8 um pitch, across the full height
    * - static drop, VDD and VSS
-     - 1.46% (10.2 mV) on ``VDD`` and 0.59% (4.1 mV) on ``VSS`` (sign-off ``ir``, signoff-12)
+     - 1.47% (10.3 mV) on ``VDD`` and 0.59% (4.1 mV) on ``VSS`` (sign-off ``ir``, signoff-17; release 1.0: 1.46% and 0.59%)
 
 The static drop limit of 3% of the supply is shared between the SoC grid and the block, so the SoC must budget its own drop to the
 block's pins on top of the block's figure. The block's figure assumes 4 mW per SRAM macro.
@@ -373,9 +414,9 @@ Hold margin
 The flow repairs hold at FF with margins over the 8 ps hold uncertainty: 10 ps after the clock tree and at global route, and
 9 ps in the ECO stage on the extracted wires, so the ECO stage brings back up whatever routing takes. Release 1.0 was built
 with 16 ps at global route, because its extracted wires took up to 10 ps of that margin on scan hops into ``u_intake`` that
-crossed between leaves of the tree (route-6, runs/route.rst). Its scan hops now stay within one leaf (Scan, above), and the
-16 ps margin would only have buffered hops whose skew routing hardly changes (runs/tree.rst, cts-16). On release 1.0's
-database (eco-10's) sign-off read the worst hold at FF 0.1 ps under the flow's extraction (signoff-8 to signoff-12):
+crossed between leaves of the tree (route-6, runs/route.rst). In release 1.1 the scan hops stay within one leaf (Scan, above),
+and the 16 ps margin would only have buffered hops whose skew routing hardly changes (runs/tree.rst, cts-16). Sign-off reads
+release 1.1's database (signoff-17):
 
 .. list-table::
    :header-rows: 1
@@ -385,16 +426,23 @@ database (eco-10's) sign-off read the worst hold at FF 0.1 ps under the flow's e
      - TT
      - SS
    * - func
-     - +9.6 ps (``resid2_data[22]`` into ``u_intake/g_holding[2].block[22]``)
-     - +10.1 ps
-     - +10.4 ps
+     - +7.1 ps (``resid1_data[111]`` into ``u_intake/g_holding[1].block[111]``)
+     - +14.1 ps (``u_readout/select_data[370]`` to ``u_readout/skid_data[370]``)
+     - +17.8 ps (``scan_in[7]`` into ``u_accum/g_entry[15].distortion[19]``, SI)
    * - shift
-     - +9.6 ps, the same path
+     - +7.1 ps, the same path
+     - +14.1 ps, the same path
+     - +17.8 ps, the same path
+   * - release 1.0, func and shift
+     - +9.6 ps (``resid2_data[22]`` into ``u_intake/g_holding[2].block[22]``)
      - +10.1 ps
      - +10.4 ps
 
 Flat timing of an SoC can read hold inside a block 4 to 6 ps worse than the block alone, so the block keeps 5 ps at FF, and
-release 1.0's database keeps 9.6 ps. The top need not add its own margin inside the block.
+release 1.1's database keeps 7.1 ps (release 1.0's 9.6 ps). The top need not add its own margin inside the block. The worst
+path at FF is a residual input into its holding register: it counts from the 0 ps minimum budget at the registers' mean
+arrival, and the registers that capture straight from an input are clocked about 25 ps ahead of the mean to keep their hold
+buffers few (``u_intake/g_holding[1].block[145]`` is the 25.6 ps of the port-register skew at SS), so their margin is the smallest of the block (runs/tree.rst, cts-17).
 
 The ports are another matter. Their minimum budgets are 0 ps from the registers' mean clock arrival, so an input that
 the SoC launches from a register clocked earlier than that mean, by the skew of its own tree, must carry that skew as hold delay
@@ -410,5 +458,5 @@ Not checked, and estimates
   as OpenROAD writes them.
 - The abstract's obstruction inside the keep-out models the spacing to wide wires only. End-of-line and via rules there are left
   to the SoC's DRC on the merged layout.
-- The GDS and the SPEF of release 1.0 carry the time at which they were written, so a rebuild from the same commit gives other
-  checksums for these two files. views-3 shows that they differ from the earlier build's only in those time stamps.
+- The GDS and the SPEF carry the time at which they were written, so a rebuild from a release's commit gives other checksums
+  for these two files. views-3 shows for release 1.0 that they differ from an earlier build's only in those time stamps.

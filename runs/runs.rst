@@ -639,3 +639,13 @@ with ideal clocks and placement parasitics. Area is standard-cell area without t
      -
      -
      - tree.rst
+   * - rel-13
+     - release 1.1's build: ``make signoff`` at 057f080 in a fresh clone, every stage without a stop (4 hours 33 minutes);
+       its sign-off step refused ``--release --record`` together, so signoff-17 and signoff-18 were run on its database
+     - +24.7 (SS, sign-off)
+     -
+     - +7.1 at FF (sign-off); 3,589 hold buffers
+     - 0
+     - 0
+     - 11,165
+     - tree.rst, signoff.rst

@@ -594,3 +594,34 @@ The own scripts on the same database after it, with its parasitics (``make -k xp
 SPEF_DIR=build/signoff/r2all/parasitics`` in that clone), all passed: XPROP PASS, PROBE PASS (4 cycles from decision to first
 bin over 141 groups), SCAN SHIFT PASS, FLOORPLAN PASS and LAYOUT PASS (SLVT 13.71% of 78,513 cells, keep-out free of cells,
 fence holding 18,018 of 18,018 cells).
+
+signoff-17 and signoff-18
+-------------------------
+
+Both on the final database of rel-13 (release 1.1's build, ``make signoff`` at 057f080, runs/tree.rst), from 09:36, side by
+side. signoff-17 is the Makefile's sign-off command with ``--record`` at ``-j 8``, in the clone that holds the build folder
+(beside the project folder, so ``lock`` was judged), and the own scripts after it; signoff-18 is the release run, ``--release``
+at ``-j 7`` from this project folder with ``build`` linked to that build folder. signoff-18 compared its figures with the record
+committed before it (signoff-15's), since signoff-17 had not written its own yet.
+
+::
+
+  signoff-17  PASS  clocks  16 of 16 items passed, 2177 s
+              N/A   record  17 figures were written to runs/signoff.csv, not compared
+              SIGNOFF PASS batken_rdo: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  signoff-18  PASS  lock    3 of 3 items passed, 0 s
+              PASS  record  19 of 19 items passed, 0 s
+              SIGNOFF PASS batken_rdo: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Figures (report.json of signoff-17; signoff-18's are the same): setup +24.7 ps at func SS (``desc_valid`` into
+``u_desc/beat[56]``), hold +7.1 ps at FF (``resid1_data[111]`` into ``u_intake/g_holding[1].block[111]``), +14.1 ps at TT,
++17.8 ps at SS; port-register skew of ``core_clk`` 25.6 ps at SS (``u_intake/g_holding[1].block[145]`` at 298.9 ps against a
+mean of 324.5 ps); clock-pin slew 24.7 ps at TT; worst slew 286.3 ps at SS (``output1868/Y``); standard-cell area 11,164.6 um²
+(78,513 cells); power 64.41 mW at TT (estimate): clock 7.97, sequential 8.72, combinational 4.89, macros 42.83, leakage
+1.00 mW; IR drop 1.47% on VDD, 0.59% on VSS; 0 router and 0 DRC violations, no open or short. These equal signoff-16's on
+eco-17's database. runs/signoff.csv now holds signoff-17's figures.
+
+The own scripts after signoff-17, with its parasitics (``make -k xprop probe scan_sim check_floorplan check_layout
+SPEF_DIR=build/signoff/batken_rdo/parasitics`` in the clone at 057f080), all passed: XPROP PASS, PROBE PASS (4 cycles from
+decision to first bin over 141 groups), SCAN SHIFT PASS (8 chains of 1,263 flops), FLOORPLAN PASS, LAYOUT PASS (SLVT 13.71% of
+78,513 cells, keep-out free of cells and of M1 to M4 shapes, fence holding 18,018 of 18,018 cells).

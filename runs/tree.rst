@@ -655,3 +655,83 @@ over the slew limit, 226 new or resized cells, 450 nets routed again). With ever
 route would have given eco-16's database again, whose slew sign-off fails (signoff-15), because this commit has no second
 round. The build was stopped at 01:28 in the ECO's route, so that the machine could route the second round on that same
 database instead (eco-17, below). Release 1.1 was therefore not made at this commit.
+
+rel-13: release 1.1's build at 057f080
+--------------------------------------
+
+``make signoff`` in a fresh clone at commit 057f080 with an empty build folder, started at 04:51, with its sign-off run given
+``--release --record`` on the command line (``SIGNOFF="signoff run signoff/batken_rdo.toml -j 12 --release --record"``) to
+save a second run. Synthesis, floorplan, placement and the tree step gave the record build's databases to the byte (4_cts
+SHA-1 ``547b8c0b…``, as the record build's), global route put in the same 318 hold buffers, and detailed routing went through
+route-9's passes to the same 644,191 um of wire in 1 hour 25 minutes of router time at 14 threads (peak 33.2 GB; rel-12:
+1 hour 21 minutes, with nothing else on the machine). The ECO stage repeated eco-16's first round and eco-17's second to the
+digit:
+
+::
+
+  ECO before slow: worst setup 21.6 ps, worst hold 18.9 ps
+  ECO before fast: worst setup 158.2 ps, worst hold -0.0 ps
+  ECO read: 19 pins over their slew limit
+  ECO round 1: 226 new or resized cells, 450 nets routed again
+  [INFO DRT-0199]   Number of violations = 858.      (then 444, 435, 7, 2, 2)
+  [INFO DRT-0199]   Number of violations = 0.
+  ECO route attempt 1: 0 violations left
+  ECO after fast: worst setup 157.5 ps, worst hold 7.6 ps
+  ECO after: 2 pins over their slew limit
+  ECO round 2: fillers out and guides laid again on round 1's database
+  ECO round 2: 2 new or resized cells, 3 nets routed again
+  [INFO DRT-0199]   Number of violations = 326.      (then 314, 314, 4)
+  [INFO DRT-0199]   Number of violations = 0.
+  ECO route attempt 1: 0 violations left
+  ECO after slow: worst setup 20.5 ps, worst hold 18.9 ps
+  ECO after fast: worst setup 157.4 ps, worst hold 7.6 ps
+  ECO after: 0 pins over their slew limit
+
+Round 1's route took 41 minutes 29 seconds of router time and round 2's 48 minutes 55 seconds (eco-17: 40 minutes 53
+seconds). The final stage wrote the final database at 09:24 (SHA-1 ``3e8af9ea3da540369f05b8e8750b2a2faa798006``; eco-17's
+database, made by the same commands in another folder, has another SHA-1, ``b1ed6b7f…``, and its figures are compared under
+signoff-17). The whole build took 4 hours 33 minutes, peak 34.7 GB.
+
+The sign-off step then stopped at once: ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of
+your own``. The own scripts that the recipe runs next all passed but ``check_layout``, which failed on the missing parasitics of
+that run (``FAIL clock tree: missing ['build/signoff/batken_rdo/parasitics/SS.spef', ...]``), so ``make signoff`` ended in
+error at 09:33. On the same build folder, the Makefile's sign-off command was run again with ``--record`` (signoff-17) and
+the own scripts after it, and the release run from the project folder (signoff-18) beside it (runs/signoff.rst).
+
+``make hold_census`` on the final database:
+
+::
+
+  Hold buffers
+    3589 of 78513 standard cells (4.6%), 261.6 um2
+    BUFx2_ASAP7_75t_L          3589
+  By kind of endpoint             buffers       um2  endpoints
+    flop D                           3333     243.0       2303
+    flop SI                           101       7.4         86
+    SRAM write data                   231      16.8        177
+    clock-gate enable                   1       0.1          2
+
+(rows with no buffer left out; 77 buffers feed more than one kind of endpoint and count under each). Release 1.0 had 11,939:
+6,630 on scan inputs, 5,514 on data pins and 1,181 on SRAM write data (tree-1).
+
+``scripts/tree_report.tcl`` on the final database at FF with the ECO's extracted wires, scan hops by capture-minus-launch
+clock arrival (hops, hops with hold buffers, hold buffers, within one leaf / across leaves):
+
+::
+
+     -1000 to    -20 ps       0     0     0   /      5     0     0
+       -20 to    -10 ps       0     0     0   /     11     0     0
+       -10 to     -5 ps       1     0     0   /     28     1     1
+        -5 to      0 ps    4119     0     0   /    335    27    29
+         0 to      5 ps    5212     0     0   /    347    44    51
+         5 to     10 ps       0     0     0   /     29    11    12
+        10 to     15 ps       0     0     0   /      8     2     4
+        15 to     20 ps       0     0     0   /      3     0     0
+        20 to     30 ps       0     0     0   /      3     1     4
+        30 to     40 ps       0     0     0   /      2     0     0
+        40 to   1000 ps       0     0     0   /      1     0     0
+
+9,332 of the 10,104 hops (the eight from ``scan_in`` counted) join flops on one leaf, with no hold buffer on any of them; of
+the 772 that cross between leaves, 86 carry 101 buffers. Release 1.0 had 4,495 hops within a leaf and 5,608 across, with
+6,630 buffers on scan inputs (tree-1). The figures differ by a few hops between bins from the record build's final database
+(eco-16's), whose ECO wires were not the same.

@@ -1,6 +1,25 @@
 Hand-off views
 ==============
 
+views-4
+-------
+
+The views of release 1.1. ``make write_views`` on rel-13's final database (the clone at 057f080 holding that build folder,
+``VIEWS`` set to the build folder's own ``views``), from 09:37 to 09:55 beside signoff-17 and signoff-18, then ``make
+check_views`` (10:29 to about 10:40) and ``make view_sums``. All 52 items passed, none failed:
+
+::
+
+  PASS liberty core_clk clock to output: worst over the ports: SS 743.21 ps, TT 556.84 ps, FF 452.60 ps (FF < TT < SS)
+  VIEWS PASS
+  PASS func slow worst setup: project SDC 24.7224 ps, delivered SDC 24.7224 ps
+  PASS func fast worst hold: project SDC 7.1308 ps, delivered SDC 7.1309 ps
+  VIEW SDC PASS
+
+Eleven of the thirteen views have the same checksums as those written the same way from eco-17's database; the GDS and the
+SPEF differ, as they carry the time of writing (not compared record by record this time). The insertion delays printed by
+``make write_views`` are in doc/integration.rst; the sizes and checksums are in the README's release section.
+
 views-3
 -------
 
