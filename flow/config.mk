@@ -109,7 +109,7 @@ export PRE_GLOBAL_ROUTE_TCL  = $(BATKEN_ROOT)/flow/pre_global_route.tcl
 # at SS from global route to the extracted wires, and two pins went over the slew limit, so the ECO had work left on
 # nearly every run (runs/route.rst). The hold margin stays at the tree step's 10 ps: at 16 ps it would buffer about 1,300
 # scan hops within one leaf and 1,200 data pins that the tree step left between 10 and 16 ps (runs/tree.rst, cts-16), and
-# the ECO repairs what routing takes below its own 5 ps.
+# the ECO repairs what routing takes below its own 9 ps.
 export GRT_SETUP_SLACK_MARGIN = 10
 export GRT_HOLD_SLACK_MARGIN  = 10
 export GRT_SLEW_MARGIN        = 20

@@ -210,13 +210,13 @@ if {!$repair} {
   set rerouted {}
 
   # APB clock delay trim
-  # The APB tree's delay chain (flow/post_cts.tcl) holds the crossings into the core at the common edge of shift, but it
-  # also moves the APB registers' mean arrival, from which the reset pin apb_presetn's input budget counts, and that pin's
-  # path to its synchronizer is bounded by one core period. At global route that path missed setup by 39 ps in grt-9
-  # (runs/route.rst). While it misses with the routed parasitics, one buffer at a time leaves the chain (about 17 ps at
-  # SS), as long as the worst hold into the core stays above the margin less 25 ps after it (each buffer costs about 9 ps
-  # at FF). The hold repair below then mends the crossings that fall under the margin: at grt-9's parasitics about 140
-  # SRAM data pins for three buffers out, each short by at most about 15 ps.
+  # The APB tree's delay chain (flow/post_cts.tcl) holds the crossings into the core at the common edge of shift. The reset
+  # pin apb_presetn's path to its synchronizer is bounded by one core period, and its input budget counts from the clock's
+  # edge with the synchronizer's clock latency ignored (functional SDC), so the chain does not move that path's slack. The
+  # loop takes one buffer at a time out of the chain (about 17 ps at SS) only while that path misses the setup margin with
+  # the routed parasitics and the worst hold into the core stays above the margin less 25 ps after it (each buffer costs
+  # about 9 ps at FF). It stops at its first check while the path meets the margin, and a miss that a trim can't mend is
+  # left to the sign-off timing.
   proc batken_worst {args} {
     set paths [find_timing_paths {*}$args]
     if {![llength $paths]} { return 1000.0 }

@@ -530,6 +530,7 @@ module batken_rdo (
   rdo_apb_regs u_apb (
     .clk              (apb_pclk),
     .rst              (apb_rst),
+    .test_mode        (scan_mode),
     .apb_psel         (apb_psel),
     .apb_penable      (apb_penable),
     .apb_pwrite       (apb_pwrite),

@@ -1,11 +1,12 @@
 // APB3 register file on apb_pclk, and the APB side of every crossing to the core.
 // Each access takes one wait state: the first access cycle decodes the address, commits a write and registers the read data and
 // response, which go out with apb_pready in the next cycle. Core status comes in through two-flop synchronizers, errors as
-// toggles and the group count in Gray code. A slot initialization is a four-phase request whose slot and data stay stable until
+// toggles and the group count in Gray code, which reads 0 while the core is in reset. A slot initialization is a four-phase request whose slot and data stay stable until
 // the core's acknowledge has risen and fallen again.
 module rdo_apb_regs (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_mode,
 
   input  logic         apb_psel,
   input  logic         apb_penable,
@@ -47,8 +48,8 @@ module rdo_apb_regs (
   logic [2:0]  error_sync;
   logic [15:0] groups_gray_sync;
 
-  // These synchronizers are not reset. They keep following the core through an APB reset, so an access in the first cycle
-  // after it already sees the core's state, and the error history can be primed from them.
+  // The status synchronizers are not reset. They keep following the core through an APB reset, so an access in the first
+  // cycle after it already sees the core's state.
   rdo_sync_bit u_init_ack_sync (
     .clk(clk),
     .rst(1'b0),
@@ -70,10 +71,18 @@ module rdo_apb_regs (
     .q  (core_reset_sync)
   );
 
+  // In scan mode the error synchronizers and the history behind them are reset with the toggles, at the same edges. A reset of
+  // one to three edges would otherwise end before the cleared toggles had passed them, and the change would arrive as an event.
+  // In functional mode they follow the toggles through the reset, which lasts long enough for the cleared toggles to pass, so
+  // that reports after it keep their spacing.
+  logic error_sync_rst;
+
+  assign error_sync_rst = rst & test_mode;
+
   for (genvar i = 0; i < 3; i++) begin : g_error_sync
     rdo_sync_bit u_sync (
       .clk(clk),
-      .rst(1'b0),
+      .rst(error_sync_rst),
       .d  (error_toggle[i]),
       .q  (error_sync[i])
     );
@@ -89,22 +98,31 @@ module rdo_apb_regs (
   end
 
   // Group count to binary
+  // The count takes one stage more than CORE_RESET, so a step of the core's reset walk can't reach the decoder before CORE_RESET
+  // masks it, even when the two bits are sampled one APB edge apart.
+  logic [15:0] groups_gray_late;
   logic [15:0] groups_count;
+
+  always_ff @(posedge clk) begin
+    groups_gray_late <= groups_gray_sync;
+  end
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      groups_count[i] = ^(groups_gray_sync >> i);
+      groups_count[i] = ^(groups_gray_late >> i);
     end
   end
 
   // Access decode
   logic [9:0] word;
   logic       access;
+  logic       response_ready;
+  logic       response_error;
   logic       write;
   logic       read;
 
   assign word = apb_paddr[11:2];
-  assign access = apb_psel & apb_penable & ~apb_pready;
+  assign access = apb_psel & apb_penable & ~response_ready;
   assign write = access & apb_pwrite;
   assign read = access & ~apb_pwrite;
 
@@ -181,9 +199,12 @@ module rdo_apb_regs (
   logic [2:0] error_event;
   logic [2:0] error_clear;
 
-  // The history follows the synchronized toggles in reset too, which primes it so that no event appears when reset ends.
   always_ff @(posedge clk) begin
-    error_seen <= error_sync;
+    if (error_sync_rst) begin
+      error_seen <= 3'b000;
+    end else begin
+      error_seen <= error_sync;
+    end
   end
 
   assign error_event = error_sync ^ error_seen;
@@ -213,7 +234,7 @@ module rdo_apb_regs (
     if (sel_error) begin
       read_value[2:0] = error_flags;
     end
-    if (sel_groups) begin
+    if (sel_groups & ~core_reset_sync) begin
       read_value[15:0] = groups_count;
     end
     if (sel_init_cmd) begin
@@ -226,16 +247,21 @@ module rdo_apb_regs (
   end
 
   // Response
+  // The answer is gated with the reset, because the flops clear only at an edge that samples it, and the edge at which a
+  // scan-mode pin first reads low would still see the last cycle's answer.
   always_ff @(posedge clk) begin
     if (rst) begin
-      apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
+      response_ready <= 1'b0;
+      response_error <= 1'b0;
       apb_prdata <= 32'd0;
     end else begin
-      apb_pready <= access;
-      apb_pslverr <= access & (~mapped | (apb_pwrite & refused));
+      response_ready <= access;
+      response_error <= access & (~mapped | (apb_pwrite & refused));
       apb_prdata <= read ? read_value : 32'd0;
     end
   end
+
+  assign apb_pready = response_ready & ~rst;
+  assign apb_pslverr = response_error & ~rst;
 
 endmodule

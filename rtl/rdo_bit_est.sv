@@ -248,9 +248,16 @@ module rdo_bit_est
     assign bin_cost[p] = cost_regular[p] ? table_cost : other_cost;
   end
 
+  // The rate sum adds the pair sums in every cycle, so they are reset with the stage's valid flags. Otherwise one reset edge in
+  // scan capture would leave the dropped batch's costs here for the first cycle after it.
   always_ff @(posedge clk) begin
-    pair_cost[0] <= 13'(bin_cost[0]) + 13'(bin_cost[1]);
-    pair_cost[1] <= 13'(bin_cost[2]) + 13'(bin_cost[3]);
+    if (rst) begin
+      pair_cost[0] <= 13'd0;
+      pair_cost[1] <= 13'd0;
+    end else begin
+      pair_cost[0] <= 13'(bin_cost[0]) + 13'(bin_cost[1]);
+      pair_cost[1] <= 13'(bin_cost[2]) + 13'(bin_cost[3]);
+    end
   end
 
   // Candidate rate

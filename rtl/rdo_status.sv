@@ -1,7 +1,8 @@
 // Core side of the status crossings to the APB registers, and the core's copy of CTRL.ENABLE.
 // Each error type flips its own toggle flop, the result count runs in Gray code, and ACTIVE is a flop set while a taken group
 // still owes its result beat. The APB side synchronizes every one of these bits on its own, so each is driven straight from a
-// flop, and the count changes one bit per result.
+// flop and the count changes at most one bit per cycle, in a core reset too. CORE_RESET is held for a while after the core
+// leaves reset, so that the APB side sees every core reset and reads no count while the reset walks it back to 0.
 module rdo_status (
   input  logic        clk,
   input  logic        rst,
@@ -24,6 +25,7 @@ module rdo_status (
 );
 
   localparam int HOLD_CYCLES = 16;
+  localparam int RESET_HOLD_CYCLES = 48;
 
   // Enable from the APB side
   rdo_sync_bit u_enable_sync (
@@ -34,7 +36,21 @@ module rdo_status (
   );
 
   // Core reset as status
-  assign status_core_reset = rst;
+  // We hold it for RESET_HOLD_CYCLES after the reset, 43.6 ns, which covers the Gray count's walk back to 0 (up to 16 cycles)
+  // and the count's three-stage synchronizer on the APB side, so GROUPS reads only settled counts once CORE_RESET falls there.
+  logic [5:0] reset_hold;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_hold <= 6'(RESET_HOLD_CYCLES);
+      status_core_reset <= 1'b1;
+    end else begin
+      if (reset_hold != 6'd0) begin
+        reset_hold <= reset_hold - 6'd1;
+      end
+      status_core_reset <= reset_hold != 6'd0;
+    end
+  end
 
   // Groups in flight
   logic [2:0] groups_open;
@@ -61,18 +77,38 @@ module rdo_status (
   end
 
   // Result count in Gray code
+  // The crossing count follows the binary count one bit per cycle, its highest differing bit first. A result moves it by one
+  // step, and a reset walks it back to 0 from its top bit down, so no edge changes two bits that the APB side samples apart.
   logic [15:0] groups_sent;
-  logic [15:0] groups_sent_next;
-
-  assign groups_sent_next = groups_sent + 16'd1;
+  logic [15:0] groups_target;
+  logic [15:0] groups_differ;
+  logic [15:0] groups_step;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       groups_sent <= 16'd0;
-      groups_gray <= 16'd0;
     end else if (result_sent) begin
-      groups_sent <= groups_sent_next;
-      groups_gray <= groups_sent_next ^ (groups_sent_next >> 1);
+      groups_sent <= groups_sent + 16'd1;
+    end
+  end
+
+  assign groups_target = groups_sent ^ (groups_sent >> 1);
+  assign groups_differ = groups_gray ^ groups_target;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      groups_step[i] = groups_differ[i] & ~|(groups_differ >> (i + 1));
+    end
+  end
+
+  // In reset the walk clears the top set bit, written so that it also clears a count that starts unknown.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < 16; i++) begin
+        groups_gray[i] <= groups_gray[i] & |(groups_gray >> (i + 1));
+      end
+    end else begin
+      groups_gray <= groups_gray ^ groups_step;
     end
   end
 

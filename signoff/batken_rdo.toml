@@ -26,14 +26,9 @@ modes = ["func"]
 reason = "asynchronous reset pins, each into its own two-flop synchronizer; in scan mode the synchronizers pass the pins through"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_core_rst_sync.synchronized"]
-reason = "the core reset as synchronized, read on the APB side only through its own two-flop synchronizer (STATUS.CORE_RESET)"
-
-[[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.ctrl_enable", "u_apb.init_req", "u_snapshot.init_ack", "u_status.error_toggle", "u_status.groups_gray", "u_status.status_active"]
-reason = "level signals and toggles, each bit into a two-flop synchronizer; the group count crosses in Gray code"
+from = ["u_apb.ctrl_enable", "u_apb.init_req", "u_snapshot.init_ack", "u_status.error_toggle", "u_status.groups_gray", "u_status.status_active", "u_status.status_core_reset"]
+reason = "level signals and toggles, each bit into a two-flop synchronizer; the group count crosses in Gray code, one bit per core edge, and is read only while CORE_RESET is clear"
 
 [[crossing]]
 scheme = "qualified"
