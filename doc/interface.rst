@@ -203,7 +203,10 @@ Bit 0 of every descriptor beat is its type: 1 for a header, 0 for a candidate. R
      - reserved
      -
 
-The block checks every descriptor as it arrives:
+The block checks each descriptor beat as it enters the four-entry descriptor buffer, in the cycle after the port takes it. A beat
+that finds the buffer full waits in the port, with ``desc_ready`` low, and is checked in the cycle in which ``desc_ready`` is high
+again. A stray candidate beat is checked and dropped in the cycle after the port takes it, and a header where a candidate is due
+sets FORMAT as its first empty candidate enters the buffer. The checks are:
 
 - Beats are dropped until a header arrives, so a candidate beat outside a group is discarded and sets ``ERROR.FORMAT``.
 - A 32x32 header with ``COUNT_M1`` above 3 is clamped to 4 candidates, and sets ``COUNT_CLAMPED`` in ERROR and in the group's result.
@@ -258,7 +261,8 @@ Winner residual
 The winner's blocks leave in the order of its residual beats. For each beat index b of the winner (0 to 3 at 16x16, 0 to 15 at
 32x32), two 512-bit beats leave: first ``{resid1 beat b, resid0 beat b}`` and then ``{resid3 beat b, resid2 beat b}``, with the
 lower-numbered port in bits 255:0. Each 256-bit half is the beat exactly as it was received. A 16x16 winner takes 8 beats and a
-32x32 winner 32. ``winres_last`` is high on the last beat.
+32x32 winner 32. ``winres_last`` is high on the last beat. Each output port keeps group order, and the order between result beats
+and winner beats is free.
 
 Cost
 ----
@@ -306,7 +310,8 @@ The snapshot memory has 64 slots, each holding one full context plane of 448 bit
 bits 7c+6 to 7c+1 are its state and bit 7c its MPS. The group's starting state is:
 
 1. the content of ``LOAD_SLOT`` when the header sets ``LOAD_EN``, else
-2. the previous group's winner's end state, when the previous group stored its end states, else
+2. the content of the previous group's winner's slot (its ``STORE_BASE`` + ``WINNER``) as this group's header is taken, when the
+   previous group stored its end states, else
 3. the previous group's starting state. After a core reset the starting state is all zero (state 0, MPS 0 in every context).
 
 Slot contents survive a core reset. Firmware writes initial states to slots over APB (INIT_CMD).
@@ -330,8 +335,8 @@ The block works on one group at a time, with the next group's header work overla
    group's header is taken.
 
 With every input valid and every output ready, a group of sixteen 16x16 candidates with twelve header bins each (at most four batches
-a candidate) takes at most 96 cycles from its first accepted residual beat to its last winner beat, and groups follow each other
-at most 96 cycles apart. A 32x32 group takes longer (its winner alone is 32 beats) and has no target.
+a candidate) takes at most 96 cycles from its first accepted residual beat to its last winner beat, and the last winner beats of
+consecutive groups are at most 96 cycles apart. A 32x32 group takes longer (its winner alone is 32 beats) and has no target.
 
 CTRL.ENABLE low stops the block from taking a new header. A group already taken finishes, result and winner residual included.
 
@@ -339,9 +344,11 @@ Registers
 ---------
 
 APB3 slave, 32-bit words on byte addresses, ``apb_paddr[1:0]`` ignored. Every access completes with one wait state, and
-``apb_pready`` is high for exactly one cycle of each access phase and low at every other time, in reset too. The first access
-after an APB reset may wait up to four cycles while the reset synchronizer releases. An access to an unmapped address reads 0, writes nothing and answers with
-``apb_pslverr``.
+``apb_pready`` is high for exactly one cycle of each access phase and low at every other time. ``apb_pready`` and ``apb_pslverr``
+are low in every cycle in which the internal APB reset is asserted (in scan mode, whenever ``apb_presetn`` is low). The first
+access after an APB reset may wait up to four cycles while the reset synchronizer releases. An access to an unmapped address reads
+0, writes nothing and answers with ``apb_pslverr``. Bits that the table does not name read 0, and writes to them are ignored. A
+write to STATUS or GROUPS changes nothing and answers without ``apb_pslverr``.
 
 .. list-table::
    :header-rows: 1
@@ -360,8 +367,11 @@ after an APB reset may wait up to four cycles while the reset synchronizer relea
      - STATUS
      - RO
      - 0
-     - [0] ACTIVE: a header is taken whose result beat has not yet left. [1] INIT_BUSY: a slot initialization is in progress.
-       [2] CORE_RESET: the core is in reset. All three are synchronized from the core side and lag it by two to three APB cycles.
+     - [0] ACTIVE: a header is taken whose result beat has not yet left. [1] INIT_BUSY: a slot initialization is in progress. It
+       is set by the taken INIT_CMD write itself and falls once the core has written the slot and the handshake has closed.
+       [2] CORE_RESET: set from the first core edge in reset until 48 core cycles after the core leaves reset, so that every core
+       reset is seen, however short. ACTIVE and CORE_RESET are synchronized from the core side and lag it by two to three APB
+       cycles.
    * - 0x008
      - ERROR
      - W1C
@@ -372,12 +382,16 @@ after an APB reset may wait up to four cycles while the reset synchronizer relea
      - GROUPS
      - RO
      - 0
-     - [15:0] result beats sent since the core reset, modulo 2^16, Gray-coded across the crossing and read in binary
+     - [15:0] result beats sent since the core reset, modulo 2^16, Gray-coded across the crossing and read in binary. The count
+       lags a result beat by three to four APB cycles. After a core reset the core walks the Gray-coded count down to 0 one bit
+       per core cycle, and GROUPS reads 0 while STATUS.CORE_RESET reads 1, so every read gives the count from before or from
+       after the reset.
    * - 0x010
      - INIT_CMD
      - RW
      - 0
-     - write: [5:0] SLOT, starts writing INIT_DATA to that slot. Read: [5:0] last slot written, [8] INIT_BUSY.
+     - write: [5:0] SLOT, starts writing INIT_DATA to that slot. Read: [5:0] the slot of the last INIT_CMD write taken since the
+       APB reset (0 before one), [8] INIT_BUSY (the same flag as STATUS.INIT_BUSY).
    * - 0x040 to 0x074
      - INIT_DATA0 to INIT_DATA13
      - RW
@@ -390,9 +404,9 @@ held stable until the core acknowledges the write.
 
 Faults cross to the APB side in reports at least 16 core cycles (14.5 ns) apart. A fault is held back for a later report only when
 a report has left less than 16 core cycles before it, and none counts from before the APB reset. ERROR sets the bits of each
-report at least one APB cycle after those of the report before. For example, if the first beat taken after ``apb_presetn`` rises
-is a stray candidate beat and the next one, in the following core cycle, is a header with a refused slot range, ERROR holds FORMAT
-alone for at least one APB cycle before SLOT_REFUSED is set.
+report at least one APB cycle after those of the report before. For example, if the first fault recorded after an APB reset is
+that of a stray candidate beat and the next one, checked in the following core cycle, is a header's refused slot range, ERROR
+holds FORMAT alone for at least one APB cycle before SLOT_REFUSED is set.
 
 Shared resources
 ----------------
@@ -404,7 +418,8 @@ Several requests can meet on one slot or bank. The outcome in each case:
 
    * - Case
      - Outcome
-   * - INIT_CMD names a slot that a group in flight stores to or loads from
+   * - INIT_CMD names a slot that a group in flight stores to or loads from, or the slot from which the next group without
+       ``LOAD_EN`` will chain
      - The order is free. The initialization waits for a cycle in which the snapshot port is idle, so the slot ends up holding either
        value, and a load may see either. Firmware initializes slots that no group in flight names (slots 16 to 63 by default).
    * - A header's ``LOAD_SLOT`` lies in its own store range
@@ -449,8 +464,13 @@ run. No port accepts a transfer while the logic behind it is in reset.
 
 After either reset the first transfer may come in the first cycle after the reset ends. Ready outputs may rise from that cycle.
 
-ERROR records no fault of a descriptor beat that the block takes while ``apb_presetn`` is low, and records every fault of a
-beat taken after the pin has risen.
+A core reset may lose the fault of a descriptor beat that it drops: one waiting in the port, or one taken at the last edge before
+``desc_ready`` falls. When an APB reset meets an initialization that waits for a core reset to end, the slot keeps its old content
+or gets the new data.
+
+The APB reset clears ERROR together with the history of its crossing. After an APB reset, however short (one edge in scan
+capture), ERROR holds no fault checked before ``apb_presetn`` rose and every fault checked more than one core cycle after it rose.
+A fault checked within that cycle may or may not be recorded. `Scan`_ gives the one exception in scan capture.
 
 Scan
 ----
@@ -466,7 +486,7 @@ reset with the outcome given in `Resets`_, and the four-cycle minimum does not a
 one ``core_clk`` edge in the middle of a group, every ready output, ``result_valid`` and ``winres_valid`` are low while the pin is
 low, the group's result is never sent, the next group's first beats may be taken at the first edge after the pin rises, and that
 group starts from the all-zero state unless its header sets ``LOAD_EN``. After ``apb_presetn`` rises, the first access completes
-with one wait state. A fault of a descriptor beat taken in the last two core cycles before ``apb_presetn`` rises may still be
+with one wait state. A fault checked in the last core cycle before ``apb_presetn`` rises, or in the cycle in which it rises, is
 recorded in ERROR.
 
 Because the synchronizers keep sampling the pins in scan mode, ``scan_mode`` may change only while both reset pins are high and

@@ -323,9 +323,9 @@ parasitics the flow repairs slew, setup at SS and hold at FF (10 ps margin) and 
 Macro pins are short M4 stubs inside the macros' M4 obstruction, so every macro stands where its pin centres lie on M4 tracks
 and no M5 track crosses a stub; the router could not reach the snapshot pins when their track ran along the stubs' edge
 (runs/route.rst). After detailed routing and fill, the ECO stage (``flow/eco.tcl``, ``make eco``) extracts the routed wires with
-the platform's rules, reads the SPEF for each corner, and repairs what is left of slew and capacitance (10% margins), setup and
-hold (5 ps margins); only new and resized cells move, their nets are routed again, and the fillers are put back. Before the
-repair it takes buffers out of the APB clock delay while the reset pin's path to its synchronizer misses setup, down to 25 ps of
+the platform's rules, reads the SPEF for each corner, and repairs what is left of slew and capacitance (10% margins), setup
+(5 ps margin) and hold (9 ps margin); only new and resized cells move, their nets are routed again, and the fillers are put back. Before
+the repair it takes buffers out of the APB clock delay while the reset pin's path to its synchronizer misses setup, down to 25 ps of
 hold into the core below the margin (none were taken out in eco-5, where that path met by 16 ps). Extraction drops the router's patches from its
 session's database, so measuring and repair run in separate sessions, the second reading the first one's SPEF. The final stage
 reads the stage's result. eco-3 routed a repair of 210 cells to no violation this way (runs/route.rst). Cells that a repair
