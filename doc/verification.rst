@@ -12,6 +12,10 @@ Structure
 
 The core clock runs at the period given by ``+period_ns`` (0.909 ns in sign-off), with both halves in whole picoseconds so
 that the period is exact. The APB clock runs at 10 ns and starts 3.7 ns late, so that its edges fall between the core clock's.
+Groups marked for scan capture run with the capture clocks, both at 10 ns in phase, as a tester drives them. Before the first
+such group the bench lets every earlier group finish, parks the APB clock low after a falling edge and drives both clocks from
+the core clock's process. Before the next group without the mark, or before the final register checks, it goes back to the
+run's clocks and restarts the APB clock 3.7 ns into a core cycle, as at the start.
 
 The bench is one module with these parts:
 
@@ -29,7 +33,8 @@ The bench is one module with these parts:
   outputs must not be unknown once reset has acted. Every ready output, ``result_valid`` and ``winres_valid`` must be low on
   every edge at which the logic behind them samples its internal reset, which is from the third core edge after the pin falls
   to the second edge after it rises. The same holds for ``apb_pready`` in an APB reset. In scan mode, where the pins bypass
-  the synchronizers, these are the edges at which the pin is low.
+  the synchronizers, these are the edges at which the pin is low. There ``apb_pready`` and ``apb_pslverr`` must be low at
+  every APB edge with ``apb_presetn`` low, whether or not the sequence has placed the reset itself.
 - An APB3 master. Every access must complete with at most one wait state. The first access after an APB reset starts in the
   first APB cycle after ``apb_presetn`` rises, while the synchronizer still holds the internal reset, so it may take three more.
   In scan mode it must complete with one wait state.
@@ -48,7 +53,8 @@ through a write then fails.
 
 At the start both resets are applied together, and the core leaves reset only after the APB side, since CTRL.ENABLE has no
 defined value before the APB reset has acted. The result and winner readies stay low until the core reset has acted, so that
-a random gate-level start cannot produce a beat.
+a random gate-level start cannot produce a beat. Every run but the register run then polls STATUS until CORE_RESET has
+cleared. It stays set for 48 core cycles after release, and an INIT_CMD written before then is refused.
 
 A run passes only when every beat matched, the expected numbers of result and winner beats arrived, no extra beat came in the
 200 cycles after the last one, and the final register checks held. Its last line is then ``BENCH PASS``. Any mismatch prints a
@@ -62,8 +68,9 @@ wait at the ports. A group with slot initializations is held back until they are
 INIT_DATA0 to INIT_DATA13 and INIT_CMD, polls STATUS.INIT_BUSY until it clears, and checks that INIT_CMD reads back the slot.
 
 Each group has one 64-bit word in groups.hex with its numbers of descriptor, residual and winner beats, flags for the resets
-and stalls below, and the winner beat at which a stall starts. The descriptor beats of a group end where the next group's
-header is sent, so a header that cuts a group short is sent with the group it cuts. The flags ask for:
+and stalls below, the winner beat at which a stall starts, the setting of a directed reset (its edge after the header, its
+length in APB edges, or its phase), and a mark for the capture clocks. The descriptor beats of a group end where the next
+group's header is sent, so a header that cuts a group short is sent with the group it cuts. The flags ask for:
 
 - A core reset mid-group comes once the group's descriptor beats and half of its residual beats are in, all earlier results
   have arrived and 20 more cycles have passed. The pin is held low for eight core cycles. From the third edge on, the next
@@ -108,6 +115,24 @@ header is sent, so a header that cuts a group short is sent with the group it cu
   come in sets of three whose polling starts one, two and three APB cycles after release. Together they read ERROR at every APB
   edge, and since the interface specification (Registers) puts the two reports at least one APB cycle apart, at least one read of
   the set must show FORMAT alone. CTRL must then read 0. ERROR is cleared and ENABLE set.
+- A core reset in scan capture while header bins are costed comes a set number of core edges after the group's header is
+  taken. The group starts alone with ``scan_mode`` high, and its result and winner readies are held low, so that a late reset
+  still drops it. The pin is low over that one edge, at which every driver drops the rest of the group and presents the next
+  group's beats. ``scan_mode`` falls once that group's result is in. The run fails if the pin was low over any other edge.
+- A short APB reset in scan capture follows a 32x32 group with a count of 6, which runs with ``scan_mode`` high. Once the
+  group has finished, ERROR must read COUNT_CLAMPED alone, is cleared and must read 0. Then ``apb_presetn`` is low over the
+  set number of APB edges, and no descriptor beat is sent. The first access must complete with one wait state, and eight
+  reads of ERROR after it must all give 0.
+- Accesses cut by an APB reset come after the group has finished. In scan mode a read and a write of CTRL have the pin fall
+  after their first access cycle, low over one and three edges. With ``scan_mode`` low a read and a write have it fall just
+  before their setup cycle and stay low for four edges, so that the access phase begins at the second edge and meets the
+  internal reset at the third. ``apb_psel`` and ``apb_penable`` stay high until the pin rises. ``apb_pready`` must be low at
+  the edge where the access would have completed, and the first read after release must give CTRL 0.
+- A short core reset comes after the group's result. The pin is low for four core cycles from the set core edge after an APB
+  edge. From two reads before it, STATUS or GROUPS is read 16 times back to back, three APB cycles a read. With STATUS,
+  CORE_RESET must read 1 at least once and 0 at the last read, and a GROUPS read right after the first 1 must give the count
+  from before the reset or 0. With GROUPS, every read must give the count from before the reset or 0, the old count must not
+  return after a 0, and the last read must be 0. Each reset prints its phase and the values read.
 
 At the end of every run the bench reads STATUS (all clear), GROUPS (the number of result beats since the last core reset), CTRL
 and ERROR. Unless the run had an APB reset, ERROR must hold exactly the faults that the descriptor stream contains. The bench
@@ -120,8 +145,9 @@ Runs
 ----
 
 The bench has twelve runs. Each takes its case from tests/cases with the run's test name, except the register run, which
-uses the malformed case (``+case=NAME`` picks another). The findings are those of the design review table in
-design_review.rst.
+uses the malformed case (``+case=NAME`` picks another). The core reset and APB reset cases end in phases that
+scripts/gen_cases.py appends after the case's own groups. Each phase draws from its own seed, so it does not change with
+the groups before it. The findings are those of the design review table in design_review.rst.
 
 .. list-table::
    :header-rows: 1
@@ -175,13 +201,22 @@ design_review.rst.
        reset lands while a candidate's bins are being costed and its end states stored, in a group that started from a
        firmware plane. The group after it has no LOAD_EN, so it must start from the all-zero state. Later groups load
        firmware slots. Last, a core reset of one edge in scan mode while the lanes hold a 32x32 group's blocks, in a group
-       that loaded a firmware plane, followed by a group without LOAD_EN that candidate 0 wins
+       that loaded a firmware plane, followed by a group without LOAD_EN that candidate 0 wins. Two phases follow. The
+       first, at the run's clocks, has 22 core resets of four core cycles between groups, after two to five results, at
+       eleven offsets from an ``apb_pclk`` edge (about 0.8 ns apart), each offset once with STATUS and once with GROUPS
+       read back to back around it. The group after each reset has no LOAD_EN. The second runs with the capture clocks and
+       has 66 scan-mode core resets of one edge while header bins are costed, at each core edge from 5 to 70 after the
+       header of a group of 8 to 16 realistic twelve-bin candidates. The group after each has ``KAPPA``,
+       ``AZ_THRESHOLD`` and ``CBF_COST`` at 0 and no LOAD_EN, with either two empty candidates (R of 0) or one candidate
+       of twelve MPS bins on contexts 0 to 11 (R of 3,072). Half of the dropped groups load a firmware plane
      - DR-1, DR-3, DR-6
    * - ``+test=apb_reset``
      - an APB reset in mid-group, the first APB read after it, and the enable that holds the next header back. Between two
        later groups, an APB reset in functional mode and one in scan mode, each with a fault before it, one in it and one
        after it. Then three groups, each opened right after an APB reset by a stray beat in the first core cycle and its
-       header with a refused slot range in the next, where ERROR must show FORMAT alone before SLOT_REFUSED
+       header with a refused slot range in the next, where ERROR must show FORMAT alone before SLOT_REFUSED. A phase with
+       the capture clocks follows, with short APB resets in scan mode of one, two and three edges after a clamp fault has
+       been cleared, and four accesses to CTRL cut by an APB reset, two with ``scan_mode`` high and two with it low
      -
    * - ``+test=snapshot_init``
      - slot initializations between groups, a core reset and an APB reset each right after an INIT_CMD write, two
@@ -325,6 +360,52 @@ as failing passed. Two outcomes come from the copy's bench run by hand on one ca
        4 then 6, and 6
      - broken-hold-count-reset
 
+Probe
+-----
+
+``make probe`` (scripts/run_probe.sh) builds the bench beside tests/probe/rdo_probe.sv, a second top that looks inside the
+design, and runs ``workload``, ``contexts``, ``core_reset`` and ``snapshot_init`` with it. Each run must end in
+``BENCH PASS`` and ``PROBE PASS`` with no ``PROBE FAIL`` line. The probe checks in every run that a bin reads the state that
+a bin of the cycle before wrote to its context. In ``workload`` and ``contexts`` it also measures the cycles from a decision
+to the next group's first bin, which must be at most 6.
+
+In ``core_reset`` and ``snapshot_init`` the probe checks the Gray group count (``u_status.groups_gray``), which may change in
+at most one bit per core edge. A step of several bits reads wrongly on the APB side only with real wire delays, so the ports
+cannot show it. Edges where either value has unknown bits are skipped. Such a run fails unless at least one core reset met
+the count with two or more bits set. The mended RTL gives 16 such resets in ``core_reset``, most of them in its phase of
+short core resets, and one in ``snapshot_init``.
+
+Reset checks on release 1.1
+---------------------------
+
+The two phases of ``core_reset``, the phase of ``apb_reset`` and the probe's Gray count check came with the mends of five
+faults at resets and status crossings. Each fails on the RTL of release 1.1 (commit babca67) and passes on the mended RTL.
+On the old RTL ``core_reset`` stops in its short core resets, after ten failures, so we ran the scan-capture phase with a copy
+of the bench that does not stop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - On the RTL of release 1.1
+   * - ``core_reset``, short core resets
+     - CORE_RESET reads 0 in all 16 reads around each of the eleven resets polled on STATUS (``group 13, core reset of 4
+       core cycles 0.80 ns after an apb_pclk edge: STATUS.CORE_RESET never read 1 in 16 back-to-back reads``).
+   * - ``core_reset``, scan capture
+     - 64 of the 66 groups after a reset get the dropped group's bin costs added to R, all but those after the resets 5 and
+       6 edges after the header (``group 91 result R expected 0 got 350``, and J).
+   * - ``apb_reset``, ERROR
+     - Cleared faults return after the APB resets of one, two and three edges, the clamp fault and at the first reset also
+       those of the run's earlier groups (``group 8, scan-mode APB reset of 1 edges: ERROR read 1 after release expected 0
+       got 7``).
+   * - ``apb_reset``, cut accesses
+     - ``apb_pready`` is high at the first reset edge in scan mode and at the third edge after the pin falls with
+       ``scan_mode`` low (``read of CTRL cut by an APB reset of 1 edges in scan mode: apb_pready 1 at the first edge with
+       apb_presetn low``).
+   * - Gray count check
+     - A core reset clears the count in one step, which fails ``make probe`` in ``core_reset`` and ``snapshot_init``
+       (``PROBE FAIL core cycle 1671: Gray group count stepped from 0003 to 0000``).
+
 Scan shift
 ----------
 
@@ -348,10 +429,15 @@ What is not checked
 -------------------
 
 An ERROR event and a W1C write of the same bit in one APB cycle cannot be lined up from the ports, so the bench leaves that case
-out. Nor does it judge how soon a fault reaches ERROR, which the interface leaves open. It judges only the order and spacing of
-reports after an APB reset, and elsewhere reads ERROR four APB cycles after the fault's beat went in at the earliest. Slot
-contents cannot be read over APB, so a slot write that is lost, repeated or misplaced shows only when a later group loads that
-slot. ``scan_en`` is held at 0, so no run captures with the clock gates forced open, and the scan outputs are not checked.
+out. Nor does it judge how soon a fault reaches ERROR. The interface gives the core cycle in which each descriptor beat is
+checked and which faults ERROR holds after an APB reset, but no bound on the time from the check to ERROR. It judges only the
+order and spacing of reports after an APB reset, and elsewhere reads ERROR four APB cycles after the fault's beat went in at the
+earliest. Slot contents cannot be read over APB, so a slot write that is lost, repeated or misplaced shows only when a later
+group loads that slot. ``scan_en`` is held at 0, so no run captures with the clock gates forced open, and the scan outputs are
+not checked.
+
+The bench does not look inside the design, so the one-bit steps of the Gray count are checked only by ``make probe`` (see
+`Probe`_), which CI and ``make signoff`` run beside the sign-off command.
 
 A core reset must also clear the working plane, but every group restores the working plane from the base plane before its first
 batch is costed, so an entry that the reset leaves behind cannot reach the ports. The bench checks the clearing of the base plane

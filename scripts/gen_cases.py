@@ -43,7 +43,9 @@ APB_RATIO = 11
 INIT_APB_CYCLES = 50
 
 # groups.hex holds one 64-bit word a group: descriptor beats in bits 7:0, residual beats per port in 19:8, winner beats
-# in 27:20, the flags from bit 32 on, and in bits 55:48 the winner beat at which a directed stall starts
+# in 27:20, the capture clocks in bit 28, the flags from bit 32 on, in bits 55:48 the winner beat at which a directed
+# stall starts, and in bits 63:56 the setting of a directed reset (see the flags below)
+FLAG_CAPTURE_CLOCKS = 1 << 28
 FLAG_EXPECT_RESULT = 1 << 32
 FLAG_CORE_RESET_MID = 1 << 33
 FLAG_APB_RESET_MID = 1 << 34
@@ -56,7 +58,18 @@ FLAG_WINRES_STALL = 1 << 40
 FLAG_SCAN_CORE_RESET = 1 << 41
 FLAG_APB_RESET_FAULTS = 1 << 42
 FLAG_APB_RESET_ORDER = 1 << 43
+FLAG_SCAN_RESET_BINS = 1 << 44
+FLAG_SCAN_APB_RESET_ERROR = 1 << 45
+FLAG_APB_RESET_ACCESS = 1 << 46
+FLAG_SHORT_CORE_RESET = 1 << 47
 STALL_BEAT_LOW = 48
+SETTING_LOW = 56
+
+# Settings of the directed resets: the core edge after the header at which a scan-mode reset falls
+# (FLAG_SCAN_RESET_BINS), the APB edges of a scan-mode APB reset (FLAG_SCAN_APB_RESET_ERROR), and for
+# FLAG_SHORT_CORE_RESET the core edge after an APB edge at which the reset starts, plus POLL_GROUPS when the bench reads
+# GROUPS around it instead of STATUS
+POLL_GROUPS = 0x10
 
 # Cycles that the bench holds winres_ready low in a directed stall
 STALL_CYCLES = 100
@@ -231,6 +244,7 @@ class GroupSpec:
     flags: int = 0
     stall_beat: int = None
     cut: bool = False
+    setting: int = 0
 
 
 @dataclass
@@ -248,7 +262,12 @@ class Case:
     def init(self, slot, plane):
         self.pending_inits.append((slot, list(plane)))
 
-    def group(self, header, candidates, blocks, strays=(), flags=0, stall_beat=None):
+    def start_phase(self, seed):
+        """Groups added from here on draw from their own seed, so that they do not depend on the case before them."""
+        self.rng = random.Random(seed)
+        return self.rng
+
+    def group(self, header, candidates, blocks, strays=(), flags=0, stall_beat=None, setting=0):
         """Adds a group whose blocks cover all COUNT_M1 + 1 candidates. With fewer candidates than the count the group
         is cut, and the next group's header goes out in the place of its next candidate. Candidates past a clamped
         count go out after the group and are dropped as strays."""
@@ -273,7 +292,7 @@ class Case:
                 resid.append(sum(candidate_blocks[4 * beat + port] << (256 * port) for port in range(4)))
         cut = len(candidates) < count
         assert not (cut and flags)
-        self.groups.append(GroupSpec(desc, resid, self.pending_inits, flags, stall_beat, cut))
+        self.groups.append(GroupSpec(desc, resid, self.pending_inits, flags, stall_beat, cut, setting))
         self.pending_inits = []
 
 
@@ -300,7 +319,7 @@ def simulate(case, skipped_init=None):
         assert engine.parser.idle() != spec.cut, (case.name, index)
         parsed = completed[0]
 
-        if spec.flags & FLAG_CORE_RESET_MID:
+        if spec.flags & (FLAG_CORE_RESET_MID | FLAG_SCAN_RESET_BINS):
             load_slot, _ = engine.starting_state(parsed.header)
             engine.drop(parsed)
             outcomes.append(parsed)
@@ -312,6 +331,8 @@ def simulate(case, skipped_init=None):
             outcome = engine.score(parsed, spec.resid)
             load_slot = outcome.load_slot
             outcomes.append(outcome)
+            if spec.flags & FLAG_SHORT_CORE_RESET:
+                engine.reset_core()
         touched.append({load_slot} | set(parsed.store_slots()))
 
     # An initialization must not name a slot that a group in flight loads or stores. Once the bench has
@@ -339,7 +360,7 @@ def rescore(parsed, resid, start):
 
 
 def expects_result(spec):
-    return not spec.flags & (FLAG_CORE_RESET_MID | FLAG_CORE_RESET_RESULT_HELD)
+    return not spec.flags & (FLAG_CORE_RESET_MID | FLAG_CORE_RESET_RESULT_HELD | FLAG_SCAN_RESET_BINS)
 
 
 def estimate_cycles(case, outcomes):
@@ -361,6 +382,10 @@ def estimate_cycles(case, outcomes):
         resid_beats = len(spec.resid)
         if spec.flags & FLAG_CORE_RESET_MID:
             release = max(descriptors_sent, resid_open + resid_beats // 2) + 20 + 8 + 2
+            decided = banks_free = descriptors_sent = end = release
+            continue
+        if spec.flags & FLAG_SCAN_RESET_BINS:
+            release = header_taken + spec.setting + 1
             decided = banks_free = descriptors_sent = end = release
             continue
         decision = max(resid_open + resid_beats + 13, bins_done + 3)
@@ -419,6 +444,8 @@ def write_case(case):
         word = len(spec.desc) | len(spec.resid) << 8 | spec.flags
         if spec.stall_beat is not None:
             word |= FLAG_WINRES_STALL | spec.stall_beat << STALL_BEAT_LOW
+        assert 0 <= spec.setting < 1 << 8
+        word |= spec.setting << SETTING_LOW
         if expects_result(spec):
             assert len(outcome.winres) < 1 << 8
             word |= len(outcome.winres) << 20 | FLAG_EXPECT_RESULT
@@ -1035,6 +1062,9 @@ def case_core_reset():
                 return False
         return outcomes[after_scan_reset].winner == 0
     case.checks.append(zero_start)
+
+    short_core_resets(case)
+    scan_reset_bins(case)
     return case
 
 
@@ -1063,8 +1093,10 @@ def case_apb_reset():
 
     def refused(outcomes):
         return all((item.result.count_clamped, item.result.slot_refused, item.result.format_error) == (0, 1, 0)
-                   for item in outcomes[first:])
+                   for item in outcomes[first:first + 3])
     case.checks.append(refused)
+
+    scan_apb_resets(case)
     return case
 
 
@@ -1122,6 +1154,115 @@ def case_snapshot_init():
     group(count=7, load_slot=24, flags=FLAG_INIT_RETRY_IN_CORE_RESET)
     group(count=5, load_slot=25)
     return case
+
+
+# Phases that follow a case's own groups
+
+def slow_candidate(mix, tries=20):
+    """A realistic twelve-bin candidate, in four batches where the draw allows."""
+    for _ in range(tries):
+        candidate = mix.candidate()
+        if model.batch_cycles(candidate.bins) == 4:
+            break
+    return candidate
+
+
+def scan_reset_bins(case):
+    rng = case.start_phase(1011)
+    mix = HeaderMix(rng)
+    case.init(40, firmware_plane(rng, 30))
+
+    # Each trial drops a 16x16 group with a scan-mode reset of one edge, placed the given number of core edges after
+    # its header, and a group that would show any rate left behind follows. The group gets enough candidates to keep
+    # its bins busy until the reset.
+    follow = []
+    for trial, edge in enumerate(range(5, 71)):
+        header = qp_header(rng, rng.randint(22, 37))
+        if (trial // 2) % 2:
+            header.load_en = 1
+            header.load_slot = 40
+        candidates = []
+        busy = 4
+        while len(candidates) < 8 or (busy <= edge + 4 and len(candidates) < 16):
+            candidates.append(slow_candidate(mix))
+            busy += model.batch_cycles(candidates[-1].bins)
+        header.count_m1 = len(candidates) - 1
+        case.group(header, candidates, small_blocks(case, len(candidates)),
+                   flags=FLAG_CAPTURE_CLOCKS | FLAG_SCAN_RESET_BINS, setting=edge)
+
+        # KAPPA 0 leaves only the header rate, which is 0 for empty candidates and 12 x 256 for twelve MPS bins in
+        # state 0. Candidate 0 has the smaller residual, so it wins whatever rate it is given.
+        header = Header(size=0, lam=64, kappa=0, threshold=0, cbf_cost=0, store_base=20)
+        if trial % 2:
+            candidates = [Candidate([regular(context, 0) for context in range(12)])]
+            blocks = [residual_blocks(rng, 16, 2.0)]
+        else:
+            candidates = [Candidate([]), Candidate([])]
+            blocks = [residual_blocks(rng, 16, 0.5), [model.encode_block(uniform_block(64))] * 16]
+        header.count_m1 = len(candidates) - 1
+        follow.append((len(case.groups), 12 * 256 if trial % 2 else 0))
+        case.group(header, candidates, blocks, flags=FLAG_CAPTURE_CLOCKS)
+
+    def clean_rates(outcomes):
+        return all(outcomes[index].winner == 0 and outcomes[index].result.rate == rate
+                   and outcomes[index].start_state == model.zero_plane()
+                   and (len(outcomes[index].scores) == 1
+                        or outcomes[index].scores[0].cost + (64 * model.RATE_MAX + (1 << 15) >> 16)
+                        < outcomes[index].scores[1].cost)
+                   for index, rate in follow)
+    case.checks.append(clean_rates)
+
+
+def scan_apb_resets(case):
+    rng = case.start_phase(1012)
+    mix = HeaderMix(rng)
+    first = len(case.groups)
+
+    header = qp_header(rng, 30, 0, 6)
+    candidates, blocks = realistic_group(case, mix, header)
+    case.group(header, candidates, blocks, flags=FLAG_CAPTURE_CLOCKS)
+
+    # A 32x32 count of 6 sets COUNT_CLAMPED, and the bench clears it before an APB reset of one, two and three edges
+    for edges in (1, 2, 3):
+        header = qp_header(rng, rng.randint(22, 37), 1, 6)
+        header.store_base = 8 * edges
+        candidates = [mix.candidate() for _ in range(4)]
+        blocks = [residual_blocks(rng, 64, rng.uniform(1.0, 8.0)) for _ in range(6)]
+        case.group(header, candidates, blocks, flags=FLAG_CAPTURE_CLOCKS | FLAG_SCAN_APB_RESET_ERROR, setting=edges)
+
+    header = qp_header(rng, 27, 0, 9)
+    candidates, blocks = realistic_group(case, mix, header)
+    case.group(header, candidates, blocks, flags=FLAG_CAPTURE_CLOCKS | FLAG_APB_RESET_ACCESS)
+
+    header = qp_header(rng, 33, 0, 16)
+    candidates, blocks = realistic_group(case, mix, header)
+    case.group(header, candidates, blocks, flags=FLAG_CAPTURE_CLOCKS)
+
+    def clamped(outcomes):
+        return all(outcomes[index].result.count_clamped and not outcomes[index].result.slot_refused
+                   for index in range(first + 1, first + 4))
+    case.checks.append(clamped)
+
+
+def short_core_resets(case):
+    rng = case.start_phase(1013)
+    mix = HeaderMix(rng)
+    case.init(36, firmware_plane(rng, 26))
+
+    # Every phase of the APB clock (eleven core edges) gets one reset with STATUS polled and one with GROUPS polled,
+    # each after two to five results
+    for trial in range(22):
+        results = 2 + (trial // 2) % 4
+        setting = trial // 2 | (POLL_GROUPS if trial % 2 else 0)
+        for number in range(results):
+            header = qp_header(rng, rng.randint(22, 37), 0, rng.randint(1, 3))
+            if number == 1:
+                header.load_en = 1
+                header.load_slot = 36
+            candidates, blocks = realistic_group(case, mix, header)
+            last = number == results - 1
+            case.group(header, candidates, blocks, flags=FLAG_SHORT_CORE_RESET if last else 0,
+                       setting=setting if last else 0)
 
 
 CASES = (case_workload, case_backpressure, case_size32, case_contexts, case_states, case_extremes, case_malformed,

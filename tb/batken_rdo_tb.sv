@@ -17,6 +17,7 @@ module batken_rdo_tb;
   localparam logic [11:0] ADDR_INIT_DATA = 12'h040;
 
   // Flags of groups.hex
+  localparam int FLAG_CAPTURE_CLOCKS = 28;
   localparam int FLAG_EXPECT_RESULT = 32;
   localparam int FLAG_CORE_RESET_MID = 33;
   localparam int FLAG_APB_RESET_MID = 34;
@@ -29,12 +30,19 @@ module batken_rdo_tb;
   localparam int FLAG_SCAN_CORE_RESET = 41;
   localparam int FLAG_APB_RESET_FAULTS = 42;
   localparam int FLAG_APB_RESET_ORDER = 43;
+  localparam int FLAG_SCAN_RESET_BINS = 44;
+  localparam int FLAG_SCAN_APB_RESET_ERROR = 45;
+  localparam int FLAG_APB_RESET_ACCESS = 46;
+  localparam int FLAG_SHORT_CORE_RESET = 47;
+  localparam int POLL_GROUPS = 'h10;
 
   localparam int CORE_RESET_CYCLES = 8;
   localparam int RETRY_RESET_CYCLES = 24;
   localparam int APB_RESET_CYCLES = 4;
   localparam int STALL_CYCLES = 100;
   localparam int ORDER_TRIALS = 3;
+  localparam int SHORT_RESET_CYCLES = 4;
+  localparam int SHORT_RESET_READS = 16;
 
   // Ports
 
@@ -236,12 +244,25 @@ module batken_rdo_tb;
     return groups_mem[g][position];
   endfunction
 
+  // Reset edge after the header, APB reset length or APB phase of a directed reset
+  function automatic int reset_setting(int g);
+    return int'(groups_mem[g][63:56]);
+  endfunction
+
   // A group cut by a core reset sends only the first half of its residual beats.
   function automatic int resid_sent(int g);
     return flag(g, FLAG_CORE_RESET_MID) ? resid_beats(g) / 2 : resid_beats(g);
   endfunction
 
   // Clocks
+  // Groups with FLAG_CAPTURE_CLOCKS run with both clocks at 10 ns in phase, as a tester gives them in scan capture. The
+  // APB clock parks low after a falling edge, and the core clock's process then drives both until the request drops.
+
+  localparam real CAPTURE_PERIOD_NS = 10.0;
+
+  bit capture_request = 1'b0;
+  bit capture_clocks = 1'b0;
+  bit apb_clock_parked = 1'b0;
 
   initial begin
     real high_ns;
@@ -252,18 +273,46 @@ module batken_rdo_tb;
     high_ns = $floor(period_ns * 500.0) / 1000.0;
     low_ns = period_ns - high_ns;
     forever begin
-      #(low_ns) core_clk = 1'b1;
-      #(high_ns) core_clk = 1'b0;
+      capture_clocks = capture_request && apb_clock_parked;
+      if (capture_clocks) begin
+        #(CAPTURE_PERIOD_NS / 2.0);
+        core_clk = 1'b1;
+        apb_pclk = 1'b1;
+        #(CAPTURE_PERIOD_NS / 2.0);
+        core_clk = 1'b0;
+        apb_pclk = 1'b0;
+      end else begin
+        #(low_ns);
+        core_clk = 1'b1;
+        #(high_ns);
+        core_clk = 1'b0;
+      end
     end
   end
 
-  // The APB clock starts 3.7 ns late, so that its edges fall between the core clock's.
+  // The APB clock starts 3.7 ns after a core cycle, so that its edges fall between the core clock's. It restarts the
+  // same way after capture.
   initial begin
     #3.7;
     forever begin
-      #5.0 apb_pclk = ~apb_pclk;
+      #5.0 apb_pclk = 1'b1;
+      #5.0 apb_pclk = 1'b0;
+      if (capture_request) begin
+        apb_clock_parked = 1'b1;
+        wait (!capture_request && !capture_clocks);
+        apb_clock_parked = 1'b0;
+        #3.7;
+      end
     end
   end
+
+  // Clock switch
+  task automatic set_capture_clocks(input bit capture);
+    capture_request = capture;
+    wait (capture_clocks == capture);
+    core_wait(2);
+    apb_wait(2);
+  endtask
 
   always @(posedge core_clk) begin
     core_cycle <= core_cycle + 1;
@@ -465,7 +514,7 @@ module batken_rdo_tb;
 
       group_one_context[g] = saw_candidate && one_context;
       expected_error |= group_error[g];
-      if (flag(g, FLAG_CORE_RESET_MID)) begin
+      if (flag(g, FLAG_CORE_RESET_MID) || flag(g, FLAG_SCAN_RESET_BINS) || flag(g, FLAG_SHORT_CORE_RESET)) begin
         remaining = 0;
       end
     end
@@ -483,6 +532,10 @@ module batken_rdo_tb;
   int desc_group = 0;
   int desc_beat = 0;
 
+  // A group cut by a scan-mode core reset sends nothing from the reset edge on, where every driver moves to the next
+  // group
+  int cut_group = -1;
+
   always @(posedge core_clk) begin
     bit presented;
     presented = desc_valid;
@@ -498,6 +551,12 @@ module batken_rdo_tb;
         end
         desc_beat++;
       end
+      desc_valid <= 1'b0;
+      presented = 1'b0;
+    end
+
+    if (!core_rst_n && desc_group == cut_group) begin
+      desc_beat = desc_beats(desc_group);
       desc_valid <= 1'b0;
       presented = 1'b0;
     end
@@ -535,6 +594,12 @@ module batken_rdo_tb;
         end
         resid_accepted++;
         resid_beat[p]++;
+        resid_valid[p] <= 1'b0;
+        presented = 1'b0;
+      end
+
+      if (!core_rst_n && resid_group[p] == cut_group) begin
+        resid_beat[p] = resid_sent(resid_group[p]);
         resid_valid[p] <= 1'b0;
         presented = 1'b0;
       end
@@ -733,9 +798,30 @@ module batken_rdo_tb;
     end
   end
 
+  // Core edges with the reset pin low
+  int low_edges = 0;
+  longint last_low_edge = -1;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      low_edges++;
+      last_low_edge = core_cycle;
+    end
+  end
+
+  real last_apb_edge_ns = 0.0;
+
   always @(posedge apb_pclk) begin
+    last_apb_edge_ns = $realtime;
+
     if (apb_reset_window && apb_pready) begin
       fail("apb_pready high in APB reset");
+    end
+
+    // In scan mode the pin resets the APB logic directly, so the slave answers nothing at any edge with it low.
+    if (scan_mode && apb_presetn === 1'b0 && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0)) begin
+      fail($sformatf("scan mode, apb_presetn low: apb_pready %b apb_pslverr %b, psel %0b penable %0b", apb_pready,
+                     apb_pslverr, apb_psel, apb_penable));
     end
 
     // One pready per access, and none outside the access phase
@@ -756,9 +842,13 @@ module batken_rdo_tb;
 
   localparam real APB_DRIVE_NS = 1.0;
 
+  function automatic real core_drive_ns();
+    return (capture_clocks ? CAPTURE_PERIOD_NS : period_ns) / 4.0;
+  endfunction
+
   task automatic core_wait(input int cycles);
     repeat (cycles) @(posedge core_clk);
-    #(period_ns / 4.0);
+    #(core_drive_ns());
   endtask
 
   task automatic apb_wait(input int cycles);
@@ -886,7 +976,7 @@ module batken_rdo_tb;
   // In scan mode the pin bypasses the synchronizer, so the logic is in reset at the one edge with the pin low. The next
   // group's beats are presented from that edge on. scan_mode falls only once the synchronizer has let the pulse pass,
   // since it would otherwise replay it.
-  task automatic scan_core_reset_pulse(input int next_group);
+  task automatic scan_core_reset_pulse(input int next_group, input bit keep_scan = 1'b0);
     core_rst_n = 1'b0;
     core_reset_quiet = 1'b1;
     core_reset_window = 1'b1;
@@ -901,7 +991,9 @@ module batken_rdo_tb;
     core_wait(2);
     core_reset_quiet = 1'b0;
     core_wait(2);
-    scan_mode = 1'b0;
+    if (!keep_scan) begin
+      scan_mode = 1'b0;
+    end
   endtask
 
   // The first access after release starts in the first APB cycle, while the synchronizer still holds the
@@ -951,7 +1043,7 @@ module batken_rdo_tb;
     end else if (stray_in_apb_reset != in_apb_reset) begin
       fail($sformatf("stray descriptor beat taken with apb_presetn at %0b", !stray_in_apb_reset));
     end
-    #(period_ns / 4.0);
+    #(core_drive_ns());
   endtask
 
   // Between two groups, an APB reset in functional mode and then one in scan mode, each after a stray candidate beat
@@ -1083,6 +1175,273 @@ module batken_rdo_tb;
     apb_write(ADDR_CTRL, 32'h1);
   endtask
 
+  // Scan capture
+  // A core reset of one edge in scan mode, placed the case's number of core edges after the group's header was taken,
+  // while its bins are costed. The group's result and winner beats are held at the ports so that a late reset still
+  // drops it. The next group's beats go out from the reset edge on, and scan_mode stays high until its result is in.
+  task automatic scan_reset_bins(input int g);
+    longint target;
+    string what;
+
+    what = $sformatf("group %0d, scan-mode core reset %0d core edges after its header", g, reset_setting(g));
+    while (headers_accepted <= g) begin
+      core_wait(1);
+    end
+    target = header_cycle + reset_setting(g);
+    while (core_cycle < target) begin
+      core_wait(1);
+    end
+    if (core_cycle != target) begin
+      fail($sformatf("%s: the header was taken too late to place the reset", what));
+    end
+
+    low_edges = 0;
+    cut_group = g;
+    scan_core_reset_pulse(g + 1 < num_groups ? g + 1 : -1, 1'b1);
+    held_group = -1;
+    if (low_edges != 1 || last_low_edge != target) begin
+      fail($sformatf("%s: core_rst_n low over %0d edges, the last %0d edges after the header", what, low_edges,
+                     last_low_edge - (target - reset_setting(g))));
+    end
+
+    if (g + 1 < num_groups) begin
+      wait_drained(g + 2);
+    end
+    core_wait(2);
+    scan_mode = 1'b0;
+  endtask
+
+  // In scan mode the pin acts on the APB logic from the next edge, and the first access after it has one wait state.
+  task automatic scan_apb_reset_pulse(input int edges);
+    logic [31:0] rdata;
+    bit slverr;
+    apb_presetn = 1'b0;
+    apb_resets++;
+    apb_reset_window = 1'b1;
+    apb_judged = 1'b1;
+    apb_wait(edges);
+    apb_presetn = 1'b1;
+    apb_reset_window = 1'b0;
+    apb_access(1'b0, ADDR_CTRL, '0, rdata, slverr, 1);
+    if (slverr || rdata != 32'd0) begin
+      fail($sformatf("first read after a scan-mode APB reset of %0d edges: CTRL expected 00000000 got %08h pslverr %0b",
+                     edges, rdata, slverr));
+    end
+  endtask
+
+  // An APB reset of one to three edges in scan mode, after firmware has cleared the group's clamp fault. The cleared
+  // fault must not come back, so ERROR is read eight times after release.
+  task automatic scan_apb_reset_error(input int g);
+    logic [31:0] rdata;
+    string what;
+    what = $sformatf("group %0d, scan-mode APB reset of %0d edges", g, reset_setting(g));
+    wait_sent(g);
+    wait_drained(g + 1);
+    apb_wait(4);
+    apb_expect(ADDR_ERROR, 32'h7, 32'(group_error[g]), $sformatf("%s, ERROR of the group", what));
+    apb_write(ADDR_ERROR, 32'h7);
+    apb_expect(ADDR_ERROR, 32'h7, 32'h0, $sformatf("%s, ERROR after clearing", what));
+    scan_apb_reset_pulse(reset_setting(g));
+    for (int i = 0; i < 8; i++) begin
+      apb_read(ADDR_ERROR, rdata);
+      if (rdata[2:0] != 3'd0) begin
+        fail($sformatf("%s: ERROR read %0d after release expected 0 got %0h", what, i + 1, rdata[2:0]));
+        break;
+      end
+    end
+    apb_write(ADDR_CTRL, 32'h1);
+    apb_wait(2);
+    scan_mode = 1'b0;
+  endtask
+
+  // An access to CTRL that an APB reset cuts in its access phase. In scan mode the pin falls after the first access
+  // cycle, so the edge that would have completed the access is the reset's first. In functional mode the pin falls
+  // just before the setup cycle, so the access phase begins at the second edge and the internal reset acts at the third.
+  // apb_psel and apb_penable stay high until the pin rises.
+  task automatic access_into_apb_reset(input bit write, input bit scan, input int edges);
+    logic [31:0] rdata;
+    bit slverr;
+    string mode;
+    string what;
+
+    mode = scan ? "scan mode" : "functional mode";
+    what = $sformatf("%s of CTRL cut by an APB reset of %0d edges in %s", access_kind(write), edges, mode);
+    if (!scan) begin
+      apb_presetn = 1'b0;
+      apb_resets++;
+      apb_judged = 1'b1;
+      fork
+        begin
+          apb_wait(2);
+          apb_reset_window = 1'b1;
+        end
+      join_none
+    end
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = ADDR_CTRL;
+    apb_pwdata = 32'h1;
+    apb_wait(1);
+    apb_penable = 1'b1;
+    @(posedge apb_pclk);
+    if (apb_pready !== 1'b0) begin
+      fail($sformatf("%s: apb_pready %b in the first access cycle", what, apb_pready));
+    end
+
+    if (scan) begin
+      #(APB_DRIVE_NS);
+      apb_presetn = 1'b0;
+      apb_resets++;
+      apb_reset_window = 1'b1;
+      apb_judged = 1'b1;
+      @(posedge apb_pclk);
+      if (apb_pready !== 1'b0) begin
+        fail($sformatf("%s: apb_pready %b at the first edge with apb_presetn low", what, apb_pready));
+      end
+      repeat (edges - 1) @(posedge apb_pclk);
+      #(APB_DRIVE_NS);
+      apb_presetn = 1'b1;
+      apb_reset_window = 1'b0;
+    end else begin
+      @(posedge apb_pclk);
+      if (apb_pready !== 1'b0) begin
+        fail($sformatf("%s: apb_pready %b at the third edge after apb_presetn fell", what, apb_pready));
+      end
+      repeat (edges - 3) @(posedge apb_pclk);
+      #(APB_DRIVE_NS);
+      apb_presetn = 1'b1;
+      fork
+        begin
+          apb_wait(2);
+          apb_reset_window = 1'b0;
+        end
+      join_none
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+
+    apb_access(1'b0, ADDR_CTRL, '0, rdata, slverr, scan ? 1 : 4);
+    if (slverr || rdata != 32'd0) begin
+      fail($sformatf("%s: first read after it, CTRL expected 00000000 got %08h pslverr %0b", what, rdata, slverr));
+    end
+  endtask
+
+  task automatic apb_reset_access(input int g);
+    wait_sent(g);
+    wait_drained(g + 1);
+    for (int trial = 0; trial < 4; trial++) begin
+      bit scan;
+      bit write;
+      scan = trial < 2;
+      write = trial % 2 == 1;
+      apb_wait(2);
+      scan_mode = scan;
+      apb_wait(2);
+      access_into_apb_reset(write, scan, scan ? 1 + 2 * int'(write) : APB_RESET_CYCLES);
+      apb_write(ADDR_CTRL, 32'h1);
+    end
+    apb_wait(2);
+    scan_mode = 1'b0;
+  endtask
+
+  // Short core resets
+  // After the group's result, a core reset of the minimum length starts at the case's core edge after an APB edge.
+  // STATUS or GROUPS is read back to back from two reads before it until well after CORE_RESET has cleared. Every
+  // reset must show in CORE_RESET, and GROUPS may only read the count from before the reset or 0.
+  task automatic short_core_reset(input int g);
+    logic [31:0] rdata;
+    bit poll_groups;
+    bit released;
+    bit seen;
+    bit zero_seen;
+    int phase;
+    int count_before;
+    real offset_ns;
+    string polled;
+    string reads;
+    string what;
+
+    phase = reset_setting(g) & 'hF;
+    poll_groups = (reset_setting(g) & POLL_GROUPS) != 0;
+    wait_sent(g);
+    wait_drained(g + 1);
+    count_before = results_since_core_reset;
+    released = 1'b0;
+    seen = 1'b0;
+    zero_seen = 1'b0;
+    offset_ns = 0.0;
+    reads = "";
+
+    // GROUPS takes up to four APB cycles to show the last result
+    apb_wait(6);
+
+    fork
+      begin
+        repeat (6) @(posedge apb_pclk);
+        repeat (phase + 1) @(posedge core_clk);
+        #(core_drive_ns());
+        offset_ns = $realtime - last_apb_edge_ns;
+        core_reset_pulse(-1, SHORT_RESET_CYCLES);
+        released = 1'b1;
+      end
+      begin
+        for (int i = 0; i < SHORT_RESET_READS; i++) begin
+          if (poll_groups) begin
+            apb_read(ADDR_GROUPS, rdata);
+            reads = {reads, $sformatf(" %0d", rdata[15:0])};
+            if (i < 2 && rdata[15:0] != 16'(count_before)) begin
+              fail($sformatf("group %0d: GROUPS read %0d before a short core reset, expected %0d", g, rdata[15:0],
+                             count_before));
+            end
+            if (rdata[15:0] != 16'(count_before) && rdata[15:0] != 16'd0) begin
+              fail($sformatf("group %0d: GROUPS read %0d around a short core reset, expected %0d or 0", g,
+                             rdata[15:0], count_before));
+            end else if (rdata[15:0] == 16'(count_before) && zero_seen) begin
+              fail($sformatf("group %0d: GROUPS read %0d again after 0 around a short core reset", g, rdata[15:0]));
+            end
+            zero_seen |= rdata[15:0] == 16'd0;
+          end else begin
+            apb_read(ADDR_STATUS, rdata);
+            reads = {reads, $sformatf(" %0d", rdata[2])};
+
+            // One GROUPS read while CORE_RESET is seen
+            if (rdata[2] && !seen) begin
+              logic [31:0] count;
+              apb_read(ADDR_GROUPS, count);
+              reads = {reads, $sformatf(" (GROUPS %0d)", count[15:0])};
+              if (count[15:0] != 16'(count_before) && count[15:0] != 16'd0) begin
+                fail($sformatf("group %0d: GROUPS read %0d while STATUS.CORE_RESET is 1, expected %0d or 0", g,
+                               count[15:0], count_before));
+              end
+            end
+            seen |= rdata[2];
+          end
+        end
+      end
+    join
+
+    what = $sformatf("group %0d, core reset of %0d core cycles %.2f ns after an apb_pclk edge", g, SHORT_RESET_CYCLES,
+                     offset_ns);
+    polled = poll_groups ? "GROUPS" : "STATUS.CORE_RESET";
+    $display("%s, %s reads%s", what, polled, reads);
+    if (!released) begin
+      fail($sformatf("%s: the reset outlasted %0d reads", what, SHORT_RESET_READS));
+    end
+    if (!poll_groups && !seen) begin
+      fail($sformatf("%s: STATUS.CORE_RESET never read 1 in %0d back-to-back reads", what, SHORT_RESET_READS));
+    end
+    if (poll_groups && rdata[15:0] != 16'd0) begin
+      fail($sformatf("%s: GROUPS reads %0d at the end, expected 0", what, rdata[15:0]));
+    end
+    if (!poll_groups && rdata[2]) begin
+      fail($sformatf("%s: STATUS.CORE_RESET still 1 at the last read", what));
+    end
+    apb_expect(poll_groups ? ADDR_STATUS : ADDR_GROUPS, poll_groups ? 32'h7 : 32'hFFFF, 32'h0,
+               $sformatf("%s, after the reads", what));
+  endtask
+
   // Slot initializations
 
   task automatic stage_init(input logic [447:0] data);
@@ -1201,6 +1560,29 @@ module batken_rdo_tb;
     if (flag(g, FLAG_APB_RESET_ORDER)) begin
       apb_reset_order(g);
     end
+
+    // The clocks change with nothing in flight
+    if (flag(g, FLAG_CAPTURE_CLOCKS) != capture_clocks) begin
+      if (g > 0) begin
+        wait_sent(g - 1);
+      end
+      wait_drained(g);
+      set_capture_clocks(flag(g, FLAG_CAPTURE_CLOCKS));
+    end
+
+    // Scan capture groups start alone, in scan mode
+    if (flag(g, FLAG_SCAN_RESET_BINS) || flag(g, FLAG_SCAN_APB_RESET_ERROR)) begin
+      if (g > 0) begin
+        wait_sent(g - 1);
+      end
+      wait_drained(g);
+      core_wait(2);
+      scan_mode = 1'b1;
+      core_wait(2);
+    end
+    if (flag(g, FLAG_SCAN_RESET_BINS)) begin
+      held_group = g;
+    end
     gate[g] = 1'b1;
   endtask
 
@@ -1237,7 +1619,7 @@ module batken_rdo_tb;
       scan_mode = 1'b1;
       wait_sent(g);
       wait_drained(g);
-      #(period_ns / 4.0);
+      #(core_drive_ns());
       scan_core_reset_pulse(g + 1 < num_groups && free_running(g + 1) ? g + 1 : -1);
     end else if (flag(g, FLAG_CORE_RESET_MID)) begin
       wait_sent(g);
@@ -1258,6 +1640,19 @@ module batken_rdo_tb;
 
     if (flag(g, FLAG_APB_RESET_FAULTS)) begin
       apb_reset_faults(g);
+    end
+
+    if (flag(g, FLAG_SCAN_RESET_BINS)) begin
+      scan_reset_bins(g);
+    end
+    if (flag(g, FLAG_SCAN_APB_RESET_ERROR)) begin
+      scan_apb_reset_error(g);
+    end
+    if (flag(g, FLAG_APB_RESET_ACCESS)) begin
+      apb_reset_access(g);
+    end
+    if (flag(g, FLAG_SHORT_CORE_RESET)) begin
+      short_core_reset(g);
     end
   endtask
 
@@ -1532,6 +1927,9 @@ module batken_rdo_tb;
       register_checks();
     end else begin
       apb_write(ADDR_CTRL, 32'h1);
+
+      // CORE_RESET stays set for 48 core cycles after release, and INIT_CMD is refused until it clears.
+      wait_status_clear(32'h4, "STATUS.CORE_RESET after the first reset");
     end
 
     for (int g = 0; g < num_groups; g++) begin
@@ -1560,6 +1958,9 @@ module batken_rdo_tb;
 
     // Late extra beats would show up here
     repeat (200) @(posedge core_clk);
+    if (capture_clocks) begin
+      set_capture_clocks(1'b0);
+    end
     apb_wait(1);
     final_register_checks();
     if (stalls_done != stalls_expected) begin

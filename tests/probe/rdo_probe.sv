@@ -1,7 +1,10 @@
-// Measures the context update and the decision-to-first-bin gap on the RTL, beside the top-level bench
+// Measures the context update and the decision-to-first-bin gap on the RTL, and checks the Gray group count, beside the
+// top-level bench
 module rdo_probe;
   import rdo_cabac_pkg::*;
 
+  // +probe=targets judges the two cycle targets, +probe=gray the Gray count in core resets
+  string checks = "targets";
   int max_decision_to_bin = 6;
   int decision_gaps = 0;
   int worst_gap = 0;
@@ -28,6 +31,7 @@ module rdo_probe;
   endfunction
 
   initial begin
+    void'($value$plusargs("probe=%s", checks));
     void'($value$plusargs("max_decision_to_bin=%d", max_decision_to_bin));
   end
 
@@ -86,13 +90,56 @@ module rdo_probe;
     end
   end
 
+  // Gray count steps
+  // The APB side synchronizes each bit of the group count on its own, so the count may change in one bit per core edge
+  // at most. A step of several bits reads wrongly only with real wire delays, so the bench cannot see it at the ports.
+  // We count the core resets that meet two or more set bits, because only there can a step of several bits happen, and
+  // a gray run without one fails.
+  logic [15:0] gray_last;
+  bit gray_sampled = 0;
+  bit reset_last = 0;
+  int gray_steps = 0;
+  int gray_resets = 0;
+
+  always @(posedge batken_rdo_tb.dut.core_clk) begin
+    logic [15:0] gray_now;
+    gray_now = batken_rdo_tb.dut.u_status.groups_gray;
+    if (gray_sampled && !$isunknown(gray_last) && !$isunknown(gray_now)) begin
+      assert ($countones(gray_last ^ gray_now) <= 1)
+      else begin
+        gray_steps++;
+        $display("PROBE FAIL core cycle %0d: Gray group count stepped from %04h to %04h", batken_rdo_tb.core_cycle,
+                 gray_last, gray_now);
+      end
+    end
+    if (batken_rdo_tb.dut.core_rst && !reset_last && $countones(gray_now) >= 2) begin
+      gray_resets++;
+    end
+    reset_last = batken_rdo_tb.dut.core_rst;
+    gray_last = gray_now;
+    gray_sampled = 1;
+  end
+
   final begin
-    $display("PROBE decision_to_first_bin_cycles %0d over %0d groups", worst_gap, decision_gaps);
-    $display("PROBE dependent_bin_pairs %0d", dependent_pairs);
-    if (decision_gaps == 0 || dependent_pairs == 0) begin
-      $display("PROBE FAIL nothing measured");
-    end else if (failures != 0 || worst_gap > max_decision_to_bin) begin
-      $display("PROBE FAIL %0d update mismatches, decision to first bin %0d against %0d", failures, worst_gap, max_decision_to_bin);
+    bit measured;
+    // The cycle figures mean something only on back-to-back groups, so a gray run leaves them out.
+    if (checks == "targets") begin
+      $display("PROBE decision_to_first_bin_cycles %0d over %0d groups", worst_gap, decision_gaps);
+      $display("PROBE dependent_bin_pairs %0d", dependent_pairs);
+    end
+    $display("PROBE gray_count_resets %0d with two or more bits set, %0d steps of several bits", gray_resets, gray_steps);
+    if (checks == "targets") begin
+      measured = decision_gaps != 0 && dependent_pairs != 0;
+    end else begin
+      measured = checks == "gray" && gray_resets != 0;
+    end
+    if (!measured) begin
+      $display("PROBE FAIL nothing measured for +probe=%s", checks);
+    end else if (checks == "targets" && (failures != 0 || gray_steps != 0 || worst_gap > max_decision_to_bin)) begin
+      $display("PROBE FAIL %0d update mismatches, %0d Gray count steps of several bits, decision to first bin %0d against %0d",
+               failures, gray_steps, worst_gap, max_decision_to_bin);
+    end else if (failures != 0 || gray_steps != 0) begin
+      $display("PROBE FAIL %0d update mismatches, %0d Gray count steps of several bits", failures, gray_steps);
     end else begin
       $display("PROBE PASS");
     end
