@@ -30,7 +30,7 @@ PLACE_INPUTS = flow/pins.tcl flow/lift_blockages.tcl flow/restore_blockages.tcl 
 CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/scan_restitch.tcl flow/scan_settled_end.tcl flow/fence_members.tcl flow/lift_fence.tcl flow/restore_fence.tcl flow/fence_settle.tcl flow/fence_strays.tcl flow/cross_hold.tcl constraints/batken_rdo_func.sdc constraints/batken_rdo_shift.sdc
 ROUTE_INPUTS = flow/pre_global_route.tcl flow/fence_members.tcl flow/macro_edge_tracks.tcl
 ECO_INPUTS = flow/eco.tcl flow/cross_hold.tcl flow/fence_members.tcl constraints/batken_rdo_func.sdc
-FINAL_INPUTS = flow/pre_final_report.tcl
+FINAL_INPUTS = flow/pre_final_report.tcl flow/port_skew.tcl
 
 .PHONY: synth floorplan place cts route eco final views write_views check_views check_view_sdc view_sums clean check_floorplan check_layout place_report hold_census clock_power eco_attempt eco_route_check layout_picture metal_picture FORCE
 
@@ -147,7 +147,12 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	touch $@
 
+# The port register skew trim (flow/port_skew.tcl) writes the routed database that the final report reads, from the ECO's
+# result each time, so the stage can run again.
 $(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/eco.done
+	BATKEN_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) RESULTS=$(RESULTS) openroad -no_init -threads 4 -exit flow/port_skew.tcl \
+	  > $(ECO_LOGS)/5_5_port_skew.log 2>&1 || { tail -20 $(ECO_LOGS)/5_5_port_skew.log; exit 1; }
+	grep -h "^Port skew" $(ECO_LOGS)/5_5_port_skew.log
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	touch $@
