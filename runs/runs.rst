@@ -649,3 +649,33 @@ with ideal clocks and placement parasitics. Area is standard-cell area without t
      - 0
      - 11,165
      - tree.rst, signoff.rst
+   * - rel-14
+     - release 1.2's build: the mended RTL, ``make final`` at 6a43412 in a fresh clone, every stage without a stop (2 hours 7
+       minutes); the ECO's first round left 0 pins over the slew limit
+     - +21.1 (SS, extracted, after the ECO)
+     -
+     - +4.9 at FF (after the ECO); 4,127 hold buffers
+     - 0
+     - 0
+     -
+     - tree.rst
+   * - signoff-19
+     - ``make signoff`` with ``--record`` at 8327c27 on rel-14's database: 27 checks pass, ``clocks`` fails on port-register skew
+       at FF (45.8 ps against 45.45 on the head of scan chain 0)
+     - +22.6 (func SS)
+     -
+     - +4.9 at FF
+     - 0
+     - 0
+     - 11,280
+     - signoff.rst
+   * - signoff-20
+     - ``make signoff`` with ``--record`` at f39c340 after the port register skew trim: SIGNOFF PASS, every own script passes,
+       port-register skew 41.2 ps at FF, runs/signoff.csv recorded
+     - +23.1 (func SS)
+     -
+     - +4.9 at FF
+     - 0
+     - 0
+     - 11,280
+     - signoff.rst

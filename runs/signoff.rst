@@ -625,3 +625,43 @@ The own scripts after signoff-17, with its parasitics (``make -k xprop probe sca
 SPEF_DIR=build/signoff/batken_rdo/parasitics`` in the clone at 057f080), all passed: XPROP PASS, PROBE PASS (4 cycles from
 decision to first bin over 141 groups), SCAN SHIFT PASS (8 chains of 1,263 flops), FLOORPLAN PASS, LAYOUT PASS (SLVT 13.71% of
 78,513 cells, keep-out free of cells and of M1 to M4 shapes, fence holding 18,018 of 18,018 cells).
+
+signoff-19, signoff-20 and signoff-21
+-------------------------------------
+
+On the database of rel-14 (release 1.2's build, runs/tree.rst), from the project folder with ``build`` linked to that build
+folder. signoff-19 and signoff-20 are ``make signoff`` with ``SIGNOFF="signoff run signoff/batken_rdo.toml -j 12 --record"``,
+each followed by the own scripts; signoff-21 is the release run, ``--release`` at ``-j 11``, after signoff-20 had written the
+record.
+
+signoff-19 (commit 8327c27, on the ECO's result as the final stage first wrote it) failed one item of 28 checks:
+
+::
+
+  FAIL  clocks       15 of 16 items passed, 1349 s
+          fail port_skew/func/FF/core_clk: 0.045788 ns (at most 0.04545), u_lane0/row_coef[103]$_DFF_P_/CLK at 0.2525,
+          mean 0.2067; 1 of 1793 port registers over
+  SIGNOFF FAIL batken_rdo (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its own scripts all passed. The port register skew trim (commit f39c340, runs/tree.rst) moved that register's leaf and one
+other to SLVT, and ``make final`` ran the final stage again. signoff-20 (commit f39c340) on the result:
+
+::
+
+  PASS  clocks       16 of 16 items passed, 1313 s
+          port_skew/func/FF/core_clk: 0.041185 ns (at most 0.04545), u_lane0/row_coef[103]$_DFF_P_/CLK at 0.2479, mean 0.2067
+          port_skew/func/SS/core_clk: 0.037886 ns (at most 0.04545), u_intake/g_holding[1].block[50]$_DFF_P_/CLK at 0.2876, mean 0.3255
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS batken_rdo: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures (report.json of signoff-20): setup +23.1 ps at func SS (``result_ready`` into ``u_decide/spare_data[17]``), hold
++4.9 ps at FF (``u_ctx_file/store_data[400]`` into the SI pin of ``u_ctx_file/store_data[404]``), +9.7 ps at TT, +9.5 ps at
+SS; clock-pin slew 27.4 ps at TT; worst slew 287.8 ps at SS (``place7297/A``); standard-cell area 11,280 um² (79,750 cells);
+power 65.01 mW at TT (estimate): clock 8.66, sequential 8.70, combinational 4.82, macros 42.83, leakage 0.99 mW; IR drop 0.99%
+on VDD, 0.72% on VSS; 0 router and 0 DRC violations, no open or short; 10,305 of 10,306 registers proved equal to the RTL, the
+last (``u_lane1.negative_count[1]``) over 20,000 random cycles. runs/signoff.csv now holds signoff-20's figures.
+
+The own scripts after signoff-20, with its parasitics, all passed: XPROP PASS, PROBE PASS in all four runs (4 cycles from
+decision to first bin over 141 groups, and 16 and 1 core resets that met the Gray count with two or more bits set, with no
+step of several bits), SCAN SHIFT PASS (8 chains of 1,266 flops), FLOORPLAN PASS, LAYOUT PASS (SLVT 12.06% of 79,750 cells,
+keep-out free of cells and of M1 to M4 shapes, fence holding 18,038 of 18,038 cells).

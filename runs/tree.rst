@@ -735,3 +735,76 @@ clock arrival (hops, hops with hold buffers, hold buffers, within one leaf / acr
 the 772 that cross between leaves, 86 carry 101 buffers. Release 1.0 had 4,495 hops within a leaf and 5,608 across, with
 6,630 buffers on scan inputs (tree-1). The figures differ by a few hops between bins from the record build's final database
 (eco-16's), whose ECO wires were not the same.
+
+rel-14: release 1.2's build, the mended RTL at 6a43412 and f39c340
+------------------------------------------------------------------
+
+``make final`` in a fresh clone at 6a43412 with an empty build folder, started at 19:11, on the RTL with the five mends at resets
+and status crossings (commit 6a43412). The netlist has 73,594 cells after synthesis and 10,128 scan flops, 24 more than
+release 1.1's (among them the Gray count's third synchronizer stage and the CORE_RESET hold counter), so the chains are 8
+of 1,266 flops. The stages ran without a stop: synthesis to 19:14, floorplan 19:15, placement 19:28, the tree step 19:37, routing
+20:32, the ECO 21:14 and the final stage 21:18, 2 hours 7 minutes in all (peak 34.4 GB). This machine ran detailed routing in 47
+minutes of router time at 14 threads, against 1 hour 25 minutes for rel-13.
+
+::
+
+  Clock balance: target 373.6 ps at the slow corner, 9569 core flops from 291.1 to 413.5 ps
+  Clock balance: 153 pads
+  [INFO RSZ-0032] Inserted 249 hold buffers.                 (global route, besides 29 repair buffers)
+  Total                4439213       1110511   25.02%    0 /  0 /  0   (global route overflow)
+  [INFO DRT-0199]   Number of violations = 23858.   (then 3019, 1903, 53, 8, 8, 0; 643,277 um)
+  ECO before slow: worst setup 21.2 ps, worst hold 11.7 ps
+  ECO before fast: worst setup 195.1 ps, worst hold 3.3 ps
+  ECO read: 0 pins over their slew limit
+  ECO round 1: 40 new or resized cells, 80 nets routed again
+  [INFO DRT-0199]   Number of violations = 572.     (then 418, 418, 12, 6, 5, 5, 0)
+  ECO after slow: worst setup 21.1 ps, worst hold 12.4 ps
+  ECO after fast: worst setup 195.0 ps, worst hold 4.9 ps
+  ECO after: 0 pins over their slew limit
+
+With no pin over the slew limit after round 1, the ECO's second round did not run. The hold repair at FF stopped at 4.9 ps,
+under its own 9 ps margin but above sign-off's zero.
+
+The first sign-off run on this database, signoff-19 (``make signoff`` with ``--record`` from the project folder, with ``build``
+linked to the clone's build folder), failed one item (runs/signoff.rst):
+
+::
+
+  FAIL  clocks       15 of 16 items passed, 1349 s
+          fail port_skew/func/FF/core_clk: 0.045788 ns (at most 0.04545), u_lane0/row_coef[103]$_DFF_P_/CLK at 0.2525,
+          mean 0.2067; 1 of 1793 port registers over
+
+The register is the head of scan chain 0, so its SI pin makes it a port register of ``scan_in[0]``. Its leaf,
+``clkbuf_leaf_268_core_clk_regs`` (``BUFx12f``, 16 ``u_lane0`` flops near the south edge), arrives late at FF alone, since
+the tree step balances at SS. The final stage now runs ``flow/port_skew.tcl`` on the ECO's result (commit f39c340): at FF
+with the ECO's extracted wires, each leaf buffer that clocks a ``core_clk`` port register more than 37.45 ps after the
+port registers' mean gets the SLVT twin of its cell, which has the same footprint and pins, so no wire changes. Its own
+measure (inputs and outputs traced through buffers alone, 1,610 registers) reads later than sign-off's, so it trims with
+margin:
+
+::
+
+  Port skew: u_lane0/row_coef\[103\]$_DFF_P_ at 273.2 ps, 64.2 ps after the mean, clocked by clkbuf_leaf_268_core_clk_regs (BUFx12f_ASAP7_75t_L)
+  Port skew: u_readout/winres_data\[398\]$_DFF_P_ at 248.9 ps, 40.0 ps after the mean, clocked by stray_clkbuf_1 (BUFx12f_ASAP7_75t_L)
+  Port skew: 1610 port registers, mean 208.9 ps at FF, worst 64.2 ps (u_lane0/row_coef\[103\]$_DFF_P_) before the trim, 2 leaf buffers to SLVT
+  Port skew: worst 59.2 ps after the trim, worst hold at FF 4.9 ps before it and 4.9 ps after
+
+The step fails when a late leaf has no twin left; run on its own output, where the leaf is already SLVT, it stopped with
+``port skew: no SLVT twin for BUFx12f_ASAP7_75t_SL``. ``make final`` at f39c340 then ran the final stage alone (the other
+stages' keys were unchanged) and wrote the final database at 22:11.
+
+``make hold_census`` on the final database before the trim (the trim adds no buffer):
+
+::
+
+  Hold buffers
+    4127 of 79750 standard cells (5.2%), 300.9 um2
+  By kind of endpoint             buffers       um2  endpoints
+    flop D                           3113     226.9       2416
+    flop SI                           159      11.6        132
+    SRAM write data                  1443     105.2        467
+    clock-gate enable                   1       0.1          2
+
+That is 538 more than release 1.1's 3,589, all of them and more on SRAM write data (1,443 against 231), while flop D pins
+took 220 fewer. The cause was not analysed: the SRAM write data's hold depends on where placement put the residual holding
+registers against the banks' pins, and placement differs with the new netlist.
