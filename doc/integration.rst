@@ -4,10 +4,10 @@ Integration notes
 Batken-RDO is delivered as a hard macro, ``batken_rdo``, with its GDS, abstract LEF, Liberty timing models for the SS, TT and FF
 corners, the gate-level netlist, its parasitics and the constraints of both modes. The SoC places one instance per encoder core.
 
-The figures below come from the final database of release 1.1, which ``make signoff`` built at commit 057f080 in a fresh clone
-with an empty build folder (rel-13) and which its sign-off run, signoff-17 with ``--release``, passes (runs/signoff.rst). Where
-a figure changed from release 1.0 (commit 70f156c, signoff-10 and signoff-12), the text gives 1.0's beside it. Each figure names
-the command that prints it.
+The figures below come from the final database of release 1.2 (rel-14, runs/tree.rst). ``make final`` built its stages up to
+the ECO at commit 6a43412 in a fresh clone with an empty build folder, and its final stage, with the port register skew trim, at
+commit f39c340. Its sign-off run, signoff-20 with ``--record``, passes (runs/signoff.rst). Where a figure changed from release
+1.1 (commit 057f080, rel-13 and signoff-17), the text gives 1.1's beside it. Each figure names the command that prints it.
 
 Views
 -----
@@ -42,8 +42,8 @@ netlist and reads the SPEF onto it, times each Liberty model in a harness that i
 netlist. KLayout reads the LEF and the GDS. The check fails when a view is missing or unreadable, when a model's pins differ
 from the netlist's ports, when the clock-to-output and setup figures do not fall from SS to TT to FF, or when the abstract breaks
 one of the keep-out rules below. It then runs ``make check_view_sdc`` (see Constraints). ``make view_sums`` prints the size and
-SHA-256 of each view for the release notes. The table gives those of release 1.1 (views-4, runs/views.rst),
-with the checksums cut to 16 digits (the README gives them whole, and release 1.0's too).
+SHA-256 of each view for the release notes. The table gives those of release 1.2 (views-5, runs/views.rst),
+with the checksums cut to 16 digits (the README gives them whole, and release 1.1's too).
 
 .. list-table::
    :header-rows: 1
@@ -52,44 +52,44 @@ with the checksums cut to 16 digits (the README gives them whole, and release 1.
      - Bytes
      - SHA-256
    * - ``batken_rdo.gds``
-     - 112,305,670
-     - ``62fade9ee853a288...``
+     - 113,513,258
+     - ``63996d483bc01e54...``
    * - ``batken_rdo.lef``
-     - 309,133
-     - ``df34109446105aae...``
+     - 309,031
+     - ``9fcd457dbc7f567c...``
    * - ``batken_rdo.spef``
-     - 129,893,107
-     - ``47b928bb430f5fca...``
+     - 131,179,722
+     - ``082ffaaef5ca3c30...``
    * - ``batken_rdo.v``
-     - 12,555,223
-     - ``a047f0e248b5e5db...``
+     - 12,756,842
+     - ``2ff5fb033b75a450...``
    * - ``batken_rdo_fast.lib``
-     - 1,376,701
-     - ``b35c97f409cf174f...``
+     - 1,377,019
+     - ``6aed5b02135d06e0...``
    * - ``batken_rdo_func_fast.sdc``
-     - 6,133
-     - ``f8bfdd0e7624f8df...``
+     - 6,132
+     - ``8b9c2dc9a54be633...``
    * - ``batken_rdo_func_slow.sdc``
-     - 6,123
-     - ``8d38cca9bfa78dcf...``
+     - 6,125
+     - ``d1edb12b41b45c23...``
    * - ``batken_rdo_func_typical.sdc``
-     - 6,128
-     - ``2f5b148fd12515bf...``
+     - 6,132
+     - ``96ba6619e8314fb0...``
    * - ``batken_rdo_shift_fast.sdc``
-     - 4,279
-     - ``021bdcfc85878f01...``
+     - 4,273
+     - ``d6552a147fcada0e...``
    * - ``batken_rdo_shift_slow.sdc``
-     - 4,280
-     - ``5f2b0161766388d3...``
+     - 4,275
+     - ``0dde44184db88474...``
    * - ``batken_rdo_shift_typical.sdc``
-     - 4,284
-     - ``bef010d01505ed07...``
+     - 4,290
+     - ``0582879e8417546a...``
    * - ``batken_rdo_slow.lib``
-     - 1,379,039
-     - ``2d63582c23f4804a...``
+     - 1,379,218
+     - ``05b74cbd45a66215...``
    * - ``batken_rdo_typical.lib``
-     - 1,377,545
-     - ``b7bcef617fa3ee56...``
+     - 1,377,828
+     - ``0d9b5e472106b649...``
 
 Clocks and resets
 -----------------
@@ -109,10 +109,10 @@ The SoC balances its clock tree against the block's insertion delay. ``make view
 ``build/flow/reports/asap7/batken_rdo/base/clock_insertion_CORNER.txt`` (``scripts/clock_insertion.tcl``). Port registers are
 those that capture from a data input or launch to a data output. Scan and reset pins are left out.
 Each cell below gives the mean of the early and late arrival in ps, with the earliest and latest arrival in brackets, over
-1,780 ``core_clk`` port registers, the six SRAMs and 494 ``apb_pclk`` port registers (``make write_views`` on release 1.1's
-database, views-4).
+1,780 ``core_clk`` port registers, the six SRAMs and 495 ``apb_pclk`` port registers (``make views`` on release 1.2's
+database at f39c340, views-5).
 
-.. list-table:: Clock insertion delay of release 1.1, from the clock pin to the sinks, with 5% OCV
+.. list-table:: Clock insertion delay of release 1.2, from the clock pin to the sinks, with 5% OCV
    :header-rows: 1
 
    * - Clock
@@ -122,24 +122,23 @@ database, views-4).
      - FF
    * - ``core_clk``
      - port registers
-     - 317.7 [274.9, 375.0]
-     - 242.2 [209.6, 286.7]
-     - 200.8 [173.8, 240.9]
+     - 312.2 [263.8, 387.8]
+     - 236.1 [196.1, 296.5]
+     - 194.4 [158.9, 247.2]
    * - ``core_clk``
      - SRAM clock pins (estimate)
-     - 239.2 [200.6, 272.5]
-     - 186.4 [162.5, 211.3]
-     - 157.6 [141.5, 178.2]
+     - 243.9 [214.6, 270.4]
+     - 188.7 [165.1, 209.7]
+     - 158.7 [138.1, 176.8]
    * - ``apb_pclk``
      - port registers
-     - 375.4 [338.5, 412.6]
-     - 294.3 [262.3, 324.5]
-     - 249.5 [220.3, 275.9]
+     - 373.8 [342.2, 415.7]
+     - 284.8 [260.2, 319.1]
+     - 235.3 [214.8, 265.6]
 
-Release 1.1's tree is about 20 ps later at the ``core_clk`` port registers than release 1.0's (297.2 [243.5, 371.3] ps at SS,
-226.4 at TT, 187.6 at FF), because its early branches are padded up to the late ones rather than left early, and the spread
-between the earliest and latest of them is 100 ps at SS against 128 ps. The SoC balancing against 1.0's figures must take
-1.1's.
+Release 1.2's tree is about 6 ps earlier at the ``core_clk`` port registers than release 1.1's (317.7 [274.9, 375.0] ps at SS,
+242.2 at TT, 200.8 at FF), and the spread between the earliest and latest of them is 124 ps at SS against 100 ps. The SoC
+balancing against 1.1's figures must take 1.2's.
 
 Port budgets
 ------------
@@ -204,9 +203,10 @@ the mean differ from corner to corner. A file keeps the clocks, uncertainty, der
 of the project SDC with their comments, sets the clocks propagated, and states in a comment, for each clock, the registers' mean
 arrival and the register nearest it with its early and late arrival. Each input delay is its budget plus that arrival and each
 output delay its budget less it, the early arrival for ``-min`` and the late one for ``-max``, because OpenSTA takes the arrival at
-the reference register the same way. For example, on release 1.1's database at SS ``core_clk`` reaches that register
-(``u_accum/g_entry[11].distortion[6]``) at 299.16 ps early and 349.79 ps late, so the residual inputs get ``-max`` 669.79 ps and
-``-min`` 299.16 ps (release 1.0: ``u_lane3/coef[188]``, 277.48 and 324.14 ps).
+the reference register the same way. For example, on release 1.2's database at SS ``core_clk`` reaches that register
+(``u_lane1/product_partial[25]``) at 299.50 ps early and 351.52 ps late, so the residual inputs get ``-max`` 671.52 ps and
+``-min`` 299.50 ps (``batken_rdo_func_slow.sdc`` of views-5; release 1.1: ``u_accum/g_entry[11].distortion[6]``, 299.16 and
+349.79 ps).
 
 ``make check_view_sdc`` reads the delivered netlist and SPEF in OpenROAD once with the project SDC and once with the delivered SDC
 for each mode and corner, and compares the worst setup and hold slack and the setup and hold slack of every port, to 0.1 ps
@@ -220,8 +220,8 @@ Pin map
 -------
 
 The pins stand in regions of their edge that the floorplan gives each interface (``flow/floorplan.py``), at least two routing
-tracks apart. The spans and pitches come from the release layout. ``python3 scripts/pin_map.py build/views/batken_rdo.lef``
-prints them from the abstract.
+tracks apart. The spans and pitches come from the release layout (views-5).
+``python3 scripts/pin_map.py build/views/batken_rdo.lef`` prints them from the abstract.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +237,7 @@ prints them from the abstract.
      - 4 x 258
      - west, port N beside bank N, port 0 southmost
      - M6
-     - 7.824 to 45.328, 51.088 to 86.800, 98.064 to 139.280 and 145.040 to 186.256 um from the south edge, 0.128 um
+     - 7.824 to 45.328, 51.088 to 87.696, 98.064 to 139.280 and 145.040 to 186.256 um from the south edge, 0.128 um
    * - Descriptors
      - ``desc_valid``, ``desc_data[127:0]``, ``desc_ready``
      - 130
@@ -262,7 +262,7 @@ prints them from the abstract.
      - 81
      - south, 0.55 to 0.90 of the core width
      - M5
-     - 96.300 to 115.692 um from the west edge, 0.096 um
+     - 96.300 to 109.452 um from the west edge, 0.096 um
    * - Scan
      - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``scan_mode``
      - 18
@@ -285,7 +285,7 @@ placement sees chains of neighbours. Once the clock tree stands it stitches them
 (``flow/scan_restitch.tcl``): a leaf's flops nearest first, then its sibling leaves nearest first, so that consecutive flops
 share a leaf and a chain changes leaf only between siblings. Each hop is then timed for hold within one leaf, with little skew
 and no derate on an unshared part of the tree. Stitching at placement by clock gate would not do this, because the builder cuts
-each gate's branch into leaves of its own choosing, and the ungated flops (4,680 of them) are one group there. The order is cut
+each gate's branch into leaves of its own choosing, and the ungated flops (4,688 of them) are one group there. The order is cut
 into eight runs whose lengths differ by at most one flop. The APB flops form the tail of chain 7 behind a lockup latch
 (``scan_lockup``, DLLx1 on ``core_clk``), which moves to chain 7's last core flop and joins that flop's leaf, so chain 7 is the
 one that crosses into ``apb_pclk``. No chain ends in the first stage of a synchronizer. ``make scan_sim`` traces every chain on
@@ -299,16 +299,16 @@ the final netlist, prints its length and shifts a flush and a pattern through it
      - Length
    * - 0 to 6
      - ``scan_in[k]``, ``scan_out[k]``
-     - 1,263 flops each
+     - 1,266 flops each
    * - 7 (ends with the APB flops)
      - ``scan_in[7]``, ``scan_out[7]``
-     - 1,263 flops and the lockup latch
+     - 1,266 flops and the lockup latch
 
 ``make scan_sim`` also writes each chain's order, flop by flop from ``scan_in`` to ``scan_out``, with the flops that hold the
 complement of the shifted bit marked and the lockup latch's place named, to ``build/scan_sim/chain_order.txt``. That file is the
-chain order for the SoC's pattern tools. In release 1.1's order (``make scan_sim`` at 61e4580 on eco-17's final netlist, whose netlist view has the same checksum as rel-13's) chains 0 to 3 run through
-leaves of the tree that mix units, and are given by count; chains 4 to 7 run through whole gated branches, and are given in
-order:
+chain order for the SoC's pattern tools. In release 1.2's order (``make scan_sim`` at f39c340 after signoff-20, on rel-14's final
+netlist) chains 0 to 3 run through leaves of the tree that mix units, and are given by count. Chains 4 to 7 run through whole
+gated branches, and are given in order:
 
 .. list-table::
    :header-rows: 1
@@ -316,28 +316,29 @@ order:
    * - Chain
      - Flops by unit
    * - 0
-     - ``u_lane0`` 604, ``u_lane1`` 491, ``u_lane2`` 167, ``u_intake`` 1
+     - ``u_lane0`` 603, ``u_lane1`` 509, ``u_lane2`` 154
    * - 1
-     - ``u_lane2`` 348, ``u_lane1`` 238, ``u_bit_est`` 149, ``u_accum`` 145, ``u_lane0`` 125, ``u_lane3`` 124, ``u_intake`` 86
-       and 48 in five other units
+     - ``u_lane2`` 359, ``u_lane1`` 220, ``u_accum`` 145, ``u_bit_est`` 127, ``u_lane0`` 126, ``u_lane3`` 124, ``u_intake`` 87
+       and 78 in three other units
    * - 2
-     - ``u_decide`` 495, ``u_lane3`` 445, ``u_desc`` 201, ``u_status`` 49, ``u_seq`` 44, ``u_bit_est`` 22 and 7 in three
-       other units
+     - ``u_decide`` 445, ``u_desc`` 238, ``u_lane3`` 136, ``u_bit_est`` 128, ``u_lane2`` 122, ``u_seq`` 98, ``u_status`` 57,
+       ``u_intake`` 34 and 8 in three other units
    * - 3
-     - ``u_intake`` 398, ``u_desc`` 331, ``u_lane2`` 214, ``u_lane3`` 160, ``u_bit_est`` 88, ``u_seq`` 55, ``u_ctx_file`` 17
+     - ``u_lane3`` 469, ``u_intake`` 382, ``u_desc`` 306, ``u_lane2`` 94, ``u_seq`` 11, ``u_bit_est`` 4
    * - 4
-     - ``u_intake`` 154, ``u_ctx_file`` 1,109
+     - ``u_intake`` 136, ``u_ctx_file`` 196, ``u_intake`` 256, ``u_ctx_file`` 678
    * - 5
-     - ``u_ctx_file`` 25, ``u_intake`` 256, ``u_readout`` 982
+     - ``u_ctx_file`` 260, ``u_readout`` 512, ``u_intake`` 256, ``u_readout`` 238
    * - 6
-     - ``u_readout`` 555, ``u_intake`` 256, ``u_accum`` 452
+     - ``u_readout`` 787, ``u_accum`` 360, ``u_decide`` 119
    * - 7
-     - ``u_accum`` 268, ``u_decide`` 256, ``u_ctx_file`` 196, the lockup latch, then ``u_apb`` 541 and ``u_apb_rst_sync`` 2
+     - ``u_decide`` 137, ``u_ctx_file`` 126, ``u_accum`` 360, ``u_ctx_file`` 84, the lockup latch, then ``u_apb`` 526,
+       ``u_apb_rst_sync`` 1, ``u_apb`` 9, ``u_apb_rst_sync`` 1 and ``u_apb`` 22
 
-On release 1.1's final database 9,332 of the 10,104 hops (the first flop of each chain from its port counted) join flops
-on one leaf, and none of them carries a hold buffer; of the 772 hops between leaves, 86 carry 101 hold buffers at FF
-(``scripts/tree_report.tcl`` with the ECO's extracted wires, rel-13 in runs/tree.rst). Release 1.0's band order had 5,608
-hops between leaves and 6,630 hold buffers on scan inputs.
+On release 1.2's final database 9,359 of the 10,128 hops (the first flop of each chain from its port counted) join flops
+on one leaf, and none of them carries a hold buffer. Of the 769 hops between leaves, 132 carry 159 hold buffers at FF
+(``scripts/tree_report.tcl`` with the ECO's extracted wires, on rel-14's final database). Release 1.1 had 772 hops between
+leaves, 86 of them with 101 hold buffers.
 
 Shift conditions (``constraints/batken_rdo_shift.sdc``):
 
@@ -402,8 +403,8 @@ M9 pins. ``python3 scripts/pin_map.py build/views/batken_rdo.lef`` prints their 
      - Value
    * - straps of each net on M9
      - 16 for ``VDD`` and 16 for ``VSS``, 1.6 um wide at a 10.8 um pitch, across the full height
-   * - static drop, VDD and VSS
-     - 1.47% (10.3 mV) on ``VDD`` and 0.59% (4.1 mV) on ``VSS`` (sign-off ``ir``, signoff-17; release 1.0: 1.46% and 0.59%)
+   * - static drop, VDD and VSS (estimate)
+     - 0.99% (6.9 mV) on ``VDD`` and 0.72% (5.0 mV) on ``VSS`` (sign-off ``ir``, signoff-20; release 1.1: 1.47% and 0.59%)
 
 The static drop limit of 3% of the supply is shared between the SoC grid and the block, so the SoC must budget its own drop to the
 block's pins on top of the block's figure. The block's figure assumes 4 mW per SRAM macro.
@@ -412,11 +413,9 @@ Hold margin
 -----------
 
 The flow repairs hold at FF with margins over the 8 ps hold uncertainty: 10 ps after the clock tree and at global route, and
-9 ps in the ECO stage on the extracted wires, so the ECO stage brings back up whatever routing takes. Release 1.0 was built
-with 16 ps at global route, because its extracted wires took up to 10 ps of that margin on scan hops into ``u_intake`` that
-crossed between leaves of the tree (route-6, runs/route.rst). In release 1.1 the scan hops stay within one leaf (Scan, above),
-and the 16 ps margin would only have buffered hops whose skew routing hardly changes (runs/tree.rst, cts-16). Sign-off reads
-release 1.1's database (signoff-17):
+9 ps in the ECO stage on the extracted wires. Most scan hops stay within one leaf (Scan, above), so a 16 ps margin at global
+route would only buffer hops whose skew routing hardly changes (runs/tree.rst, cts-16). On release 1.2's database the ECO
+stage's repair stopped short of its own margin at FF (rel-14). Sign-off reads release 1.2's database (signoff-20):
 
 .. list-table::
    :header-rows: 1
@@ -426,23 +425,26 @@ release 1.1's database (signoff-17):
      - TT
      - SS
    * - func
-     - +7.1 ps (``resid1_data[111]`` into ``u_intake/g_holding[1].block[111]``)
-     - +14.1 ps (``u_readout/select_data[370]`` to ``u_readout/skid_data[370]``)
-     - +17.8 ps (``scan_in[7]`` into ``u_accum/g_entry[15].distortion[19]``, SI)
+     - +4.9 ps (``u_ctx_file/store_data[400]`` to ``u_ctx_file/store_data[404]``, SI)
+     - +9.7 ps (``resid1_data[252]`` into ``u_intake/g_holding[1].block[252]``)
+     - +9.5 ps (``resid1_data[46]`` into ``u_intake/g_holding[1].block[46]``)
    * - shift
-     - +7.1 ps, the same path
-     - +14.1 ps, the same path
-     - +17.8 ps, the same path
-   * - release 1.0, func and shift
-     - +9.6 ps (``resid2_data[22]`` into ``u_intake/g_holding[2].block[22]``)
-     - +10.1 ps
-     - +10.4 ps
+     - +4.9 ps, the same path
+     - +9.7 ps, the same path
+     - +9.5 ps, the same path
+   * - release 1.1, func and shift
+     - +7.1 ps (``resid1_data[111]`` into ``u_intake/g_holding[1].block[111]``)
+     - +14.1 ps
+     - +17.8 ps
 
-Flat timing of an SoC can read hold inside a block 4 to 6 ps worse than the block alone, so the block keeps 5 ps at FF, and
-release 1.1's database keeps 7.1 ps (release 1.0's 9.6 ps). The top need not add its own margin inside the block. The worst
-path at FF is a residual input into its holding register: it counts from the 0 ps minimum budget at the registers' mean
-arrival, and the registers that capture straight from an input are clocked about 25 ps ahead of the mean to keep their hold
-buffers few (``u_intake/g_holding[1].block[145]`` is the 25.6 ps of the port-register skew at SS), so their margin is the smallest of the block (runs/tree.rst, cts-17).
+Flat timing of an SoC can read hold inside a block 4 to 6 ps worse than the block alone, so the block is meant to keep 5 ps
+at FF. Release 1.2's database falls 0.1 ps short of that, so the SoC's flat timing at FF must include the block's hold paths.
+The worst of them is a scan hop in the context file's store register that crosses between two leaves of its gated branch
+(chain 4, flops 841 and 842). At SS and TT the worst path is a residual input into its holding register. It counts from the
+0 ps minimum budget at the registers' mean arrival, and the registers that capture straight from an input are clocked ahead of
+the mean to keep their hold buffers few, so their margin is small (runs/tree.rst, cts-17). The tree step aims at 25 ps ahead
+at SS. On release 1.2's database ``u_intake/g_holding[1].block[50]`` is 37.9 ps ahead, the port-register skew of ``core_clk``
+at SS (signoff-20; release 1.1: ``u_intake/g_holding[1].block[145]``, 25.6 ps).
 
 The ports are another matter. Their minimum budgets are 0 ps from the registers' mean clock arrival, so an input that
 the SoC launches from a register clocked earlier than that mean, by the skew of its own tree, must carry that skew as hold delay

@@ -665,3 +665,12 @@ The own scripts after signoff-20, with its parasitics, all passed: XPROP PASS, P
 decision to first bin over 141 groups, and 16 and 1 core resets that met the Gray count with two or more bits set, with no
 step of several bits), SCAN SHIFT PASS (8 chains of 1,266 flops), FLOORPLAN PASS, LAYOUT PASS (SLVT 12.06% of 79,750 cells,
 keep-out free of cells and of M1 to M4 shapes, fence holding 18,038 of 18,038 cells).
+
+signoff-21 is the release run, from 22:42 at commit 50ae04f (the same design, flow and bench as f39c340) on the same database,
+with the record that signoff-20 had written:
+
+::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS batken_rdo: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -1,6 +1,26 @@
 Hand-off views
 ==============
 
+views-5
+-------
+
+The views of release 1.2. ``make views`` on rel-14's final database from the project folder (22:13 to 22:23, beside
+signoff-20), then ``make check_views`` and ``make view_sums``. Both of these targets write the default folder's views again
+before their own step, so the checksums in the README are of a third writing from the same database. ``make check_views
+VIEWS=<the same folder by its full path>`` then checked exactly those files without writing them. All 52 items passed, none
+failed:
+
+::
+
+  PASS liberty core_clk clock to output: worst over the ports: SS 755.26 ps, TT 548.18 ps, FF 432.92 ps (FF < TT < SS)
+  VIEWS PASS
+  PASS func slow worst setup: project SDC 23.0711 ps, delivered SDC 23.0712 ps
+  PASS func slow worst hold: project SDC 9.5120 ps, delivered SDC 9.5120 ps
+  VIEW SDC PASS
+
+The insertion delays printed by ``make views`` are in doc/integration.rst, and the sizes and checksums are in the README's
+release section.
+
 views-4
 -------
 

@@ -7,7 +7,7 @@ four SATD lanes, a 64-context CABAC context file and six `fakeram7_64x256` macro
 
 ![layout](runs/layout.png)
 
-The picture is the final layout of release 1.1 (rel-13, runs/tree.rst), with the cells
+The picture is the final layout of release 1.2 (rel-14, runs/tree.rst), with the cells
 coloured by unit as the legend names them. Hatched: the four residual banks in a column on the west edge, the snapshot pair on
 the north edge, and the keep-out below the middle, free of cells. Outlined: the context fence, with the context file and the bit
 estimator inside it. `make layout_picture` draws it from the final database, and `make metal_picture` draws M2 to M4 of the
@@ -15,70 +15,67 @@ final GDS.
 
 ## Status
 
-**Release 1.1 is signed off.** `make signoff` ran in a fresh clone at commit 057f080 with an empty build folder (rel-13,
-runs/tree.rst) and built every stage to the final database without a stop, from 04:51 to 09:24. Its own sign-off step had been
-given `--release --record` together on the command line, which the command refuses ("CI and releases compare figures with the
-record; write it in a run of your own"), so on that same build folder the sign-off run was made again as the Makefile's recipe
-gives it, with `--record` (signoff-17), followed by the own scripts, and beside it the release run from this project folder
-(signoff-18, `--release`, lock and record judged). signoff-17 and signoff-18 ended in **SIGNOFF PASS**, signoff-18 with nothing
-open, and every own script passed (xprop, probe, scan_sim, check_floorplan, check_layout). The table below is that database's;
-its views are views-4 (runs/views.rst). Against release 1.0 it has 3,589 hold buffers instead of 11,939, port-register skew
-25.6 ps instead of 43.0 ps and 11,165 um² of standard cells instead of 11,747 (Release, below).
+**Release 1.2 is signed off.** It is release 1.1's block with five RTL mends at resets and status crossings (commit 6a43412)
+and a port register skew trim in the final stage (commit f39c340). Its build, rel-14 (runs/tree.rst), ran every stage of
+`make final` without a stop in a fresh clone at 6a43412 with an empty build folder; the final stage then ran again at f39c340,
+whose other stages' inputs are the same. On that database `make signoff` at f39c340 with `--record` (signoff-20) ended in
+**SIGNOFF PASS** with the record renewed, and every own script passed (xprop, probe, scan_sim, check_floorplan,
+check_layout). The release run after it, signoff-21 (`--release`, lock and
+record judged), also ended in **SIGNOFF PASS**. The views are views-5, and `make check_views` passed them (Release, below). The
+table below is release 1.2's.
 
-**Release 1.0 stays signed off** at commit 70f156c (signoff-10 and signoff-12, runs/signoff.rst) and rebuilds from that commit.
+**Release 1.1 and release 1.0 stay signed off** at commits 057f080 and 70f156c (runs/signoff.rst) and rebuild from them.
 
 Open and weak points:
 
-- rel-13's `make signoff` as a whole ended in error, not in SIGNOFF PASS: its build ran without a stop, but its sign-off step
-  was refused for the flags given on its command line, and its own scripts then failed `check_layout` for want of that run's
-  parasitics. The pass comes from the sign-off run and own scripts made again on the same build folder, with the Makefile's
-  own commands, so the release rests on one uninterrupted build but not on one uninterrupted `make signoff`.
-- Power at TT is 64.41 mW against release 1.0's 64.39 mW, so the aim of release 1.1 to lower it is missed by
-  0.02 mW: the clock part rose by 0.37 mW (the balancing pads, 94 `BUFx12f`, take 0.39 mW of the clock cells at SS,
-  `make clock_power`) and the combinational part fell by 0.31 mW. Three attempts are recorded in runs/tree.rst: the
-  rebuilt tree itself (cts-16, cts-17), and smaller pads at the tree step (cts-18t: `BUFx4f` cut 0.28 mW of clock power at SS
-  but added 347 hold buffers; `BUFx6f` cut 0.21 mW with the same hold count and routed globally without overflow, but its
-  detailed routing was stopped after one pass and it is not in the flow). Power is a figure only for sign-off, so the item has no
-  row in signoff/pending: the command fails a pending row under which nothing fails.
-- The release run signoff-18 ran beside signoff-17 rather than after it, so its `record` item compared the figures with the
-  record committed before (signoff-15's, from the record build), not with signoff-17's, which runs/signoff.csv holds now. The
-  two runs read the same database, and every figure of signoff-17 lies within the record's 2% of signoff-15's.
-- The ECO's later route attempts (every net routed again) have not run on this flow's database; the first attempt has always
-  ended clean.
+- The first sign-off run on the mended RTL's database (signoff-19) failed port-register skew at FF by 0.34 ps on one
+  register, the head of scan chain 0. The trim that closed it swaps two leaf clock buffers for their SLVT twins after the
+  ECO; it measures skew its own way (runs/tree.rst), not sign-off's, and relies on sign-off's verdict.
+- Hold at FF is +4.9 ps (a scan hop between two leaves in the context file), 0.1 ps under the 5 ps that the block is meant to
+  keep for the SoC's flat timing (doc/integration.rst) and under the ECO's own 9 ps margin, where its hold repair stopped.
+  Release 1.1 had +7.1 ps.
+- Hold buffers rose to 4,127 from release 1.1's 3,589, all on SRAM write data (1,443 against 231); the cause was not analysed.
+- Power at TT is 65.01 mW against release 1.1's 64.41 mW (clock cells 8.66 mW against 7.97 mW).
+- The Gray count's one-bit steps are checked by `make probe`, which looks inside the design, and not by the sign-off bench,
+  which may not. The bench checks the ports' view of it (GROUPS around short core resets).
+- Release 1.2 does not rest on one uninterrupted `make signoff` from a fresh clone at f39c340. Its stages up to the ECO were
+  built at 6a43412, whose inputs to those stages are the same as f39c340's, and the final stage and sign-off ran at f39c340 on
+  that build folder.
+- The ECO's second round and its later route attempts did not run on this build; its first round ended clean.
 - DRC runs on 80 of the die's 396 windows, which is the command's own sampling.
 - Every figure that involves the SRAMs rests on their typical-only Liberty view and is an estimate.
 - The working plane's own reset term can't be seen at the ports (doc/verification.rst).
 
-The table is release 1.1's: signoff-17, the sign-off run on the database of rel-13's `make signoff` at commit 057f080, and the
-own scripts run after it on the same database at the same commit (rel-13 in the table); each row names its run. Release 1.0's figures (signoff-10 and signoff-12 at
-70f156c) stand beside them.
+The table is release 1.2's: signoff-20 on rel-14's final database at f39c340, and the own scripts run after it on the same
+database (rel-14 in the table); each row names its run. Release 1.1's figures (signoff-17 and rel-13 at 057f080) stand beside
+them.
 
-| Target | Limit | Measured, release 1.1 | Release 1.0 | Where | Run, commit |
+| Target | Limit | Measured, release 1.2 | Release 1.1 | Where | Run, commit |
 |---|---|---|---|---|---|
-| Group of sixteen 16x16 candidates, first residual beat to last winner beat | 96 cycles | 88 | 88 | sign-off `goals` | signoff-17, 057f080 |
-| Interval between groups | 96 cycles | 87 | 87 | sign-off `goals` | signoff-17, 057f080 |
-| Decision to first bin of the next group | 6 cycles | 4 | 4 | `make probe` | rel-13, 057f080 |
-| Context update | 1 cycle | 1 | 1 | `make probe` | rel-13, 057f080 |
-| Control outputs known after reset (four-state) | none unknown | none unknown | none unknown | `make xprop` | rel-13, 057f080 |
-| Mutants caught | 85%, 70% in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` | signoff-17, 057f080 |
-| Coverage, lines and branches | 90% | 99.2%, 98.8% | 99.2%, 98.8% | sign-off `coverage` | signoff-17, 057f080 |
-| RTL against the final netlist | equal | 618 of 618 outputs, 10,391 of 10,409 registers proved, the rest equal over 64 random runs of 20,000 cycles | 618 of 618, 10,390 of 10,408 | sign-off `rtl` | signoff-17, 057f080 |
-| Die area | at most 38,347 um² | 38,346 um² | 38,346 um² | sign-off `goals` | signoff-17, 057f080 |
-| Outline aspect, starting utilization | 1.25, 53% | 1.2504, 52.97% | 1.2504, 52.97% | `make check_floorplan` | rel-13, 057f080 |
-| Keep-out | 6% at (0.6 W, 0.4 H), no cell, no M1 to M4 shape | 6.02% at (0.5999 W, 0.4001 H), no cell, no M1 to M4 shape | the same | `make check_layout` | rel-13, 057f080 |
-| Fence of context file and bit estimator | at most 16%, every cell inside | 13.09%, 18,018 of 18,018 inside | 13.09%, 19,409 of 19,409 | `make check_layout` | rel-13, 057f080 |
-| SLVT share of cells | at most 25% | 13.71% of 78,513 | 12.40% of 86,779 | `make check_layout` | rel-13, 057f080 |
-| Setup, every mode and corner, extracted | 0 ps | +24.7 ps (func SS) | +20.2 ps | sign-off `slack` | signoff-17, 057f080 |
-| Hold, every mode and corner, extracted | 0 ps | +7.1 ps (FF), +14.1 ps (TT), +17.8 ps (SS) | +9.6, +10.1, +10.4 ps | sign-off `slack` | signoff-17, 057f080 |
-| Port-register skew of core_clk | 45.45 ps | 25.6 ps at SS | 43.0 ps | sign-off `clocks` | signoff-17, 057f080 |
-| Clock-pin slew at TT | 60 ps | 24.7 ps | 26.4 ps | sign-off `clocks` | signoff-17, 057f080 |
-| Static IR drop | 3% | VDD 1.47%, VSS 0.59% | 1.46%, 0.59% | sign-off `ir` | signoff-17, 057f080 |
-| Slew at SS | 320 ps | 286.3 ps | 284.4 ps | sign-off `electrical` | signoff-17, 057f080 |
-| Routing, DRC and LVS | clean | clean (0 router violations, 0 DRC violations, no open or short) | clean | sign-off `routing`, `drc`, `lvs` | signoff-17, 057f080 |
-| Scan chains | 8, balanced within one flop | 8 of 1,263 flops, flush and pattern through each on the final netlist | the same | `make scan_sim` | rel-13, 057f080 |
-| Power on the sustained workload | figure only | 64.41 mW at TT: clock 7.97, sequential 8.72, combinational 4.89, macros 42.83, leakage 1.00 | 64.39 mW: 7.6, 8.7, 5.2, 42.8, 1.0 | sign-off `power` (estimate) | signoff-17, 057f080 |
-| Standard-cell area | figure only | 11,165 um² | 11,747 um² | sign-off figures | signoff-17, 057f080 |
-| Hold buffers | figure only | 3,589 of 78,513 cells (4.6%), 261.6 um² | 11,939 of 86,779 (13.8%), 870 um² | `make hold_census` on the final database | rel-13, 057f080 |
+| Group of sixteen 16x16 candidates, first residual beat to last winner beat | 96 cycles | 88 | 88 | sign-off `goals` | signoff-20, f39c340 |
+| Interval between groups | 96 cycles | 87 | 87 | sign-off `goals` | signoff-20, f39c340 |
+| Decision to first bin of the next group | 6 cycles | 4 | 4 | `make probe` | rel-14, f39c340 |
+| Context update | 1 cycle | 1 | 1 | `make probe` | rel-14, f39c340 |
+| Control outputs known after reset (four-state) | none unknown | none unknown | none unknown | `make xprop` | rel-14, f39c340 |
+| Mutants caught | 85%, 70% in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` | signoff-20, f39c340 |
+| Coverage, lines and branches | 90% | 99.2%, 98.8% | 99.2%, 98.8% | sign-off `coverage` | signoff-20, f39c340 |
+| RTL against the final netlist | equal | 618 of 618 outputs, 10,305 of 10,306 registers proved, the rest (`u_lane1.negative_count[1]`) equal over 20,000 random cycles | 618 of 618, 10,391 of 10,409 | sign-off `rtl` | signoff-20, f39c340 |
+| Die area | at most 38,347 um² | 38,346 um² | 38,346 um² | sign-off `goals` | signoff-20, f39c340 |
+| Outline aspect, starting utilization | 1.25, 53% | 1.2504, 53.11% | 1.2504, 52.97% | `make check_floorplan` | rel-14, f39c340 |
+| Keep-out | 6% at (0.6 W, 0.4 H), no cell, no M1 to M4 shape | 6.02% at (0.5999 W, 0.4001 H), no cell, no M1 to M4 shape | the same | `make check_layout` | rel-14, f39c340 |
+| Fence of context file and bit estimator | at most 16%, every cell inside | 13.09%, 18,038 of 18,038 inside | 13.09%, 18,018 of 18,018 | `make check_layout` | rel-14, f39c340 |
+| SLVT share of cells | at most 25% | 12.06% of 79,750 | 13.71% of 78,513 | `make check_layout` | rel-14, f39c340 |
+| Setup, every mode and corner, extracted | 0 ps | +23.1 ps (func SS) | +24.7 ps | sign-off `slack` | signoff-20, f39c340 |
+| Hold, every mode and corner, extracted | 0 ps | +4.9 ps (FF), +9.7 ps (TT), +9.5 ps (SS) | +7.1, +14.1, +17.8 ps | sign-off `slack` | signoff-20, f39c340 |
+| Port-register skew of core_clk | 45.45 ps | 41.2 ps at FF, 37.9 ps at SS | 25.6 ps at SS | sign-off `clocks` | signoff-20, f39c340 |
+| Clock-pin slew at TT | 60 ps | 27.4 ps | 24.7 ps | sign-off `clocks` | signoff-20, f39c340 |
+| Static IR drop | 3% | VDD 0.99%, VSS 0.72% | 1.47%, 0.59% | sign-off `ir` | signoff-20, f39c340 |
+| Slew at SS | 320 ps | 287.8 ps | 286.3 ps | sign-off `electrical` | signoff-20, f39c340 |
+| Routing, DRC and LVS | clean | clean (0 router violations, 0 DRC violations, no open or short) | clean | sign-off `routing`, `drc`, `lvs` | signoff-20, f39c340 |
+| Scan chains | 8, balanced within one flop | 8 of 1,266 flops, flush and pattern through each on the final netlist | 8 of 1,263 | `make scan_sim` | rel-14, f39c340 |
+| Power on the sustained workload | figure only | 65.01 mW at TT: clock 8.66, sequential 8.70, combinational 4.82, macros 42.83, leakage 0.99 | 64.41 mW: 7.97, 8.72, 4.89, 42.83, 1.00 | sign-off `power` (estimate) | signoff-20, f39c340 |
+| Standard-cell area | figure only | 11,280 um² | 11,165 um² | sign-off figures | signoff-20, f39c340 |
+| Hold buffers | figure only | 4,127 of 79,750 cells (5.2%), 300.9 um² | 3,589 of 78,513 (4.6%), 261.6 um² | `make hold_census` on the ECO's result | rel-14, 6a43412 |
 
 Figures that involve the SRAMs rest on their typical-only Liberty view and are estimates.
 
@@ -86,12 +83,36 @@ Figures that involve the SRAMs rest on their typical-only Liberty view and are e
 
 | Release | Commit | Build and sign-off runs | Views |
 |---|---|---|---|
+| 1.2 | f39c340 | rel-14 (`make final` through the ECO in a fresh clone at 6a43412 with an empty build folder, the final stage at f39c340), signoff-20 (`make signoff`, `--record`) and signoff-21 (`--release`) on its database | views-5 |
 | 1.1 | 057f080 | rel-13 (`make signoff` through the final stage, fresh clone, empty build folder), signoff-17 (`--record`) and signoff-18 (`--release` from this project folder) on its database | views-4 |
 | 1.0 | 70f156c | signoff-10 (`make signoff`, uninterrupted, fresh clone, empty build folder), signoff-12 (`--release` from this project folder) | views-3 |
 
-Each release is the final database that `make signoff` built at its commit, and the views written from it by `make
+Each release is the final database that the flow built at its commit, and the views written from it by `make
 write_views`; `make check_views` opened each view in a reader other than its writer and timed the netlist with the delivered
 SDC against the project's, and `make view_sums` printed the sizes and checksums below. Release 1.0 rebuilds from its commit.
+
+**From 1.1 to 1.2** the outline, the floorplan's regions, the port budgets, the limits and the flow's settings are unchanged.
+What changed is the RTL at resets and status crossings, the bench and the final stage:
+
+- RTL (doc/interface.rst gives the behaviour): the bit costing's pair sums are reset with its valid flags, so one core reset
+  edge in scan capture leaves no dropped batch's costs in the next group's rate. In scan mode the ERROR synchronizers and
+  their history are reset with the toggles, so a short APB reset leaves no old report. `apb_pready` and `apb_pslverr` are
+  gated with the internal APB reset. CORE_RESET is held until 48 core cycles after a core reset, so every core reset shows.
+  The Gray count of GROUPS walks back to 0 one bit per core cycle in a core reset, crosses through three stages, and GROUPS
+  reads 0 while CORE_RESET is set.
+- Bench: the `core_reset` and `apb_reset` runs gained phases that fail on release 1.1's RTL, and `make probe` checks the Gray
+  count (doc/verification.rst).
+- Final stage: the port register skew trim (`flow/port_skew.tcl`, runs/tree.rst).
+
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Hold buffers (`make hold_census`) | 3,589 of 78,513 cells (4.6%), 261.6 um² | 4,127 of 79,750 (5.2%), 300.9 um² |
+| Port-register skew of `core_clk`, worst corner | 25.6 ps (SS) | 41.2 ps (FF) |
+| Standard-cell area | 11,165 um² | 11,280 um² |
+| Power at TT (estimate): total; clock, sequential, combinational | 64.41 mW; 7.97, 8.72, 4.89 mW | 65.01 mW; 8.66, 8.70, 4.82 mW |
+| Setup, func SS | +24.7 ps | +23.1 ps |
+| Hold at FF | +7.1 ps | +4.9 ps |
+| Clock insertion at the `core_clk` port registers, SS, mean [earliest, latest] | 317.7 [274.9, 375.0] ps | 312.2 [263.8, 387.8] ps |
 
 **From 1.0 to 1.1** the RTL, the outline, the floorplan's regions, the port budgets and the limits are unchanged. What changed
 is the clock tree's balance, the scan order, the hold margins and the closing steps (runs/tree.rst):
@@ -122,7 +143,25 @@ is the clock tree's balance, the scan order, the hold margins and the closing st
 | Hold at FF | +9.6 ps | +7.1 ps |
 | Clock insertion at the `core_clk` port registers, SS, mean [earliest, latest] | 297.2 [243.5, 371.3] ps | 317.7 [274.9, 375.0] ps |
 
-Power, the one aim of 1.1 that is missed, is under Status.
+Release 1.1 aimed to lower power and missed it by 0.02 mW after three attempts (runs/tree.rst).
+
+Views of release 1.2 (views-5):
+
+| View | Bytes | SHA-256 |
+|---|---|---|
+| `batken_rdo.gds` | 113,513,258 | `63996d483bc01e54c1348009e9f32ce5e9b4deed5f6da44a6f6b8262b7ff103d` |
+| `batken_rdo.lef` | 309,031 | `9fcd457dbc7f567c35b8f1337ef515166b5bf3da72dff26739019d07d042bebf` |
+| `batken_rdo.spef` | 131,179,722 | `082ffaaef5ca3c305b56a2994dfd07f2918aa96e95a1b5187b41a44fd384b030` |
+| `batken_rdo.v` | 12,756,842 | `2ff5fb033b75a4502a741439c06993564aa0383ad35a8018031c6c295b88f9ab` |
+| `batken_rdo_fast.lib` | 1,377,019 | `6aed5b02135d06e0220e98980b5358a598ec3fca364fdfb878674738b19f196a` |
+| `batken_rdo_func_fast.sdc` | 6,132 | `8b9c2dc9a54be633176893f3c414d0d928dc368c7f282947de4131caeff915ad` |
+| `batken_rdo_func_slow.sdc` | 6,125 | `d1edb12b41b45c23dd520c08a1bc7489cb468eec656c25c06f00031e21d23c6d` |
+| `batken_rdo_func_typical.sdc` | 6,132 | `96ba6619e8314fb074d5a1492968649536161fbb28c873b1a1b510ddaaf28833` |
+| `batken_rdo_shift_fast.sdc` | 4,273 | `d6552a147fcada0e4630df1e9b5e38e2d322acb3c10f59824ffe6839e06de303` |
+| `batken_rdo_shift_slow.sdc` | 4,275 | `0dde44184db884747d6873bf0b8a0572996b01360455026771e99231bf52e401` |
+| `batken_rdo_shift_typical.sdc` | 4,290 | `0582879e8417546a81adefe34fcfbbcfedd2437572c3d282af85d470ca5f14f4` |
+| `batken_rdo_slow.lib` | 1,379,218 | `05b74cbd45a66215ea9eee5fce96be176f1b737ebe5e5d54f2b6eee387effbb8` |
+| `batken_rdo_typical.lib` | 1,377,828 | `0d9b5e472106b6497dcb008a70c4f20cab7d91554122faca7601e4f5e7b7181c` |
 
 Views of release 1.1 (views-4):
 
@@ -188,7 +227,7 @@ as signed off.
 | `make test` | the CI test: sign-off function checks (lock, design, bench, mutants, coverage), the model check, own reset and probe checks, the flow through placement, early sign-off on the placed database, floorplan check |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make place` | synthesis, floorplan and placement under `build/flow` |
-| `make final` | clock tree, routing, fill, the ECO stage (extraction, then slew, setup and hold repair on the routed database) and GDS |
+| `make final` | clock tree, routing, fill, the ECO stage (extraction, then slew, setup and hold repair on the routed database), the port register skew trim and GDS |
 | `make layout_picture` | the final layout's picture: cells by unit, macros, keep-out and context fence |
 | `make metal_picture` | M2 to M4 of the final GDS |
 | `make hold_census` | hold buffers by unit and by kind of endpoint, on the routed database or `HOLD_CENSUS_ODB` |
@@ -202,4 +241,4 @@ as signed off.
 | `make signoff` | every stage from a clean checkout to GDS, the full sign-off run, then the own scripts (xprop, probe, scan_sim, check_floorplan, check_layout) |
 
 `.ci/run` installs what it needs and calls `make test`, which runs the function checks beside the flow through placement; the
-last landing's CI (commit 057f080) passed in 1,761 s with the two side by side.
+last landing's CI (commit babca67) passed in 1,691 s with the two side by side.
