@@ -808,3 +808,23 @@ stages' keys were unchanged) and wrote the final database at 22:11.
 That is 538 more than release 1.1's 3,589, all of them and more on SRAM write data (1,443 against 231), while flop D pins
 took 220 fewer. The cause was not analysed: the SRAM write data's hold depends on where placement put the residual holding
 registers against the banks' pins, and placement differs with the new netlist.
+
+``scripts/tree_report.tcl`` on the final database at FF with the ECO's extracted wires, scan hops by capture-minus-launch
+clock arrival (hops, hops with hold buffers, hold buffers, within one leaf / across leaves):
+
+::
+
+     -1000 to    -20 ps       0     0     0   /      7     0     0
+       -20 to    -10 ps       0     0     0   /     13     2     2
+       -10 to     -5 ps       0     0     0   /     38     1     1
+        -5 to      0 ps    4126     0     0   /    317    24    25
+         0 to      5 ps    5233     0     0   /    345    75    87
+         5 to     10 ps       0     0     0   /     32    21    22
+        10 to     15 ps       0     0     0   /      6     2     4
+        15 to     20 ps       0     0     0   /      5     5    10
+        20 to     30 ps       0     0     0   /      4     1     4
+        30 to     40 ps       0     0     0   /      1     0     0
+        40 to   1000 ps       0     0     0   /      1     1     4
+
+9,359 of the 10,128 hops (the eight from ``scan_in`` counted) join flops on one leaf, with no hold buffer on any of them; of
+the 769 that cross between leaves, 132 carry 159 buffers (release 1.1: 772 across, 86 with 101 buffers).
